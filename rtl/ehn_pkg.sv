@@ -15,7 +15,6 @@ package ehn_pkg;
   localparam int LATENCY      = 32;
   localparam int MAP_DEADLINE = 17;
   localparam int LANE_DEADLINE = 14;
-  localparam int READ_AGE     = 17;
 
   // Next-header values
   localparam logic [7:0] NH_HBH  = 8'd0;
@@ -68,22 +67,33 @@ package ehn_pkg;
     return (window_bytes / 8 + BEAT_WORDS - 1) / BEAT_WORDS;
   endfunction
 
+  // History depth
+  // The bank copy needs every head beat at once, and the tail of output
+  // beat k reaches beat k + max_offset, each at most two cycles a beat.
   function automatic int hist_depth(input int window_bytes);
-    return 2 * head_beats(window_bytes);
+    int bank_span;
+    int tail_span;
+    bank_span = 2 * head_beats(window_bytes);
+    tail_span = 2 * max_offset(window_bytes) + 2;
+    return (bank_span > tail_span) ? bank_span : tail_span;
   endfunction
 
   // Lane count: the lane-reuse rule
-  // A lane is busy until the end of cycle t_w + 6 after the last beat it
-  // needs. The packet that next uses it starts at least 1 + 2 * (LANES - 1)
-  // cycles after that beat, and must find the lane free one cycle early.
+  // A lane walks its head window in chunks of four words, one chunk a
+  // cycle, and is released when its result leaves for the order checker.
+  // With back-to-back head beats the release falls at the end of cycle
+  // t_w + lane_busy_cycles, t_w being the last head beat. The packet that
+  // next uses the lane arrives at least 1 + 2 * (LANES - 1) cycles after
+  // t_w, is checked against the lane one cycle later, and must find it
+  // released with one cycle to spare.
   function automatic int lane_busy_cycles(input int window_bytes);
-    return 6;
+    return head_words(window_bytes) / 4 - head_beats(window_bytes) + 4;
   endfunction
 
   function automatic int lanes_for(input int window_bytes);
     int lanes;
     lanes = 1;
-    while (1 + 2 * (lanes - 1) < lane_busy_cycles(window_bytes) + 2)
+    while (2 * (lanes - 1) < lane_busy_cycles(window_bytes))
       lanes = lanes + 1;
     return lanes;
   endfunction
