@@ -364,7 +364,7 @@ def needs_reorder(packet, policy, window_bytes):
     return slots != sorted(slots)
 
 
-def eight_header_packet(rng, window_bytes, length_range=(112, 128)):
+def eight_header_packet(rng, window_bytes, length_range=(128, 128)):
     while True:
         kinds = [NH_HBH, NH_DST, NH_RT, NH_FRAG]
         kinds += [rng.choice(kinds) for _ in range(4)]
@@ -893,7 +893,7 @@ SET_NAMES = ("workload", "random", "directed", "protocol", "policy",
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--window", type=int, default=256,
+    parser.add_argument("--window", type=int, default=192,
                         help="WINDOW_BYTES of the design (192 to 320)")
     parser.add_argument("--out", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module vireo_ehn #(
-  parameter int WINDOW_BYTES = 256
+  parameter int WINDOW_BYTES = 192
 ) (
   input  logic         clk,
   input  logic         rst_n,
