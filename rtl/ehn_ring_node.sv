@@ -44,8 +44,8 @@ module ehn_ring_node (
   localparam logic [7:0]  ADDR_SNAPSHOT  = 8'h1F;
 
   // Policy fields: [2:0] HBH, [5:3] DST, [8:6] RT, [11:9] FRAG
-  localparam logic [11:0] POLICY_RESET   = 12'b010_010_011_011;
-  localparam logic [11:0] POLICY_MASK    = 12'b110_110_111_111;
+  localparam logic [3:0][2:0] POLICY_RESET = 12'b010_010_011_011;
+  localparam logic [3:0][2:0] POLICY_MASK  = 12'b110_110_111_111;
 
   function automatic logic [47:0] response(input logic [1:0]  opcode,
                                            input logic [1:0]  status,
@@ -135,7 +135,7 @@ module ehn_ring_node (
   // Registers
   // ---------------------------------------------------------------------------
 
-  logic [11:0]      policy_q;
+  logic [3:0][2:0]  policy_q;
   logic [4:0][31:0] snapshot_q;
   logic             snap_copy;
 
@@ -143,7 +143,7 @@ module ehn_ring_node (
     if (!ring_rst_n) begin
       policy_q <= POLICY_RESET;
     end else if (policy_write) begin
-      policy_q[3*in_addr[1:0] +: 3] <= in_data[2:0] & POLICY_MASK[3*in_addr[1:0] +: 3];
+      policy_q[in_addr[1:0]] <= in_data[2:0] & POLICY_MASK[in_addr[1:0]];
     end
   end
 
@@ -163,7 +163,7 @@ module ehn_ring_node (
     read_data = 32'd0;
     read_ok   = 1'b1;
     if (addr_policy) begin
-      read_data = {29'd0, policy_q[3*in_addr[1:0] +: 3]};
+      read_data = {29'd0, policy_q[in_addr[1:0]]};
     end else if (in_addr == ADDR_STATUS) begin
       read_data = {30'd0, mbist_running_sync, core_ready_sync};
     end else if (addr_counter & core_up) begin

@@ -1,0 +1,28 @@
+# ---------------------------------------------------------------------------
+# Makefile    Vireo-EHN build from RTL to placed database
+# ---------------------------------------------------------------------------
+
+export NUM_THREADS     ?= 4
+export FLOW_HOME       ?= /opt/orfs/flow
+export FLOW_BUILD      ?= build/flow
+export CLOCK_PERIOD_PS ?= 833
+export VERILOG_DEFINES ?=
+export RTL_FILES       ?= rtl/ehn_pkg.sv $(filter-out rtl/ehn_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+PYTHON ?= python3
+
+.PHONY: synth scan floorplan pdn place legalize ir check_floorplan clean_flow
+
+synth:           $(FLOW_BUILD)/synth.v
+scan:            $(FLOW_BUILD)/scan.odb
+floorplan:       $(FLOW_BUILD)/floorplan.odb
+pdn:             $(FLOW_BUILD)/pdn.odb
+place:           $(FLOW_BUILD)/place.odb
+legalize:        $(FLOW_BUILD)/legal.odb
+ir:              $(FLOW_BUILD)/reports/ir.txt
+check_floorplan: $(FLOW_BUILD)/reports/check_floorplan.txt
+
+include flow/stages.mk
+
+clean_flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,46 @@
+# ---------------------------------------------------------------------------
+# legalize.tcl    Electrical repair, legal placement and placed timing
+# ---------------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_db $build/place.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock M4-M7
+
+# ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+
+# Port buffers keep the pins' loads off the internal nets, and repair_design
+# buffers the long select and enable nets (scan_en, BIST data, rotation
+# amount) that the placer leaves unbuffered.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -slew_margin 10 -cap_margin 10
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+write_db $build/legal.odb
+
+# ---------------------------------------------------------------------------
+# Placed timing at the slow corner, ideal clocks
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_design_area > $reports/legal_area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/legal_electrical.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/legal_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/legal_hold.txt
+report_tns > $reports/legal_summary.txt
+report_wns >> $reports/legal_summary.txt
+report_worst_slack -max >> $reports/legal_summary.txt
+report_worst_slack -min >> $reports/legal_summary.txt

@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# stages.mk    One rule for each stage of the flow
+# ---------------------------------------------------------------------------
+
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+OPENROAD     := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+LOG          := $(FLOW_BUILD)/logs
+
+# Run-time copies of the zipped Liberty files, for ABC
+LIB_GROUPS := AO INVBUF OA SIMPLE
+LIB_VTS    := LVT RVT SLVT
+LIB_COPIES := $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),\
+                $(patsubst %.lib.gz,$(FLOW_BUILD)/lib/%.lib,$(notdir $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) \
+                $(FLOW_BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(FLOW_BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(FLOW_BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesis
+$(FLOW_BUILD)/synth.v: flow/synth.tcl $(RTL_FILES) $(LIB_COPIES)
+	@mkdir -p $(LOG)
+	/usr/bin/time -f "synth %e s" yosys -c flow/synth.tcl -l $(LOG)/synth.log > /dev/null
+	$(PYTHON) flow/count_cells.py $(FLOW_BUILD)/reports/synth_stat.txt > $(FLOW_BUILD)/reports/cells_by_unit.txt
+	cat $(FLOW_BUILD)/reports/cells_by_unit.txt
+
+# Scan flop swap
+$(FLOW_BUILD)/scan.odb: flow/scan_swap.tcl flow/common.tcl $(FLOW_BUILD)/synth.v
+	/usr/bin/time -f "scan %e s" $(OPENROAD) -log $(LOG)/scan.log flow/scan_swap.tcl > /dev/null
+
+# Floorplan, pins and macros
+$(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl flow/common.tcl $(FLOW_BUILD)/scan.odb
+	/usr/bin/time -f "floorplan %e s" $(OPENROAD) -log $(LOG)/floorplan.log flow/floorplan.tcl > /dev/null
+
+# Power grid
+$(FLOW_BUILD)/pdn.odb: flow/pdn.tcl flow/common.tcl $(FLOW_BUILD)/floorplan.odb
+	/usr/bin/time -f "pdn %e s" $(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl > /dev/null
+
+# Global placement
+$(FLOW_BUILD)/place.odb: flow/place.tcl flow/common.tcl $(FLOW_BUILD)/pdn.odb
+	/usr/bin/time -f "place %e s" $(OPENROAD) -log $(LOG)/place.log flow/place.tcl > /dev/null
+
+# Legalized placement
+$(FLOW_BUILD)/legal.odb: flow/legalize.tcl flow/common.tcl $(FLOW_BUILD)/place.odb
+	/usr/bin/time -f "legalize %e s" $(OPENROAD) -log $(LOG)/legalize.log flow/legalize.tcl > /dev/null
+
+# Static IR estimate at the first placement
+$(FLOW_BUILD)/reports/ir.txt: flow/ir.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
+	/usr/bin/time -f "ir %e s" $(OPENROAD) -log $(LOG)/ir.log flow/ir.tcl > /dev/null
+	grep -E "^ir:|Net |Supply voltage|Worstcase voltage|Average|Worstcase IR|Percentage drop|Total power" $(LOG)/ir.log > $@
+	cat $@
+
+# Floorplan targets
+$(FLOW_BUILD)/reports/check_floorplan.txt: flow/check_floorplan.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
+	$(OPENROAD) -log $(LOG)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || \
+	  (grep -E "^(PASS|FAIL|check_floorplan)" $(LOG)/check_floorplan.log; exit 1)
+	grep -E "^(PASS|FAIL|check_floorplan)" $(LOG)/check_floorplan.log > $@
+	cat $@
