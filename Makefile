@@ -11,7 +11,8 @@ export RTL_FILES       ?= rtl/ehn_pkg.sv $(filter-out rtl/ehn_pkg.sv,$(sort $(wi
 
 PYTHON ?= python3
 
-.PHONY: synth scan floorplan pdn place legalize ir check_floorplan clean_flow
+.PHONY: synth scan floorplan pdn place legalize ir check_floorplan clean_flow \
+        model vectors function early ci
 
 synth:           $(FLOW_BUILD)/synth.v
 scan:            $(FLOW_BUILD)/scan.odb
@@ -26,3 +27,24 @@ include flow/stages.mk
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
+
+# ---------------------------------------------------------------------------
+# Verification and continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/vireo_ehn.toml
+
+# Reference model self-check, and the committed vectors against a fresh run
+model:
+	$(PYTHON) model/test_model.py
+	rm -rf build/cases
+	$(PYTHON) model/gen_vectors.py --out build/cases
+	diff -r -x '*.pyc' build/cases tests/cases
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(FLOW_BUILD)/legal.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/legal.odb --out build/signoff/early
+
+ci: model function legalize check_floorplan early

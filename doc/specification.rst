@@ -1093,9 +1093,10 @@ the rotator.
 -------------
 
 The die is a rectangle 1.3 times as tall as it is wide, sized for 46 percent
-utilization of cells and macros, because the gather is bound by wiring. On the
-estimate of section 11.1 it is about 155 um wide and 200 um tall. The outline
-is fixed at RTL freeze from the first full pass.
+utilization of cells and macros, because the gather is bound by wiring. At the
+corrected size of section 11.1 the first placement gives a die of 198.72 um by
+257.04 um (51,078 um2). The outline is fixed at RTL freeze from the first full
+pass.
 
 10.2  Pins
 ----------
@@ -1219,11 +1220,61 @@ The first estimate by unit at 256 bytes is given below.
      - 24,100
      - 66,100
 
-At 192 bytes the estimate is about 57,000 cells. The first synthesis checks the
-estimate by unit and sets ``WINDOW_BYTES`` within 192 to 256 bytes (section
-5.6) to come nearest 51,000 placed cells. If the count is still off with the
-window set, the planned size is corrected in this specification, and the design
-is neither padded nor cut. The count is recorded with the run.
+At 192 bytes the estimate was about 57,000 cells. The first synthesis checked
+the estimate by unit, and ``WINDOW_BYTES`` was then set within 192 to 256 bytes
+(section 5.6) to come nearest the planned 51,000 placed cells.
+
+The first synthesis gave the counts below. Cells are mapped ASAP7 cells,
+buffers and tie cells included, before placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Cells at 256
+     - Cells at 192
+     - Flip-flops at 192
+   * - Parse lanes (five)
+     - 71,447
+     - 68,223
+     - 12,405
+   * - Egress window
+     - 42,412
+     - 36,799
+     - 11,279
+   * - Gather
+     - 18,815
+     - 14,345
+     - 512
+   * - Ingress, result table, order checker
+     - 9,090
+     - 8,998
+     - 1,238
+   * - Delay line, wrappers, rewriter
+     - 5,415
+     - 5,630
+     - 1,015
+   * - Ring node, core registers, TAP, BIST, resets
+     - 4,405
+     - 4,383
+     - 780
+   * - Total
+     - 151,584
+     - 138,378
+     - 27,229
+
+The window moves the count by only 9 percent, because most of the area does not
+scale with it. ``WINDOW_BYTES`` is set to 192, and the planned size is corrected
+to about 140,000 synthesized cells and, with repair buffers, about 150,000
+placed cells. The parse lanes are about three times their estimate (the word
+store, the four-word chunk fetch and the option scanner's exit tables for nine
+entry states), and the egress window about four times (a history of eight
+beats, which single idle cycles inside packets require, the head-window bank,
+and a map queue of 16 entries). These three units are the candidates for an
+area reduction: scanner tables built once in the ingress rather than in every
+lane, a map queue of eight entries for legal traffic, and a narrower lane word
+store. The design is neither padded nor cut to meet a count.
 
 11.2  Timing margins
 --------------------

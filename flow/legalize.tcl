@@ -44,3 +44,4 @@ report_tns > $reports/legal_summary.txt
 report_wns >> $reports/legal_summary.txt
 report_worst_slack -max >> $reports/legal_summary.txt
 report_worst_slack -min >> $reports/legal_summary.txt
+check_setup -verbose > $reports/legal_check_setup.txt

@@ -47,6 +47,7 @@ $(FLOW_BUILD)/place.odb: flow/place.tcl flow/common.tcl $(FLOW_BUILD)/pdn.odb
 # Legalized placement
 $(FLOW_BUILD)/legal.odb: flow/legalize.tcl flow/common.tcl $(FLOW_BUILD)/place.odb
 	/usr/bin/time -f "legalize %e s" $(OPENROAD) -log $(LOG)/legalize.log flow/legalize.tcl > /dev/null
+	$(PYTHON) flow/check_log.py $(LOG)/legalize.log $(FLOW_BUILD)/reports/legal_check_setup.txt
 
 # Static IR estimate at the first placement
 $(FLOW_BUILD)/reports/ir.txt: flow/ir.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb

@@ -218,7 +218,17 @@ module ehn_ingress
     target_lane[next_lane] = 1'b1;
   end
 
-  assign start_pass = beat_early || lane_busy[next_lane];
+  // The busy flags are taken from the cycle before, which cuts the path from
+  // every lane's state through the start decision into the lanes. The
+  // lane-reuse rule frees a lane one cycle ahead of its next packet, so the
+  // older flag gives the same decision in every legal sequence.
+  logic [LANES-1:0]  lane_busy_q;
+
+  always_ff @(posedge clk) begin
+    lane_busy_q <= lane_busy;
+  end
+
+  assign start_pass = beat_early || lane_busy_q[next_lane];
   assign lane_start = (start_now && !start_pass) ? target_lane : '0;
 
   always_ff @(posedge clk) begin
