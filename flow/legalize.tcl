@@ -17,9 +17,14 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 # Port buffers keep the pins' loads off the internal nets, and repair_design
 # buffers the long select and enable nets (scan_en, BIST data, rotation
 # amount) that the placer leaves unbuffered.
+# The mode's case analysis holds scan_en constant, and buffer_ports and
+# repair_design skip a constant net, so it is lifted while scan_en gets its
+# port buffer and the 27,000-pin scan-enable net its buffer tree.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Legal placement

@@ -1,0 +1,5 @@
+run,date,commit,window_bytes,stage_reached,cells,wns_ps,tns_ns,hold_ps,overflow,drc,core_area_um2,ir_drop_pct,record
+synth_256,2026-12-22,26832e1,256,synthesis,151584,,,,,,,,synth_first.rst
+place_256,2026-12-22,26832e1,256,legal placement (no repair),151584,-2144,,,,,54961,10.9,place_first.rst
+synth_192,2026-12-22,26832e1,192,synthesis,138378,,,,,,,,synth_first.rst
+place_192,2026-12-22,e876a77,192,legal placement with repair_design,134552,-793.7,-620.1,40.3,,,49130,12.1,place_first.rst
