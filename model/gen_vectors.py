@@ -9,6 +9,7 @@ Case sets:
   random       random legal chains, sizes, idle cycles and gaps, reasons 0 to 7
   directed     fragments, scanner states, window limits, lane sequence, idles
   protocol     gap cuts, early starts and missing tlast, each then good packets
+  burst        one run of early starts longer than the map queue
   policy       HBH pass, DST padding kept, RT and FRAG repeats kept
   policy_keep  HBH padding and repeats kept, DST repeats kept
   policy_pass  DST, RT and FRAG pass
@@ -37,6 +38,12 @@ FULL_KEEP   = keep_mask(64)
 MAX_BEATS   = 12
 MAX_GAP     = 255
 RECOVERY    = 16
+
+# Early-start runs: packet starts in a row, and idle cycles between runs
+EARLY_RUNS       = 20
+EARLY_RUN_LENGTH = 16
+RUN_SPACING      = 40
+BURST_LENGTH     = 300
 
 STIM_DIGITS   = 163
 EXPECT_DIGITS = 165
@@ -70,6 +77,39 @@ def option(rng, kind, space):
     size = rng.randint(0, min(space - 2, 12))
     return bytes([rng.choice((0x1E, 0x3E, 0x5E, 0x7E)), size]) \
         + rng.randbytes(size)
+
+
+def deep_padding_layout(rng, count):
+    """Padding-only area of PadN options whose length bytes take many bit
+    patterns. The fill avoids types 0 and 1, so that a length read wrongly
+    lands on an option that is not padding."""
+    area = bytearray()
+    scale = rng.randint(1, 8)
+    while len(area) < count:
+        remaining = count - len(area)
+        if remaining == 1 or rng.random() < 0.05:
+            area.append(0)
+            continue
+        size = min(rng.getrandbits(scale), remaining - 2)
+        fill = bytes(rng.randint(2, 255) for _ in range(size))
+        area += bytes([1, size]) + fill
+    return bytes(area)
+
+
+def padn_sweep_layout(rng, count, size, phase):
+    """Pad1 bytes for the phase, then PadN options of one size with fill
+    that is not padding, and one last option to end the area exactly."""
+    area = bytearray(phase)
+    while count - len(area) >= size + 2:
+        area += bytes([1, size]) + bytes(rng.randint(2, 255)
+                                         for _ in range(size))
+    remaining = count - len(area)
+    if remaining >= 2:
+        area += bytes([1, remaining - 2]) + bytes(rng.randint(2, 255)
+                                                  for _ in range(remaining - 2))
+    elif remaining == 1:
+        area.append(0)
+    return bytes(area)
 
 
 def options_area(rng, kind, count, padding):
@@ -269,6 +309,34 @@ def sized_packet(rng, headers, upper, **options):
                        **options)
 
 
+def deep_padding_packet(rng, window_words):
+    """A padding-only HBH or DST header that reaches close to the window
+    end, behind up to two short headers."""
+    headers = []
+    words_left = window_words
+    for _ in range(rng.randint(0, 2)):
+        kind = rng.choice((NH_HBH, NH_DST, NH_RT))
+        header = random_header(rng, kind, 3, 0.0)
+        headers.append(header)
+        words_left -= len(header[1]) // 8
+    words = words_left - rng.randint(0, 2)
+    kind = rng.choice((NH_HBH, NH_DST))
+    area = deep_padding_layout(rng, words * 8 - 2)
+    headers.append(options_header(rng, kind, words, area=area))
+    upper = rng.choice((NH_UDP, NH_TCP, NH_ICMP, NH_NONE))
+    least = 40 + chain_bytes(headers) + len(upper_header(rng, upper))
+    return ipv6_packet(rng, headers, upper,
+                       length=least + rng.randint(0, 100), payload=b"")
+
+
+def one_beat_packet(rng, window_words):
+    """A packet of 40 to 63 bytes, with whatever chain fits."""
+    length = rng.randint(40, 63)
+    headers = random_chain(rng, (length - 40) // 8, rng.randint(0, 3))
+    upper = rng.choice((NH_UDP, NH_TCP, NH_ICMP, NH_NONE))
+    return ipv6_packet(rng, headers, upper, length=length)
+
+
 def random_packet(rng, scenario, window_words):
     uppers = (NH_UDP, NH_TCP, NH_ICMP, NH_NONE)
     upper = rng.choice(uppers)
@@ -448,6 +516,17 @@ def set_random(window_bytes):
         idles = [index for index in range(1, beats) if rng.random() < 0.15]
         stream.packet(packet, scenario, gap=stream.legal_gap(random_gap(rng)),
                       idles=idles)
+
+    # Padding-only headers to the window end, then one-beat packets
+    for _ in range(60):
+        packet = deep_padding_packet(rng, window_words)
+        beats = -(-len(packet) // 64)
+        idles = [index for index in range(1, beats) if rng.random() < 0.15]
+        stream.packet(packet, "deep padding",
+                      gap=stream.legal_gap(random_gap(rng)), idles=idles)
+    for _ in range(30):
+        stream.packet(one_beat_packet(rng, window_words), "one beat",
+                      gap=stream.legal_gap(random_gap(rng)))
     return stream, RESET_POLICY
 
 
@@ -646,6 +725,65 @@ def set_directed(window_bytes):
                                           length=12 * 64),
         REASON_NONE, 1)
 
+    # One-beat packets of 40 to 63 bytes
+    for length in range(40, 64):
+        if length < 48:
+            headers, modified = [], 0
+        elif length < 56:
+            headers, modified = [dst(rng, 1, True)], 1
+        else:
+            headers, modified = [dst(rng), hbh(rng)], 1
+        add(f"{length}-byte packet",
+            ipv6_packet(rng, headers, NH_NONE, length=length),
+            REASON_NONE, modified, gap=1)
+    for length in (41, 47):
+        add(f"{length}-byte packet, DST past the end",
+            ipv6_packet(rng, [dst(rng)], NH_NONE, length=length),
+            REASON_TRUNCATED, 0, gap=1)
+
+    # Long removals, single idle cycles among the tail beats
+    for _ in range(12):
+        beats = rng.randint(5, 9)
+        idles = tuple(index for index in range(1, beats)
+                      if rng.random() < 0.5)
+        chain = window_chain(rng, window_words - rng.randint(0, 7),
+                             padding=True)
+        add("padding removed from most of the window, idle tail",
+            ipv6_packet(rng, chain, length=64 * beats - rng.randint(0, 63)),
+            REASON_NONE, 1, gap=stream.legal_gap(rng.randint(0, 3)),
+            idles=idles)
+
+    # Kept words up to the window end from the bank at every rotation, each
+    # with its data bits both set and clear
+    for removed in range(1, 9):
+        words = window_words - removed
+        data = rng.randbytes(words * 8 - 4)
+        for fill in (data, bytes(255 - value for value in data)):
+            area = bytes([0x1E, len(fill)]) + fill
+            add("HBH to the window end behind removed padding",
+                ipv6_packet(rng, [dst(rng, removed, True),
+                                  hbh(rng, words, area=area)],
+                            length=40 + window_bytes + 8
+                            + rng.randint(0, 60)),
+                REASON_NONE, 1, idles=(rng.randint(1, 3),))
+
+    # PadN length bytes at every position of a window-long header, with
+    # every phase repeated on each of the five lanes
+    for size in (21, 10):
+        for phase in range(size + 2):
+            for _ in range(5):
+                kind = rng.choice((NH_HBH, NH_DST))
+                area = padn_sweep_layout(rng, window_bytes - 2, size, phase)
+                packet = ipv6_packet(rng, [options_header(rng, kind,
+                                                          window_words,
+                                                          area=area)],
+                                     length=40 + window_bytes + 8
+                                     + rng.randint(0, 40), payload=b"")
+                idles = tuple(index for index in range(1, 4)
+                              if rng.random() < 0.3)
+                add("PadN length sweep", packet, REASON_NONE, 1,
+                    gap=stream.legal_gap(rng.randint(0, 2)), idles=idles)
+
     return stream, RESET_POLICY, cases
 
 
@@ -724,6 +862,51 @@ def set_protocol(window_bytes):
                   gap=RECOVERY, last=False)
     stream.packet(long_packet(2), "merged with the packet ahead", gap=0)
     good_packets()
+
+    # One-beat packets of 40 to 63 bytes cut by a gap, one on each lane
+    for index in range(5):
+        length = rng.randint(40, 63)
+        headers = [dst(rng, 1, True)] if length >= 48 else []
+        label = f"cut {length}-byte packet {index}"
+        stream.packet(ipv6_packet(rng, headers, length=length), label,
+                      gap=RECOVERY, last=False)
+        events.append((label, REASON_PROTOCOL))
+    good_packets()
+
+    # Over 256 early starts, in runs of one-beat packets on every cycle
+    # short enough for the map queue to drain between them
+    for run in range(EARLY_RUNS):
+        stream.packet(one_beat, f"run {run} head", gap=RUN_SPACING)
+        for index in range(EARLY_RUN_LENGTH - 1):
+            label = f"run {run} early start {index}"
+            packet = ipv6_packet(rng, [dst(rng, 1, True), hbh(rng)],
+                                 length=rng.randint(56, 64))
+            stream.packet(packet, label, gap=0)
+            events.append((label, REASON_PROTOCOL))
+    good_packets()
+
+    return stream, RESET_POLICY, events
+
+
+def set_burst(window_bytes):
+    rng = random.Random(8008)
+    stream = Stream(rng)
+    events = []
+
+    # One unbroken run of early starts, longer than the map queue
+    stream.packet(eight_header_packet(rng, window_bytes), "good",
+                  gap=RECOVERY)
+    stream.packet(ipv6_packet(rng, [dst(rng, 1, True), hbh(rng)], length=64),
+                  "burst head", gap=RECOVERY)
+    for index in range(BURST_LENGTH - 1):
+        label = f"burst early start {index}"
+        packet = ipv6_packet(rng, [dst(rng, 1, True), hbh(rng)],
+                             length=rng.randint(56, 64))
+        stream.packet(packet, label, gap=0)
+        events.append((label, REASON_PROTOCOL))
+    stream.packet(eight_header_packet(rng, window_bytes), "good",
+                  gap=RECOVERY)
+    stream.packet(eight_header_packet(rng, window_bytes), "good", gap=0)
 
     return stream, RESET_POLICY, events
 
@@ -805,17 +988,17 @@ def check_directed(result, cases):
                 f"{REASON_NAMES[reason]} modified {modified}")
 
 
-def check_protocol(stream, result, events):
+def check_protocol(name, stream, result, events):
     if result.counters["protocol_errors"] != len(events):
-        raise SystemExit("protocol: error count differs from the events")
+        raise SystemExit(f"{name}: error count differs from the events")
     for label, reason in events:
         record = stream.record(result, label)
         if record.result.reason != reason:
             raise SystemExit(
-                f"protocol: '{label}' gives "
+                f"{name}: '{label}' gives "
                 f"{REASON_NAMES[record.result.reason]}")
         if not (record.cut or record.early):
-            raise SystemExit(f"protocol: '{label}' has no protocol error")
+            raise SystemExit(f"{name}: '{label}' has no protocol error")
 
 
 def check_policy_bits(name, stream, policy, window_bytes):
@@ -887,8 +1070,8 @@ def summary(name, stream, result):
 # Main
 # -----------------------------------------------------------------------------
 
-SET_NAMES = ("workload", "random", "directed", "protocol", "policy",
-             "policy_keep", "policy_pass")
+SET_NAMES = ("workload", "random", "directed", "protocol", "burst",
+             "policy", "policy_keep", "policy_pass")
 
 
 def main():
@@ -916,6 +1099,8 @@ def main():
             stream, policy, cases = set_directed(window_bytes)
         elif name == "protocol":
             stream, policy, events = set_protocol(window_bytes)
+        elif name == "burst":
+            stream, policy, events = set_burst(window_bytes)
         elif name in POLICY_SETS:
             stream, policy = set_policy(window_bytes, name)
         else:
@@ -924,7 +1109,7 @@ def main():
         result = write_set(arguments.out, name, stream, policy, window_bytes)
         summary(name, stream, result)
 
-        if name != "protocol":
+        if name not in ("protocol", "burst"):
             check_legal(name, result)
         if name == "workload":
             if any(not record.result.modified for record in result.packets):
@@ -934,8 +1119,8 @@ def main():
         if name == "directed":
             check_directed(result, cases)
             check_reasons(name, result, range(REASON_POLICY))
-        if name == "protocol":
-            check_protocol(stream, result, events)
+        if name in ("protocol", "burst"):
+            check_protocol(name, stream, result, events)
         if name in POLICY_SETS:
             check_policy_bits(name, stream, policy, window_bytes)
             if policy[0] & 4 or policy[1] & 4:

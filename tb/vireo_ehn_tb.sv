@@ -626,11 +626,25 @@ module vireo_ehn_tb;
     check_cycle();
 
   // Scan outputs are held low outside test mode
-  bit       scan_check_enable;
+  bit        scan_check_enable;
+  bit [63:0] scan_random_state;
 
   always @(negedge clk)
     if (scan_check_enable && scan_out !== 12'd0)
       fail($sformatf("scan_out %h outside test mode", scan_out));
+
+  // The scan inputs change in every cycle from a sequence of their own, so
+  // that the packet and ring stimulus stays the same with or without them.
+  task automatic drive_scan_inputs();
+    scan_random_state = random_state ^ 64'h5CA1_1AB5_0F0F_3C3C;
+    forever begin
+      @(negedge clk);
+      scan_random_state = scan_random_state ^ (scan_random_state << 13);
+      scan_random_state = scan_random_state ^ (scan_random_state >> 7);
+      scan_random_state = scan_random_state ^ (scan_random_state << 17);
+      scan_in = scan_random_state[43:32];
+    end
+  endtask
 
   // =========================================================================
   // Packets built from the rules of the function
@@ -1977,9 +1991,11 @@ module vireo_ehn_tb;
     traffic_stop();
 
     // trst_n clears test_mode and the IR
+    scan_check_enable = 1'b0;
     tap_instruction(IR_SCAN_CTRL);
     tap_shift_dr(64'd1, 1, captured);
     tap_reset();
+    scan_check_enable = 1'b1;
     tap_idle(1);
     tap_check_idcode("IDCODE after trst_n");
     tap_instruction(IR_SCAN_CTRL);
@@ -2165,6 +2181,7 @@ module vireo_ehn_tb;
       run_clk(real'(random_range(1, 833)) / 1000.0);
       run_ring_clk(real'(random_range(1, 4000)) / 1000.0);
       run_tck(real'(random_range(1, 40000)) / 1000.0);
+      drive_scan_inputs();
     join_none
 
     limit_ns = 400000.0;
@@ -2184,6 +2201,7 @@ module vireo_ehn_tb;
       "random":     run_vectors("random", 12, 1'b0);
       "directed":   run_vectors("directed", 0, 1'b0);
       "protocol":   run_vectors("protocol", 0, 1'b0);
+      "burst":      run_vectors("burst", 0, 1'b0);
       "policy": begin
         run_vectors("policy", 12, 1'b0);
         run_vectors("policy_keep", 12, 1'b0);
