@@ -70,11 +70,12 @@ module ehn_chain_walker
   // Walk state
   // -------------------------------------------------------------------------
 
-  logic [6:0] position;
+  logic [6:0] position_ahead;
   logic [6:0] limit_static;
   logic [6:0] start_limit;
   logic [6:0] limit_base;
   logic       version_ok;
+  logic [6:0] limit_next;
   logic [6:0] limit_known;
 
   // The limit is kept as a register so that the chunk step starts from a
@@ -89,48 +90,58 @@ module ehn_chain_walker
 
   assign limit_base = start ? start_limit : limit_static;
 
+  always_comb begin
+    limit_next = limit_known;
+    if (start || end_event) begin
+      limit_next = (end_event && event_words < limit_base) ? event_words : limit_base;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       version_ok   <= start_version_ok;
       limit_static <= start_limit;
     end
-    if (start || end_event) begin
-      limit_known <= (end_event && event_words < limit_base) ? event_words : limit_base;
-    end
+    limit_known <= limit_next;
   end
 
   // -------------------------------------------------------------------------
   // Per-word values
   // -------------------------------------------------------------------------
 
-  // Header ends and next-header classes are decoded in the fetch cycle, so
-  // the chunk step is left with the chain of position compares.
-  logic [3:0][5:0] word_index;
-  logic [3:0][6:0] word_end;
-  logic [3:0]      word_extension;
-  logic [3:0]      word_frag;
-  logic [3:0]      word_scan;
-  logic [3:0]      word_ah;
-  logic [3:0]      word_esp;
-  logic [3:0]      word_offset_nonzero;
-  logic [3:0]      word_more;
-  logic [3:0]      word_above_limit;
-  logic [3:0]      word_at_limit;
-  logic [3:0][3:0] word_end_hit;
-  logic [3:0]      word_end_over;
-  logic [3:0]      position_hit;
-  logic            position_over;
-  logic            decode_gclk;
+  // Header lengths, next-header classes and the limit tests of the words are
+  // decoded in the fetch cycle, so the chunk step is left with the chain of
+  // position compares. The walk position is kept relative to the next chunk,
+  // and the limit is brought to the same base from registers, so no adder
+  // sits in the chain.
+  logic [3:0][5:0]   word_index;
+  logic [3:0][8:0]   word_span;
+  logic [3:0][6:0]   word_end_ahead;
+  logic signed [7:0] limit_ahead;
+  logic [3:0]        word_extension;
+  logic [3:0]        word_frag;
+  logic [3:0]        word_scan;
+  logic [3:0]        word_ah;
+  logic [3:0]        word_esp;
+  logic [3:0]        word_offset_nonzero;
+  logic [3:0]        word_more;
+  logic [3:0]        word_above_limit;
+  logic [3:0]        word_at_limit;
+  logic [3:0][3:0]   word_end_hit;
+  logic [3:0]        word_end_over;
+  logic [3:0]        position_hit;
+  logic              position_over;
+  logic              decode_gclk;
 
   ehn_clock_gate u_cg_decode (.clk(clk), .enable(fetch_go), .scan_en(scan_en), .gclk(decode_gclk));
 
   always_ff @(posedge decode_gclk) begin
     for (int k = 0; k < 4; k++) begin
-      logic [8:0] sum;
+      logic [8:0] span;
       logic [7:0] value;
-      sum                    = 9'({fetch_chunk, 2'(k)}) + 9'd1 + 9'(fetch_head[k][15:8]);
+      span                   = 9'(k + 1) + 9'(fetch_head[k][15:8]);
       value                  = fetch_head[k][7:0];
-      word_end[k]            <= (sum > 9'd127) ? 7'd127 : sum[6:0];
+      word_span[k]           <= span;
       word_extension[k]      <= is_extension(value);
       word_frag[k]           <= value == NH_FRAG;
       word_scan[k]           <= value == NH_HBH || value == NH_DST;
@@ -138,21 +149,30 @@ module ehn_chain_walker
       word_esp[k]            <= value == NH_ESP;
       word_offset_nonzero[k] <= (fetch_head[k][23:16] != 8'd0) || (fetch_head[k][31:27] != 5'd0);
       word_more[k]           <= fetch_head[k][24];
+      word_above_limit[k]    <= 7'({fetch_chunk, 2'(k)}) > limit_next;
+      word_at_limit[k]       <= 7'({fetch_chunk, 2'(k)}) >= limit_next;
       for (int j = 0; j < 4; j++) begin
-        word_end_hit[k][j] <= j > k && sum == 9'({fetch_chunk, 2'(j)});
+        word_end_hit[k][j] <= j > k && span == 9'(j);
       end
     end
   end
 
   always_comb begin
+    limit_ahead = $signed({1'b0, limit_known}) - $signed({2'b00, chunk_index, 2'b00});
     for (int k = 0; k < 4; k++) begin
+      logic signed [9:0] span_wide;
+      logic signed [9:0] limit_wide;
+      span_wide           = {1'b0, word_span[k]};
+      limit_wide          = limit_ahead;
+      word_end_ahead[k]   = (word_span[k] > 9'd131) ? 7'd127 : 7'(word_span[k] - 9'd4);
       word_index[k]       = {chunk_index, 2'(k)};
-      word_above_limit[k] = 7'(word_index[k]) > limit_known;
-      word_at_limit[k]    = 7'(word_index[k]) >= limit_known;
-      word_end_over[k]    = word_end[k] > limit_known;
-      position_hit[k]     = position == 7'(word_index[k]);
+      word_end_over[k]    = span_wide > limit_wide;
+      position_hit[k]     = position_ahead == 7'(k);
     end
-    position_over = position > limit_known;
+
+    // Without a chunk the position is relative to the chunk after the last
+    position_over = chunk_valid ? $signed({1'b0, position_ahead}) > limit_ahead :
+                                  $signed({1'b0, position_ahead}) > limit_ahead - 8'sd4;
   end
 
   // Class of the next header at the walk position
@@ -187,7 +207,7 @@ module ehn_chain_walker
   // Chunk step
   // -------------------------------------------------------------------------
 
-  logic [6:0]      next_position;
+  logic [6:0]      next_ahead;
   logic [7:0]      next_nh;
   logic [3:0]      next_count;
   logic            next_done;
@@ -201,7 +221,7 @@ module ehn_chain_walker
   // The walk position is carried through the chunk as a one-hot hit on the
   // remaining words and an over-limit flag, both decoded in parallel.
   always_comb begin
-    next_position = position;
+    next_ahead    = chunk_valid ? position_ahead - 7'd4 : position_ahead;
     next_nh        = upper;
     next_extension = upper_extension;
     next_frag      = upper_frag;
@@ -250,7 +270,7 @@ module ehn_chain_walker
                   bound_scan[k]   = next_scan;
                   bound_index[k]  = next_count[2:0];
                   next_count      = next_count + 4'd1;
-                  next_position   = next_frag ? 7'(word_index[k]) + 7'd1 : word_end[k];
+                  next_ahead      = next_frag ? 7'(k - 3) : word_end_ahead[k];
                   next_hit        = next_frag ? 4'((k + 1) < 4 ? (1 << (k + 1)) : 0) : word_end_hit[k];
                   next_over       = !next_frag && word_end_over[k];
                   next_nh         = chunk_head[k][7:0];
@@ -290,23 +310,23 @@ module ehn_chain_walker
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      done         <= 1'b0;
-      reason       <= RSN_NONE;
-      header_count <= '0;
-      position     <= 7'(FIXED_WORDS);
-      upper        <= '0;
+      done           <= 1'b0;
+      reason         <= RSN_NONE;
+      header_count   <= '0;
+      position_ahead <= 7'(FIXED_WORDS - 4);
+      upper          <= '0;
     end else if (start) begin
-      done         <= 1'b0;
-      reason       <= RSN_NONE;
-      header_count <= '0;
-      position     <= 7'(FIXED_WORDS);
-      upper        <= start_nh;
+      done           <= 1'b0;
+      reason         <= RSN_NONE;
+      header_count   <= '0;
+      position_ahead <= 7'(FIXED_WORDS - 4);
+      upper          <= start_nh;
     end else begin
-      done         <= next_done;
-      reason       <= next_reason;
-      header_count <= next_count;
-      position     <= next_position;
-      upper        <= next_nh;
+      done           <= next_done;
+      reason         <= next_reason;
+      header_count   <= next_count;
+      position_ahead <= next_ahead;
+      upper          <= next_nh;
     end
   end
 

@@ -27,7 +27,7 @@ module ehn_option_scanner
   localparam logic [3:0] ENTRY_NINTH = 4'd8;
 
   // Exit of one entry state: bad option seen, entry state of the word
-  // holding the next option, and that word relative to the chunk base.
+  // holding the next option, and that word relative to the next chunk.
   typedef struct packed {
     logic       bad;
     logic [3:0] entry;
@@ -42,20 +42,22 @@ module ehn_option_scanner
     exit_t value;
     value.bad   = 1'b0;
     value.entry = {1'b0, jump[2:0]};
-    value.word  = 6'(k) + 6'(jump[8:3]);
+    value.word  = 6'(k - 4) + 6'(jump[8:3]);
     return value;
   endfunction
 
   // Each jump is encoded as an exit before the options are followed, so the
   // word offset adder runs beside the jump adder rather than after the chain.
+  // Node 8 is the PadN length byte at offset 0. It joins the pointer chase
+  // as a ninth start, so its exit costs no extra selection level.
   function automatic exit_t [8:0] word_table(input logic [63:0] data, input int k);
-    exit_t [8:0] table_out;
-    exit_t [7:0] jump_exit;
-    logic  [7:0] jump_inside;
-    logic  [7:0][2:0] jump_target;
-    exit_t [7:0] exit_value;
-    logic  [7:0][2:0] last_start;
-    logic  [8:0] ninth_jump;
+    exit_t [8:0]      table_out;
+    exit_t [8:0]      jump_exit;
+    logic  [8:0]      jump_inside;
+    logic  [8:0][2:0] jump_target;
+    logic  [8:0][2:0] last_start;
+    logic  [8:0]      ninth_jump;
+    logic             ninth_stop;
 
     // One option from each byte offset
     for (int p = 0; p < 8; p++) begin
@@ -63,50 +65,59 @@ module ehn_option_scanner
       jump           = 9'(p + 1);
       jump_exit[p]   = '0;
       jump_inside[p] = 1'b0;
+      jump_target[p] = 3'(p);
       if (data[8*p+:8] == 8'd1 && p == 7) begin
         jump_exit[p].entry = ENTRY_NINTH;
-        jump_exit[p].word  = 6'(k + 1);
+        jump_exit[p].word  = 6'(k - 3);
       end else if (data[8*p+:8] == 8'd1 || data[8*p+:8] == 8'd0) begin
-        if (data[8*p+:8] == 8'd1) begin
-          jump = 9'(p + 2) + 9'(data[8*(p+1)+:8]);
-        end
         jump_exit[p]   = encode_jump(jump, k);
-        jump_inside[p] = jump < 9'd8;
+        jump_inside[p] = p < 7;
+        jump_target[p] = 3'(p + 1);
+        if (data[8*p+:8] == 8'd1) begin
+          jump           = 9'(p + 2) + 9'(data[8*(p+1)+:8]);
+          jump_exit[p]   = encode_jump(jump, k);
+          jump_inside[p] = data[8*(p+1)+:8] < 8'(6 - p);
+          jump_target[p] = 3'(p + 2) + data[8*(p+1)+:3];
+        end
       end else begin
         jump_exit[p].bad = 1'b1;
       end
-      jump_target[p] = jump[2:0];
-    end
-
-    // Follow the options to the word end by pointer doubling: after three
-    // steps each offset points at the last option start of its chain.
-    for (int p = 0; p < 8; p++) begin
-      last_start[p] = jump_inside[p] ? jump_target[p] : 3'(p);
-    end
-    for (int step = 0; step < 3; step++) begin
-      logic [7:0][2:0] doubled;
-      for (int p = 0; p < 8; p++) begin
-        doubled[p] = last_start[last_start[p]];
-      end
-      last_start = doubled;
-    end
-    for (int p = 0; p < 8; p++) begin
-      exit_value[p] = jump_exit[last_start[p]];
     end
 
     // PadN length byte at offset 0
-    ninth_jump   = 9'd1 + 9'(data[7:0]);
-    table_out[8] = encode_jump(ninth_jump, k);
-    if (ninth_jump < 9'd8) begin
-      for (int q = 1; q < 8; q++) begin
-        if (ninth_jump[2:0] == 3'(q)) begin
-          table_out[8] = exit_value[q];
+    ninth_jump     = 9'd1 + 9'(data[7:0]);
+    jump_exit[8]   = encode_jump(ninth_jump, k);
+    jump_inside[8] = data[7:0] < 8'd7;
+    jump_target[8] = 3'd1 + data[2:0];
+
+    // Follow the options to the word end by pointer doubling: after three
+    // steps each start points at the last option start of its chain. A
+    // pointer never falls below its own start, so each selection covers only
+    // the starts from there on.
+    ninth_stop = !jump_inside[8];
+    for (int p = 0; p < 9; p++) begin
+      last_start[p] = jump_inside[p] ? jump_target[p] : 3'(p);
+    end
+    for (int step = 0; step < 3; step++) begin
+      logic [8:0][2:0] doubled;
+      for (int p = 0; p < 9; p++) begin
+        doubled[p] = '0;
+        for (int q = (p < 8) ? p : 1; q < 8; q++) begin
+          doubled[p] = doubled[p] | ({3{last_start[p] == 3'(q)}} & last_start[q]);
         end
       end
+      last_start = doubled;
     end
-
-    for (int e = 0; e < 8; e++) begin
-      table_out[e] = exit_value[e];
+    for (int p = 0; p < 9; p++) begin
+      exit_t chosen;
+      chosen = '0;
+      for (int q = (p < 8) ? p : 1; q < 8; q++) begin
+        chosen = chosen | ({$bits(exit_t){last_start[p] == 3'(q)}} & jump_exit[q]);
+      end
+      table_out[p] = chosen;
+    end
+    if (ninth_stop) begin
+      table_out[8] = jump_exit[8];
     end
     return table_out;
   endfunction
@@ -139,16 +150,40 @@ module ehn_option_scanner
   // Scan loop
   // -------------------------------------------------------------------------
 
+  // The loop carries the word of the next option start as one flag a word
+  // of this chunk and of the next. The flags and the option-start test are
+  // decoded from the table beside the loop, so each word costs one entry
+  // selection and the next chunk starts from flops.
+  logic [3:0][8:0][3:0] exit_here;
+  logic [3:0][8:0][3:0] exit_ahead;
+  logic [3:0][8:0]      exit_zero;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < 9; e++) begin
+        for (int j = 0; j < 4; j++) begin
+          exit_here[k][e][j]  = !word_exit[k][e].bad && word_exit[k][e].word == 6'(j - 4);
+          exit_ahead[k][e][j] = !word_exit[k][e].bad && word_exit[k][e].word == 6'(j);
+        end
+        exit_zero[k][e] = word_exit[k][e].entry == 4'd0;
+      end
+    end
+  end
+
   logic       scanning;
   logic [2:0] open_index;
   logic       scan_bad;
   logic [5:0] next_word;
+  logic [3:0] next_here;
   logic [3:0] next_entry;
 
   logic       loop_scanning;
   logic [2:0] loop_index;
   logic       loop_bad;
-  logic [5:0] loop_word;
+  logic [3:0] loop_here;
+  logic [3:0] loop_ahead;
+  logic       loop_zero;
+  logic [5:0] loop_later;
   logic [3:0] loop_entry;
   logic [7:0] close_write;
   logic [7:0] close_value;
@@ -157,28 +192,37 @@ module ehn_option_scanner
     loop_scanning = scanning;
     loop_index    = open_index;
     loop_bad      = scan_bad;
-    loop_word     = next_word;
+    loop_later    = next_word - 6'd4;
     loop_entry    = next_entry;
+    loop_zero     = next_entry == 4'd0;
     close_write   = '0;
     close_value   = '0;
+    for (int j = 0; j < 4; j++) begin
+      loop_here[j]  = scanning && next_here[j];
+      loop_ahead[j] = !scan_bad && next_word == 6'(j + 4);
+    end
+
     for (int k = 0; k < 4; k++) begin
-      exit_t step;
-      step = word_exit[k][2];
       if (table_bound[k]) begin
         if (loop_scanning) begin
           close_write[loop_index] = 1'b1;
-          close_value[loop_index] = !loop_bad && loop_word == 6'(k) && loop_entry == 4'd0;
+          close_value[loop_index] = loop_here[k] && loop_zero;
         end
         loop_scanning = table_scan[k];
         loop_index    = table_index[k];
-        loop_bad      = step.bad;
-        loop_word     = step.word;
-        loop_entry    = step.entry;
-      end else if (loop_scanning && loop_word == 6'(k)) begin
-        step       = word_exit[k][loop_entry];
-        loop_bad   = loop_bad || step.bad;
-        loop_word  = step.word;
-        loop_entry = step.entry;
+        loop_bad      = word_exit[k][2].bad;
+        loop_here     = table_scan[k] ? exit_here[k][2] : 4'd0;
+        loop_ahead    = exit_ahead[k][2];
+        loop_zero     = exit_zero[k][2];
+        loop_later    = word_exit[k][2].word;
+        loop_entry    = word_exit[k][2].entry;
+      end else if (loop_here[k]) begin
+        loop_bad   = word_exit[k][loop_entry].bad;
+        loop_here  = exit_here[k][loop_entry];
+        loop_ahead = exit_ahead[k][loop_entry];
+        loop_zero  = exit_zero[k][loop_entry];
+        loop_later = word_exit[k][loop_entry].word;
+        loop_entry = word_exit[k][loop_entry].entry;
       end
     end
   end
@@ -207,7 +251,8 @@ module ehn_option_scanner
     if (table_valid) begin
       open_index <= loop_index;
       scan_bad   <= loop_bad;
-      next_word  <= loop_word - 6'd4;
+      next_word  <= loop_later;
+      next_here  <= loop_ahead;
       next_entry <= loop_entry;
     end
   end
