@@ -82,7 +82,7 @@
       "+test=ring +seed=6",
       "+test=tap +seed=7",
       "+test=mbist +seed=8",
-      "+test=reset_both +seed=9"
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

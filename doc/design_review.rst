@@ -218,7 +218,8 @@ The findings of the review of the revised design are listed below.
        delay line is read at a fixed age and the history spans
        2 ``HEAD_BEATS`` cycles, so output beat k leaves 32 cycles after input
        beat k. Two idle cycles are a gap cut.
-     - workload (the 400 Gb/s arrival pattern), random, protocol
+     - random and directed (single idle cycles in and after the head
+       window, long removals with idle cycles), protocol (gap cuts)
    * - C2
      - The BIST start is a level in the ``tck`` domain. If it is still high
        after a core reset, the core sees a rising level and starts a run by

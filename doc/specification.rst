@@ -391,8 +391,9 @@ not accept (sections 6 and 8.2) are not counted, and neither are their errors.
 
 The table lists the units in data-flow order with the cycle in which each
 works, for beat b of a packet whose first beat is at the pins in cycle t0.
-t_b is the arrival of beat b, and t_w the arrival of the last beat that a parse
-lane needs (the last window beat or the last beat of the packet).
+t_b is the arrival of beat b, t_w the arrival of the last beat that a parse
+lane needs (the last window beat or the last beat of the packet), and t_l the
+cycle at whose end the packet's lane result is complete.
 
 .. list-table::
    :header-rows: 1
@@ -412,10 +413,13 @@ lane needs (the last window beat or the last beat of the packet).
      - ``ehn_ingress``
      - control entry of beat b for the egress (valid, first, final last, kept
        bytes, error bit)
-   * - t0 + 15 to t0 + 17
-     - ``ehn_result_table``, ``ehn_order_checker``
+   * - t_l + 1
+     - ``ehn_result_table``
+     - lane result copied to the head entry register, lane released
+   * - t_l + 2 to t_l + 4
+     - ``ehn_order_checker``
      - header list, removal, slots, sort and word map, pushed by the end of
-       t0 + 17
+       t_l + 4
    * - t_b + 18
      - ``ehn_delay_line``
      - read address, age 17
@@ -446,9 +450,11 @@ lane needs (the last window beat or the last beat of the packet).
      - output beat k on ``m_axis``
 
 The parse side must finish within the deadlines of this table. A lane's result
-is complete at the end of cycle min(t0 + 14, t_w + 6), and the lane is free in
-the next cycle. The map of every accepted packet, passed or not, is pushed in
-packet order between the start of t0 + 13 and the end of t0 + 17.
+is complete at the end of cycle t_l = min(t0 + 14, t_w + 6), and the lane is
+free in the next cycle. The map of every accepted packet, passed or not, is
+pushed in packet order between the start of t0 + 13 and the end of t0 + 17.
+A map that waits for no earlier packet is pushed at the end of t_l + 4, so t_l
+must not come after t0 + 13 (section 5.6).
 
 5.2  Delay line and read age
 ----------------------------
@@ -587,8 +593,12 @@ reaches back to h[2 ``MAX_OFFSET``]. Both fit in 2 ``HEAD_BEATS`` entries except
 at 200, 208 and 216 bytes, where ``MAX_OFFSET`` equals ``HEAD_BEATS`` and one
 more entry is needed. At 192 bytes the history is 8 deep and the read age 19,
 and at 200 to 216 bytes they are 9 and 18.
-The parse deadlines of section 5.1 stay as they are for every window up to 256
-bytes.
+The lane deadlines of section 5.1 stay as they are for every window up to 256
+bytes, but the map deadline holds only up to 216 bytes. There the last head
+beat arrives no later than t0 + 6, so t_l is at most t0 + 12 and the map is
+pushed by the end of t0 + 16. From 224 bytes the last head beat can arrive at
+t0 + 8, t_l can be t0 + 14, and the map would be pushed one cycle after its
+deadline.
 
 Above 256 bytes the fixed latency no longer holds. At 264 to 280 bytes the tail
 needs h[10], which would take the rotation register into the history, and from

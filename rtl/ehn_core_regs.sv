@@ -99,11 +99,47 @@ module ehn_core_regs (
   // Counters
   // ---------------------------------------------------------------------------
 
+  logic        inc_packets;
+  logic        inc_modified;
+  logic        inc_passed;
+  logic [3:0]  inc_removed;
+  logic        inc_proto_err;
   logic [31:0] cnt_packets;
   logic [31:0] cnt_modified;
   logic [31:0] cnt_passed;
   logic [31:0] cnt_removed;
   logic [31:0] cnt_proto_err;
+  logic [31:0] sum_packets;
+  logic [31:0] sum_modified;
+  logic [31:0] sum_passed;
+  logic [31:0] sum_removed;
+  logic [31:0] sum_proto_err;
+
+  // The increments are registered here to keep the pipeline's control logic
+  // out of the adders. The snapshot copies the sums, which include the
+  // registered increments, so it still holds every increment raised before
+  // the cycle of the copy.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      inc_packets   <= 1'b0;
+      inc_modified  <= 1'b0;
+      inc_passed    <= 1'b0;
+      inc_removed   <= 4'd0;
+      inc_proto_err <= 1'b0;
+    end else begin
+      inc_packets   <= cnt_inc_packets;
+      inc_modified  <= cnt_inc_modified;
+      inc_passed    <= cnt_inc_passed;
+      inc_removed   <= cnt_inc_removed;
+      inc_proto_err <= cnt_inc_proto_err;
+    end
+  end
+
+  assign sum_packets   = cnt_packets   + {31'd0, inc_packets};
+  assign sum_modified  = cnt_modified  + {31'd0, inc_modified};
+  assign sum_passed    = cnt_passed    + {31'd0, inc_passed};
+  assign sum_removed   = cnt_removed   + {28'd0, inc_removed};
+  assign sum_proto_err = cnt_proto_err + {31'd0, inc_proto_err};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -113,11 +149,11 @@ module ehn_core_regs (
       cnt_removed   <= 32'd0;
       cnt_proto_err <= 32'd0;
     end else begin
-      cnt_packets   <= cnt_packets   + {31'd0, cnt_inc_packets};
-      cnt_modified  <= cnt_modified  + {31'd0, cnt_inc_modified};
-      cnt_passed    <= cnt_passed    + {31'd0, cnt_inc_passed};
-      cnt_removed   <= cnt_removed   + {28'd0, cnt_inc_removed};
-      cnt_proto_err <= cnt_proto_err + {31'd0, cnt_inc_proto_err};
+      cnt_packets   <= sum_packets;
+      cnt_modified  <= sum_modified;
+      cnt_passed    <= sum_passed;
+      cnt_removed   <= sum_removed;
+      cnt_proto_err <= sum_proto_err;
     end
   end
 
@@ -146,7 +182,7 @@ module ehn_core_regs (
   // Held while snap_ack is high, read by the ring under a maximum delay
   always_ff @(posedge clk) begin
     if (snap_take) begin
-      snap_counters <= {cnt_proto_err, cnt_removed, cnt_passed, cnt_modified, cnt_packets};
+      snap_counters <= {sum_proto_err, sum_removed, sum_passed, sum_modified, sum_packets};
     end
   end
 

@@ -130,15 +130,36 @@ module ehn_ingress
   logic        beat_first;
   logic        beat_early;
   logic        beat_last;
+  logic        start_now;
   logic        cut_seen;
   logic        beat_gclk;
+
+  logic [6:0]  keep_bytes;
+  logic [6:0]  keep_bytes_in;
+
+  // tkeep is contiguous from bit 0, so the byte count is the position of its
+  // last one, decoded from the thermometer code without an adder. The decode
+  // is made at the pins, so the packet end logic starts from flops.
+  always_comb begin
+    logic [64:0] mask;
+    mask          = {1'b0, s_axis_tkeep};
+    keep_bytes_in = '0;
+    for (int k = 0; k < 7; k++) begin
+      for (int j = 0; j < 64; j++) begin
+        if (((j + 1) >> k) % 2 == 1 && mask[j] && !mask[j+1]) begin
+          keep_bytes_in[k] = 1'b1;
+        end
+      end
+    end
+  end
 
   ehn_clock_gate u_cg_beat (.clk(clk), .enable(s_axis_tvalid), .scan_en(scan_en), .gclk(beat_gclk));
 
   always_ff @(posedge beat_gclk) begin
-    dl_wdata <= s_axis_tdata;
-    dl_wkeep <= s_axis_tkeep;
-    dl_wuser <= s_axis_tuser;
+    dl_wdata   <= s_axis_tdata;
+    dl_wkeep   <= s_axis_tkeep;
+    dl_wuser   <= s_axis_tuser;
+    keep_bytes <= keep_bytes_in;
   end
 
   always_ff @(posedge clk) begin
@@ -150,12 +171,17 @@ module ehn_ingress
     end
   end
 
+  // start_now equals beat_valid && beat_first. It has its own flop because
+  // beat_first drives the wide chunk select, and the packet start must reach
+  // the lanes and the result table without that load.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       beat_valid <= 1'b0;
+      start_now  <= 1'b0;
       cut_seen   <= 1'b0;
     end else begin
       beat_valid <= s_axis_tvalid && accept_now;
+      start_now  <= s_axis_tvalid && accept_now && packet_start;
       cut_seen   <= gap_cut && packet_accept;
     end
   end
@@ -166,27 +192,11 @@ module ehn_ingress
   // Byte and beat counts
   // -------------------------------------------------------------------------
 
-  logic [6:0] keep_bytes;
   logic [9:0] byte_count;
   logic [9:0] bytes_before;
   logic [9:0] bytes_sum;
   logic [9:0] bytes_now;
   logic [3:0] beat_count;
-
-  // tkeep is contiguous from bit 0, so the byte count is the position of
-  // its last one, decoded from the thermometer code without an adder.
-  always_comb begin
-    logic [64:0] mask;
-    mask       = {1'b0, dl_wkeep};
-    keep_bytes = '0;
-    for (int k = 0; k < 7; k++) begin
-      for (int j = 0; j < 64; j++) begin
-        if (((j + 1) >> k) % 2 == 1 && mask[j] && !mask[j+1]) begin
-          keep_bytes[k] = 1'b1;
-        end
-      end
-    end
-  end
 
   assign bytes_before = beat_first ? 10'd0 : byte_count;
   assign bytes_sum    = bytes_before + 10'(keep_bytes);
@@ -207,11 +217,8 @@ module ehn_ingress
   logic [LANE_W-1:0] next_lane;
   logic [LANES-1:0]  packet_lane;
   logic              packet_early;
-  logic              start_now;
   logic              start_pass;
   logic [LANES-1:0]  target_lane;
-
-  assign start_now = beat_valid && beat_first;
 
   always_comb begin
     target_lane = '0;

@@ -153,16 +153,27 @@ module ehn_mbist #(
   logic [2:0] op;
   logic [3:0] drain_count;
   logic [2:0] flush_count;
+  logic       pipeline_busy;
 
   logic       last_op;
   logic       last_addr;
+  logic       op_before_last;
+  logic       element_end;
+  logic       run_end;
   logic [2:0] next_element;
   logic       next_checkerboard;
-  logic       run_end;
 
-  assign last_op   = (op == element_last_op(element));
-  assign last_addr = element_down(element) ? (addr == 6'd0) : (addr == 6'd63);
-  assign run_end   = last_op & last_addr & (element == MASK_ELEMENT);
+  // The busy levels come from across the core, so they are registered before
+  // they reach the drain count.
+  always_ff @(posedge clk) begin
+    pipeline_busy <= parse_busy | egress_busy;
+  end
+
+  // last_op and last_addr are flops, set from the state the sequence moves
+  // to, so the next-state logic does not wait on the compares.
+  assign op_before_last = (op == element_last_op(element) - 3'd1);
+  assign element_end    = last_op & last_addr;
+  assign run_end        = element_end & (element == MASK_ELEMENT);
 
   always_comb begin
     next_element      = element + 3'd1;
@@ -170,6 +181,35 @@ module ehn_mbist #(
     if ((element == LAST_MARCH_ELEMENT) & ~checkerboard) begin
       next_element      = 3'd0;
       next_checkerboard = 1'b1;
+    end
+  end
+
+  // Sequence state
+  // The address and operation stay at the start of the run outside the run
+  // state, so the drain decision does not reach them.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || state != BIST_RUN) begin
+      element      <= 3'd0;
+      checkerboard <= 1'b0;
+      addr         <= 6'd0;
+      op           <= 3'd0;
+      last_op      <= 1'b1;
+      last_addr    <= 1'b0;
+    end else if (!last_op) begin
+      op        <= op + 3'd1;
+      last_op   <= op_before_last;
+    end else if (last_addr) begin
+      element      <= next_element;
+      checkerboard <= next_checkerboard;
+      addr         <= element_down(next_element) ? 6'd63 : 6'd0;
+      op           <= 3'd0;
+      last_op      <= element_last_op(next_element) == 3'd0;
+      last_addr    <= 1'b0;
+    end else begin
+      addr      <= element_down(element) ? addr - 6'd1 : addr + 6'd1;
+      op        <= 3'd0;
+      last_op   <= element_last_op(element) == 3'd0;
+      last_addr <= element_down(element) ? (addr == 6'd1) : (addr == 6'd62);
     end
   end
 
@@ -181,10 +221,6 @@ module ehn_mbist #(
       done         <= 1'b0;
       drain_count  <= 4'd0;
       flush_count  <= 3'd0;
-      element      <= 3'd0;
-      checkerboard <= 1'b0;
-      addr         <= 6'd0;
-      op           <= 3'd0;
     end else begin
       case (state)
         BIST_IDLE: begin
@@ -199,37 +235,20 @@ module ehn_mbist #(
         // The ingress closes at the next packet start, so the pipeline must
         // stay empty for several cycles before the macros are taken over.
         BIST_DRAIN: begin
-          if (parse_busy | egress_busy) begin
+          if (pipeline_busy) begin
             drain_count <= 4'd0;
           end else if (drain_count == 4'(DRAIN_CYCLES - 1)) begin
-            state        <= BIST_RUN;
-            bist_sel     <= 1'b1;
-            element      <= 3'd0;
-            checkerboard <= 1'b0;
-            addr         <= 6'd0;
-            op           <= 3'd0;
+            state    <= BIST_RUN;
+            bist_sel <= 1'b1;
           end else begin
             drain_count <= drain_count + 4'd1;
           end
         end
 
         BIST_RUN: begin
-          if (!last_op) begin
-            op <= op + 3'd1;
-          end else begin
-            op <= 3'd0;
-            if (run_end) begin
-              state       <= BIST_FLUSH;
-              flush_count <= 3'd0;
-            end else if (last_addr) begin
-              element      <= next_element;
-              checkerboard <= next_checkerboard;
-              addr         <= element_down(next_element) ? 6'd63 : 6'd0;
-            end else if (element_down(element)) begin
-              addr <= addr - 6'd1;
-            end else begin
-              addr <= addr + 6'd1;
-            end
+          if (run_end) begin
+            state       <= BIST_FLUSH;
+            flush_count <= 3'd0;
           end
         end
 

@@ -49,7 +49,7 @@ module ehn_result_table
   output logic                        table_busy
 );
 
-  // A packet leaves the queue no later than t0 + 15, and at most one packet
+  // A packet leaves the queue no later than t0 + 14, and at most one packet
   // starts a cycle, so sixteen entries cover protocol-error traffic.
   localparam int DEPTH   = 16;
   localparam int DEPTH_W = 4;
@@ -71,7 +71,22 @@ module ehn_result_table
 
   assign settle_slot = seq_push ? tail : tail - 1'b1;
   assign head_lane   = queue_lane[head];
-  assign head_ready  = occupancy != '0 && queue_settled[head] && (queue_pass[head] || lane_done[head_lane]);
+  assign head_ready  = occupancy != '0 && queue_settled[head] && queue_aged[head] && (queue_pass[head] || lane_done[head_lane]);
+
+  // Pass entry hold
+  // An entry without a lane (early start, busy lane) is held PASS_HOLD
+  // cycles, so its map is pushed as late as a lane packet's. Pushed at
+  // once, a start in every cycle would overrun the egress map queue, which
+  // keeps each map until t0 + 27.
+  localparam int PASS_HOLD = 8;
+
+  logic [DEPTH-1:0]                  queue_aged;
+  logic [PASS_HOLD-1:0]              hold_valid;
+  logic [PASS_HOLD-1:0][DEPTH_W-1:0] hold_slot;
+
+  always_ff @(posedge clk) begin
+    hold_slot <= {hold_slot[PASS_HOLD-2:0], tail};
+  end
 
   always_ff @(posedge clk) begin
     if (seq_push) begin
@@ -87,11 +102,18 @@ module ehn_result_table
       occupancy     <= '0;
       queue_settled <= '0;
       queue_cut     <= '0;
+      queue_aged    <= '0;
+      hold_valid    <= '0;
     end else begin
+      hold_valid <= {hold_valid[PASS_HOLD-2:0], seq_push && seq_pass};
       if (seq_push) begin
         tail                   <= tail + 1'b1;
         queue_settled[tail]    <= seq_pass;
         queue_cut[tail]        <= 1'b0;
+        queue_aged[tail]       <= !seq_pass;
+      end
+      if (hold_valid[PASS_HOLD-1]) begin
+        queue_aged[hold_slot[PASS_HOLD-1]] <= 1'b1;
       end
       if (seq_settle) begin
         queue_settled[settle_slot] <= 1'b1;
@@ -115,25 +137,37 @@ module ehn_result_table
   // Head entry
   // -------------------------------------------------------------------------
 
+  // The lane is released in the cycle its result is copied into the entry
+  // registers, so the order checker reads the copy. The copy is taken every
+  // cycle and used only with entry_valid.
   always_comb begin
     lane_release            = '0;
     lane_release[head_lane] = head_ready && !queue_pass[head];
   end
 
-  assign entry_valid    = head_ready;
-  assign entry_protocol = queue_pass[head] || queue_cut[head];
-  assign entry_reason   = lane_reason[head_lane];
-  assign entry_count    = lane_count[head_lane];
-  assign entry_type     = lane_type[head_lane];
-  assign entry_start    = lane_start[head_lane];
-  assign entry_len      = lane_len[head_lane];
-  assign entry_more     = lane_more[head_lane];
-  assign entry_padding  = lane_padding[head_lane];
-  assign entry_upper    = lane_upper[head_lane];
-  assign entry_fixed_nh = lane_fixed_nh[head_lane];
-  assign entry_plen     = lane_plen[head_lane];
-  assign entry_policy   = lane_policy[head_lane];
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= head_ready;
+    end
+  end
 
-  assign table_busy = occupancy != '0;
+  always_ff @(posedge clk) begin
+    entry_protocol <= queue_pass[head] || queue_cut[head];
+    entry_reason   <= lane_reason[head_lane];
+    entry_count    <= lane_count[head_lane];
+    entry_type     <= lane_type[head_lane];
+    entry_start    <= lane_start[head_lane];
+    entry_len      <= lane_len[head_lane];
+    entry_more     <= lane_more[head_lane];
+    entry_padding  <= lane_padding[head_lane];
+    entry_upper    <= lane_upper[head_lane];
+    entry_fixed_nh <= lane_fixed_nh[head_lane];
+    entry_plen     <= lane_plen[head_lane];
+    entry_policy   <= lane_policy[head_lane];
+  end
+
+  assign table_busy = occupancy != '0 || entry_valid;
 
 endmodule
