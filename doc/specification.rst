@@ -452,9 +452,10 @@ cycle at whose end the packet's lane result is complete.
 The parse side must finish within the deadlines of this table. A lane's result
 is complete at the end of cycle t_l = min(t0 + 14, t_w + 6), and the lane is
 free in the next cycle. The map of every accepted packet, passed or not, is
-pushed in packet order between the start of t0 + 13 and the end of t0 + 17.
-A map that waits for no earlier packet is pushed at the end of t_l + 4, so t_l
-must not come after t0 + 13 (section 5.6).
+pushed in packet order by the end of t0 + 17. A map that waits for no earlier
+packet is pushed at the end of t_l + 4, so t_l must not come after t0 + 13
+(section 5.6). A packet that takes no lane (an early start) is held eight
+cycles in the result table, so its map is pushed no earlier than t0 + 14.
 
 5.2  Delay line and read age
 ----------------------------
@@ -525,9 +526,14 @@ header changes, sets ``tkeep`` from L' (or passes the input ``tkeep``), sets
 n_out and L' are known when the last input beat is read, at least two cycles
 before the gather of output beat n_out - 1.
 
-The map queue holds 16 entries. A map stays in it from its push, no earlier
-than t0 + 13, to the bank copy at t0 + 29, which is at most 16 cycles, so the
-queue cannot overflow even when error traffic starts a packet every cycle.
+The map queue holds 16 entries, and a map stays in it from its push to the
+bank copy at t0 + 29. Packets with a lane start at least two cycles apart and
+push no earlier than t0 + 8, so they hold at most 11 entries. A packet without
+a lane pushes no earlier than t0 + 14 and stays at most 15 cycles, so a burst
+of early starts, one packet a cycle, fits the queue. The bench run burst sends
+300 of them, and an assertion on the queue checks every run. A mix of lane
+packets and early starts is bounded by the same two figures but has not been
+proved free of overflow.
 
 5.5  Parse lanes
 ----------------
