@@ -62,6 +62,7 @@ module ehn_result_table
   logic [DEPTH-1:0]             queue_pass;
   logic [DEPTH-1:0]             queue_settled;
   logic [DEPTH-1:0]             queue_cut;
+  logic [DEPTH-1:0]             queue_aged;
   logic [DEPTH_W-1:0]           head;
   logic [DEPTH_W-1:0]           tail;
   logic [DEPTH_W:0]             occupancy;
@@ -80,7 +81,6 @@ module ehn_result_table
   // keeps each map until t0 + 27.
   localparam int PASS_HOLD = 8;
 
-  logic [DEPTH-1:0]                  queue_aged;
   logic [PASS_HOLD-1:0]              hold_valid;
   logic [PASS_HOLD-1:0][DEPTH_W-1:0] hold_slot;
 
