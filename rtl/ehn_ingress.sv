@@ -201,12 +201,23 @@ module ehn_ingress
   assign bytes_before = beat_first ? 10'd0 : byte_count;
   assign bytes_sum    = bytes_before + 10'(keep_bytes);
   assign bytes_now    = (bytes_sum > 10'(WINDOW_LIMIT)) ? 10'(WINDOW_LIMIT) : bytes_sum;
-  assign beat_index   = beat_first ? 4'd0 : beat_count;
+  // Beat index of the registered beat
+  // It is registered from the pins rather than selected by beat_first, so
+  // the lanes' fetch and store selects start from a flop.
+  logic [3:0] index_next;
+  logic [3:0] index_after;
+
+  assign index_after = (beat_index == 4'd15) ? 4'd15 : beat_index + 4'd1;
+  assign index_next  = packet_start ? 4'd0 : (beat_valid ? index_after : beat_count);
+
+  always_ff @(posedge clk) begin
+    beat_index <= index_next;
+  end
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       byte_count <= bytes_now;
-      beat_count <= (beat_index == 4'd15) ? 4'd15 : beat_index + 4'd1;
+      beat_count <= index_after;
     end
   end
 

@@ -32,16 +32,16 @@ run and the commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, ci-function |
+| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, ff2afc7 |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
-| Bench runs | all pass | 12 of 12 | `signoff --only lock,design,bench` |
-| Mutants | 85 % of 30, 70 % of 20 control | 80 % (24 of 30), control passed | `signoff --only mutants` |
+| Bench runs | all pass | 12 of 12 | `signoff --only design,bench,mutants`, ff2afc7 |
+| Mutants | 85 % of 30, 70 % of 20 control | 90 % (27 of 30), control 90 % (18 of 20) | `signoff --only design,bench,mutants`, ff2afc7 |
 | Cells | about 51,000 placed | 134,552 synthesized at 192 bytes | runs/synth_first.rst |
 | SLVT share | at most 35 % | 27.8 % of synthesized cells | flow synthesis |
 | Aspect ratio, utilization | 1.3, 46 % | 1.300, 47.8 % after repair (core 194.40 x 252.72 um) | runs/place_first.rst, e876a77 |
 | Setup at SS, placed | within 5 % of 0.833 ns | WNS -793.7 ps, TNS -620 ns | runs/place_first.rst, e876a77 |
 | Static IR drop | at most 2.4 % at workload power | 12.1 % VDD, 14.9 % VSS (estimate, activity 0.2) | runs/place_first.rst, e876a77 |
-| MBIST | within 4,000 cycles | 1,834 cycles on RTL | bench `test=mbist` |
+| MBIST | within 4,000 cycles | 1,834 cycles on RTL | bench `test=mbist`, ff2afc7 |
 | Scan | 12 chains within 2 % | not stitched | |
 | Routing, DRC, LVS, timing in every mode | clean | not run | |
 
@@ -57,7 +57,16 @@ run and the commit that made it.
 - Not yet built: scan stitching with lockup latches, the clock trees, timing
   repair at both corners, routing, GDS, the hand-off views, coverage, the
   gate-level and four-state simulations, and the full sign-off run.
-- Open rows stand in `signoff/pending` and `tb/pending`.
+- Five mutants survive the bench and want better tests: the walker's
+  over-limit compare (`ehn_chain_walker.sv` lines 174 and 175), the egress
+  look-ahead bit `look_position[4]` and the ingress cut-path length compare
+  (both believed to change no output, not proved), and the BIST read enable
+  stuck at 1 during writes.
+- The map queue is shown free of overflow for bursts of early starts (bench
+  run burst), not proved for every mix of traffic.
+- The map deadline holds for windows up to 216 bytes (specification section
+  5.6), narrower than the accepted range of 192 to 320.
+- Open rows stand in `signoff/pending`.
 
 ## Tools
 
