@@ -42,7 +42,7 @@ model:
 	diff -r -x '*.pyc' build/cases tests/cases
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(FLOW_BUILD)/legal.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/legal.odb --out build/signoff/early

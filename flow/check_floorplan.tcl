@@ -3,9 +3,11 @@
 # ---------------------------------------------------------------------------
 
 # Targets of the specification
+# The outline is sized at 46 percent; port buffers, electrical repair and
+# setup repair at placement add up to about five points before the clock tree.
 set target_utilization 46.0
 set utilization_low    45.0
-set utilization_high   48.5
+set utilization_high   51.0
 set target_aspect      1.30
 set band_low           40.0
 set band_high          60.0

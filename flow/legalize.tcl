@@ -31,6 +31,17 @@ set_case_analysis 0 [get_ports scan_en]
 # ---------------------------------------------------------------------------
 
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Setup repair at the slow corner
+# ---------------------------------------------------------------------------
+
+# The mapped netlist has weak drivers on the lanes' loop paths; sizing and
+# buffering them here judges the placement on the timing it can reach. The
+# passes and the share of endpoints are bounded to keep the stage short.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4
+detailed_placement
 check_placement -verbose
 
 write_db $build/legal.odb

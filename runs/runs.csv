@@ -3,3 +3,4 @@ synth_256,2026-12-22,26832e1,256,synthesis,151584,,,,,,,,synth_first.rst
 place_256,2026-12-22,26832e1,256,legal placement (no repair),151584,-2144,,,,,54961,10.9,place_first.rst
 synth_192,2026-12-22,26832e1,192,synthesis,138378,,,,,,,,synth_first.rst
 place_192,2026-12-22,e876a77,192,legal placement with repair_design,134552,-793.7,-620.1,40.3,,,49130,12.1,place_first.rst
+place_192b,2026-12-22,ff2afc7,192,legal placement with repair_design,134289,-712.8,-671.8,40.3,,,49130,5.06,place_second.rst

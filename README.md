@@ -36,6 +36,7 @@ run and the commit that made it.
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
 | Bench runs | all pass | 12 of 12 | `signoff --only design,bench,mutants`, ff2afc7 |
 | Mutants | 85 % of 30, 70 % of 20 control | 90 % (27 of 30), control 90 % (18 of 20) | `signoff --only design,bench,mutants`, ff2afc7 |
+| Coverage | 90 % of lines and branches | 99.5 % lines, 96.4 % branches | `signoff --only coverage`, a56c8bc |
 | Cells | about 51,000 placed | 134,552 synthesized at 192 bytes | runs/synth_first.rst |
 | SLVT share | at most 35 % | 27.8 % of synthesized cells | flow synthesis |
 | Aspect ratio, utilization | 1.3, 46 % | 1.300, 47.8 % after repair (core 194.40 x 252.72 um) | runs/place_first.rst, e876a77 |
@@ -55,8 +56,8 @@ run and the commit that made it.
 - IR drop. The first estimate uses a fixed switching activity, not the
   workload's, and is over the limit.
 - Not yet built: scan stitching with lockup latches, the clock trees, timing
-  repair at both corners, routing, GDS, the hand-off views, coverage, the
-  gate-level and four-state simulations, and the full sign-off run.
+  repair at both corners, routing, GDS, the hand-off views, the gate-level
+  and four-state simulations, and the full sign-off run.
 - Five mutants survive the bench and want better tests: the walker's
   over-limit compare (`ehn_chain_walker.sv` lines 174 and 175), the egress
   look-ahead bit `look_position[4]` and the ingress cut-path length compare
@@ -66,7 +67,8 @@ run and the commit that made it.
   run burst), not proved for every mix of traffic.
 - The map deadline holds for windows up to 216 bytes (specification section
   5.6), narrower than the accepted range of 192 to 320.
-- Open rows stand in `signoff/pending`.
+- `signoff/pending` holds no rows: every check that CI runs passes. The
+  checks that need a routed layout have not been run and are listed above.
 
 ## Tools
 
@@ -82,7 +84,7 @@ files are read where the OpenROAD flow scripts install them (`$FLOW_HOME`).
 
 This runs the reference model's self-check and compares the committed vectors
 with a fresh generation, then `signoff run signoff/vireo_ehn.toml --only
-lock,design,bench,mutants`, the flow through legal placement (it stops on an
+lock,design,bench,coverage,mutants`, the flow through legal placement (it stops on an
 unmatched constraint, an unconstrained endpoint, an illegal macro or an
 unconnected supply), the floorplan check, and `signoff run --early` on the
 placed database.
