@@ -11,7 +11,7 @@ export RTL_FILES       ?= rtl/ehn_pkg.sv $(filter-out rtl/ehn_pkg.sv,$(sort $(wi
 
 PYTHON ?= python3
 
-.PHONY: synth scan floorplan pdn place legalize ir check_floorplan clean_flow \
+.PHONY: synth scan floorplan pdn place legalize ir check_floorplan slvt clean_flow \
         model vectors function early ci
 
 synth:           $(FLOW_BUILD)/synth.v
@@ -22,6 +22,7 @@ place:           $(FLOW_BUILD)/place.odb
 legalize:        $(FLOW_BUILD)/legal.odb
 ir:              $(FLOW_BUILD)/reports/ir.txt
 check_floorplan: $(FLOW_BUILD)/reports/check_floorplan.txt
+slvt:            $(FLOW_BUILD)/reports/slvt.txt
 
 include flow/stages.mk
 
@@ -47,4 +48,4 @@ function:
 early: $(FLOW_BUILD)/legal.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/legal.odb --out build/signoff/early
 
-ci: model function legalize check_floorplan early
+ci: model function legalize check_floorplan slvt early

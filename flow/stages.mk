@@ -61,3 +61,7 @@ $(FLOW_BUILD)/reports/check_floorplan.txt: flow/check_floorplan.tcl flow/common.
 	  (grep -E "^(PASS|FAIL|check_floorplan)" $(LOG)/check_floorplan.log; exit 1)
 	grep -E "^(PASS|FAIL|check_floorplan)" $(LOG)/check_floorplan.log > $@
 	cat $@
+
+# SLVT share of the placed cells
+$(FLOW_BUILD)/reports/slvt.txt: flow/count_slvt.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
+	$(OPENROAD) -log $(LOG)/count_slvt.log flow/count_slvt.tcl > /dev/null

@@ -13,7 +13,7 @@ scripts.
 
 ![Placed block](doc/placement.png)
 
-The picture shows the legal placement of run place_192 (runs/runs.csv): the ten
+The picture shows the legal placement of run place_192c (runs/runs.csv): the ten
 macros in black, parse lanes light blue, egress window orange, gather red,
 rewriter brown, ring node green, and in grey the mapped gates whose names carry
 no unit. It is drawn by `flow/picture.tcl` and `flow/picture.py`.
@@ -37,11 +37,11 @@ run and the commit that made it.
 | Bench runs | all pass | 12 of 12 | `signoff --only design,bench,mutants`, ff2afc7 |
 | Mutants | 85 % of 30, 70 % of 20 control | 90 % (27 of 30), control 90 % (18 of 20) | `signoff --only design,bench,mutants`, ff2afc7 |
 | Coverage | 90 % of lines and branches | 99.5 % lines, 96.4 % branches | `signoff --only coverage`, a56c8bc |
-| Cells | about 51,000 placed | 134,552 synthesized at 192 bytes | runs/synth_first.rst |
-| SLVT share | at most 35 % | 27.8 % of synthesized cells | flow synthesis |
-| Aspect ratio, utilization | 1.3, 46 % | 1.300, 47.8 % after repair (core 194.40 x 252.72 um) | runs/place_first.rst, e876a77 |
-| Setup at SS, placed | within 5 % of 0.833 ns | WNS -793.7 ps, TNS -620 ns | runs/place_first.rst, e876a77 |
-| Static IR drop | at most 2.4 % at workload power | 12.1 % VDD, 14.9 % VSS (estimate, activity 0.2) | runs/place_first.rst, e876a77 |
+| Cells | about 51,000 placed | 134,207 synthesized, 140,730 placed at 192 bytes | runs/place_second.rst, 145d566 |
+| SLVT share | at most 35 % | 27.4 % of placed cells | `flow/count_slvt.tcl`, 145d566 |
+| Aspect ratio, utilization | 1.3, 46 % | 1.300, 48.4 % after repair (core 194.40 x 252.72 um) | runs/place_second.rst, 145d566 |
+| Setup at SS, placed | within 5 % of 0.833 ns | WNS -334.2 ps, TNS -53.5 ns | runs/place_second.rst, 145d566 |
+| Static IR drop | at most 2.4 % at workload power | 7.5 % VDD, 6.2 % VSS (estimate, activity 0.2, 139 mW) | runs/place_second.rst, 145d566 |
 | MBIST | within 4,000 cycles | 1,834 cycles on RTL | bench `test=mbist`, ff2afc7 |
 | Scan | 12 chains within 2 % | not stitched | |
 | Routing, DRC, LVS, timing in every mode | clean | not run | |
@@ -52,9 +52,10 @@ run and the commit that made it.
   times their planned size (runs/synth_first.rst). The planned size in the
   specification is corrected, and the units that an area reduction would
   target are listed there.
-- Timing. Placed slow-corner setup misses the period (runs/place_first.rst).
-- IR drop. The first estimate uses a fixed switching activity, not the
-  workload's, and is over the limit.
+- Timing. Placed slow-corner setup misses the period by 334 ps, in the
+  parse lanes' scanner and walker loops (runs/place_second.rst).
+- IR drop. The estimate uses a fixed switching activity, not the
+  workload's, and is three times the limit.
 - Not yet built: scan stitching with lockup latches, the clock trees, timing
   repair at both corners, routing, GDS, the hand-off views, the gate-level
   and four-state simulations, and the full sign-off run.
