@@ -22,10 +22,11 @@ no unit. It is drawn by `flow/picture.tcl` and `flow/picture.py`.
 
 The block is **not signed off**. The RTL, the reference model and the
 testbench are complete and the bench passes on the RTL. The flow reaches a
-legal placement at full size. The block is 2.6 times the planned cell count,
-placed timing is far from the 0.833 ns period, and the first IR estimate is
-over its limit. Clock tree, scan stitching, routing, GDS and the full sign-off
-have not been run.
+legal placement at full size, and CI's checks (lock, design, bench, coverage,
+mutants, the early sign-off run and the floorplan and SLVT checks) pass. The
+block is 2.8 times the planned cell count, placed setup misses the 0.833 ns
+period by 334 ps, and the IR estimate is three times its limit. Clock trees,
+scan stitching, routing, GDS and the full sign-off have not been run.
 
 The targets and the measured figures are listed below. Each figure names the
 run and the commit that made it.
