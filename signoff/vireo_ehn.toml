@@ -6,9 +6,14 @@ include = "signoff/vireo_ehn.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The database can be taken from an earlier stage while the layout is being
+# built (signoff run ... -D stage=legal --only crossings).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
+odb   = "build/flow/$stage.odb"
 gds   = "build/flow/final.gds"
 
 # ---------------------------------------------------------------------------
@@ -59,3 +64,61 @@ load_ff = 4.0
 [[timing.port]]
 name      = ["trst_n"]
 input_pct = [0, 25]
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tuser[62]", "m_axis_tuser[63]"]
+reason = "reserved bits of the status field, driven 0 (specification section 3.9)"
+
+# ---------------------------------------------------------------------------
+# Crossings (specification section 9.3)
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.core_ready", "u_core_regs.policy_ack", "u_core_regs.reload_req",
+          "u_core_regs.snap_ack", "u_mbist.done", "u_mbist.mbist_active",
+          "u_ring_node.policy_req", "u_ring_node.snap_req", "u_tap.mbist_start"]
+reason = "handshake and status levels, each through a two-stage ehn_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.u_sync.stage_q", "u_ring_reset_core.u_sync.stage_q"]
+reason = "the ring reset pin, asserted asynchronously and released through ehn_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.stage_q", "u_core_reset_ring.u_sync.stage_q"]
+reason = "the core reset pin, asserted asynchronously and released through ehn_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["ring_rst_n", "rst_n"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester controls every reset directly; the tester holds both pins static through capture"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.fail_macro"]
+to     = ["u_tap.dr_shift"]
+reason = "BIST fail bits, held once done is set and read only while the synchronized done is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.snap_counters"]
+to     = ["u_ring_node.snapshot_q"]
+reason = "counter snapshot, held while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.policy_xfer"]
+to     = ["u_core_regs.policy"]
+reason = "policy bits, held in the transfer register while the synchronized request is high"
