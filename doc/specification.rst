@@ -665,8 +665,11 @@ progress stops, and its status is cleared. The ring registers keep their
 values, and ring accesses to core state return ERROR (Vireo-EHN interface,
 section 3.4).
 
-After release, framing continues from the pins, and the remaining beats of a
-packet that started before the release are dropped. The core raises its reload
+Framing follows the pins through the reset, except that an idle cycle while
+``core_rst_n`` is low ends the packet being framed, so the framing state is
+known after any reset in which ``s_axis_tvalid`` is low for a cycle. After
+release, the remaining beats of a packet that started before the release are
+dropped. The core raises its reload
 request, and the ingress stays closed until the core has loaded its policy copy
 from the ring registers. It then opens at the next packet start. If the ring is
 in reset, the reload waits for it and the ingress stays closed. When the ring

@@ -81,8 +81,9 @@ module ehn_ingress
   // Framing at the pins
   // -------------------------------------------------------------------------
 
-  // Framing follows the bus through core reset as well, so these flops
-  // take no reset.
+  // Framing follows the bus through core reset as well. While the core is
+  // in reset an idle cycle ends the current packet, so the framing state is
+  // known by the end of any reset that holds tvalid low for a cycle.
   logic in_packet;
   logic idle_once;
   logic start_last;
@@ -98,6 +99,9 @@ module ehn_ingress
     start_last <= packet_start;
     if (s_axis_tvalid) begin
       in_packet <= !s_axis_tlast;
+      idle_once <= 1'b0;
+    end else if (!core_rst_n) begin
+      in_packet <= 1'b0;
       idle_once <= 1'b0;
     end else begin
       in_packet <= in_packet && !idle_once;
