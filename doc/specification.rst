@@ -1170,23 +1170,113 @@ selects cross them on M5 to M7.
 10.4  Power grid and bumps
 --------------------------
 
-The grid uses M1 and M2 rails and straps up to M7 inside the block, and it is
-dense over the macros to feed their M4 supply stripes. M8 and M9 carry the grid
-from the bumps. The bumps form one array of 50 um pitch with VDD and VSS
-alternating along each row and each column, so each rail's bumps are 100 um
-apart along a row and the rows are 50 um apart. About twelve bumps fall on the
-block, six for each rail. This holds unless the chip's bump map says
-otherwise. The block is placed on the array so that one bump column, with
-bumps of both rails along it, runs over the channel between the macro columns.
-The IR sources are the M9 strap areas under each bump.
+The bumps form one array of 50 um pitch with VDD and VSS alternating along each
+row and each column, so each rail's bumps are 100 um apart along a row and the
+rows are 50 um apart. This holds unless the chip's bump map says otherwise. The
+block is placed on the array so that one bump column, with bumps of both rails
+along it, runs over the channel between the macro columns, and the rows lie
+25 um off the die's horizontal centre line. On the outline of section 10.1,
+three columns and six rows fall on the block, nine bumps for each rail. Each
+bump feeds its rail's M9 straps under its 16 um pad, at every crossing with the
+rail's M8 straps there.
+
+The grid runs from M1 and M2 rails on every cell row to M8 and M9 straps under
+the bumps. Its straps are listed below. Widths and pitches are in um, the pitch
+is that of one rail, and the share counts the signal tracks that the straps of
+both rails take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 14 38
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Share of tracks
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 7 percent
+   * - M6
+     - horizontal
+     - 0.416
+     - 5.4
+     - 19 percent
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - 24 percent
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.0
+     - no signals
+   * - M9
+     - vertical
+     - 2.0
+     - 6.0
+     - no signals
+   * - M5 over macros
+     - vertical
+     - 0.216
+     - 1.08
+     - macro area only
+
+M8 and M9 straps are 2 um wide, the kit's maximum, at the 1 um spacing that
+this width needs. A VDD and a VSS strap on M9 sit 1.5 um either side of the
+centre bump column. Via stacks join the M2 rails to every M5 strap, and each
+layer to the next at every crossing. The vias from M6 to M7 and from M8 to M9
+use cut pitches of 0.078 um and 0.114 um to meet the cut spacing rules. Over
+the macros, the M5 straps cross each of the macro's M4 supply stripes seven or
+eight times and join the M6 straps above.
 
 The static drop must stay within 3 percent of the supply at 1.25 times the
 workload power. Drop is linear in current, so the limit is 2.4 percent at the
 workload power, which is back-to-back packets with eight headers each needing
-reorder. The drop is estimated with the real bump positions at the first
-placement, before the outline is frozen, and the macros are spread into more
-columns if it fails. The history, the bank, the lane buffers and the result
-table are clock gated to keep the power down.
+reorder. The drop is estimated at the first placement with the workload's
+activity (section 11.3) and the real bump positions, and the macros are spread
+into more columns if it fails. The estimate writes the feed points of every
+bump as the sources of the sign-off drop check, from the straps of the
+database it reads, so they are written again whenever the outline or the grid
+changes.
+
+The estimate at the first placement (75 mW) is compared below with the first
+grid, which had 0.288 um M6 straps, M7 straps at 10.8 um, and 1.6 um M8 and M9
+straps at 8 um. All figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - First grid
+     - 3.69 percent
+     - 3.35 percent
+     - 2.4 percent
+   * - Grid of this section
+     - 1.61 percent
+     - 1.89 percent
+     - 2.4 percent
+
+Drop scales with current, so this grid holds VSS, the worse rail, to the
+limit up to about 95 mW. That leaves about 20 mW for the clock tree and the
+repair still to come. The worst drop in both grids is at the macros of the
+centre rows, where
+3 mW flows down through M6 and M7 into 234 um2. Without the macros' power the
+first grid still dropped 2.6 percent, so the logic alone needed the stronger
+grid too. The history, the bank, the lane buffers and the result table are
+clock gated to keep the power down.
 
 10.5  Routing
 -------------
@@ -1333,9 +1423,35 @@ well. SLVT cells are held to 35 percent of all cells.
 11.3  Power
 -----------
 
-The power density is estimated at 3 W/mm2 over the block, about 93 mW on the
-outline of section 10.1, and at 7 W/mm2 over the macro columns. Each macro is
-taken at 3 mW (estimate). These figures rest on the typical-only macro model.
+The workload run of the testbench gives the switching activity of every
+register, port, clock gate and macro pin on the RTL, about 5 percent of the
+placed pins, and the activity of the logic between them is propagated from
+these. With the parasitics of the first placement and ideal clocks at SS,
+0.63 V and 100 C, the power is as listed below. The clock tree is not yet
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Power
+     - Density
+   * - Registers
+     - 17 mW
+     - 
+   * - Combinational logic
+     - 28 mW
+     - 
+   * - Macros, 3 mW each (estimate)
+     - 30 mW
+     - 12.8 W/mm2 over a macro
+   * - Total
+     - 75 mW
+     - 1.5 W/mm2 over the block
+
+The macro's own model, which is typical-only, gives 6.6 mW for each macro at
+the workload's activity, so the 3 mW figure rests on the macro estimate alone.
 
 11.4  Test time
 ---------------

@@ -44,6 +44,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4
 detailed_placement
 check_placement -verbose
 
+# Repair buffers are added after the grid, so their supply pins are joined
+# to VDD and VSS here.
+global_connect
+
 write_db $build/legal.odb
 
 # ---------------------------------------------------------------------------

@@ -49,8 +49,14 @@ $(FLOW_BUILD)/legal.odb: flow/legalize.tcl flow/common.tcl $(FLOW_BUILD)/place.o
 	/usr/bin/time -f "legalize %e s" $(OPENROAD) -log $(LOG)/legalize.log flow/legalize.tcl > /dev/null
 	$(PYTHON) flow/check_log.py $(LOG)/legalize.log $(FLOW_BUILD)/reports/legal_check_setup.txt
 
+# Workload activity from the RTL bench, named by the netlist's registers
+$(FLOW_BUILD)/workload.vcd: flow/activity.py design.json $(RTL_FILES) tb/vireo_ehn_tb.sv \
+                            models/fakeregfile_64x64.sv $(wildcard tests/cases/workload.*) $(FLOW_BUILD)/synth.v
+	/usr/bin/time -f "activity %e s" $(PYTHON) flow/activity.py > $(LOG)/activity.log
+	cat $(LOG)/activity.log
+
 # Static IR estimate at the first placement
-$(FLOW_BUILD)/reports/ir.txt: flow/ir.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
+$(FLOW_BUILD)/reports/ir.txt: flow/ir.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb $(FLOW_BUILD)/workload.vcd
 	/usr/bin/time -f "ir %e s" $(OPENROAD) -log $(LOG)/ir.log flow/ir.tcl > /dev/null
 	grep -E "^ir:|Net |Supply voltage|Worstcase voltage|Average|Worstcase IR|Percentage drop|Total power" $(LOG)/ir.log > $@
 	cat $@
