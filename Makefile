@@ -25,6 +25,8 @@ check_floorplan: $(FLOW_BUILD)/reports/check_floorplan.txt
 slvt:            $(FLOW_BUILD)/reports/slvt.txt
 
 include flow/stages.mk
+include flow/back.mk
+include flow/route.mk
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
@@ -49,3 +51,30 @@ early: $(FLOW_BUILD)/legal.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/legal.odb --out build/signoff/early
 
 ci: model function legalize check_floorplan slvt early
+
+# ---------------------------------------------------------------------------
+# Netlist simulations
+# ---------------------------------------------------------------------------
+
+SIM_NETLIST  ?= $(FLOW_BUILD)/synth.v
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_CHAINS  ?= $(FLOW_BUILD)/reports/scan_chains.json
+SCAN_CASE    := tests/cases/scan_pair.v --top scan_pair --expect-chains 2 \
+                --source rtl/ehn_tap.sv --source rtl/ehn_sync.sv
+
+.PHONY: four_state gate_bench scan_shift scan_case
+
+four_state: $(SIM_NETLIST)
+	$(PYTHON) sim/four_state.py $(SIM_NETLIST)
+
+gate_bench: $(SIM_NETLIST)
+	$(PYTHON) sim/gate_bench.py $(SIM_NETLIST)
+
+scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) sim/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+# The small two-chain case passes, and the same case with two cells listed
+# out of order must fail.
+scan_case:
+	$(PYTHON) sim/scan_shift.py $(SCAN_CASE) --chains tests/cases/scan_pair.json --work build/sim/scan_pair
+	! $(PYTHON) sim/scan_shift.py $(SCAN_CASE) --chains tests/cases/scan_pair_swapped.json --work build/sim/scan_pair_swapped

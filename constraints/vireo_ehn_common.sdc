@@ -142,4 +142,15 @@ if {!$scan_shift} {
   set_false_path -hold -from $policy_held -to [get_clocks clk]
   set_max_delay $crossing_bound -ignore_clock_latency -from $counters_held -to [get_clocks ring_clk]
   set_false_path -hold -from $counters_held -to [get_clocks ring_clk]
+
+  # A scan lockup latch drives the SI pin of the first flop of the next
+  # clock domain. The SI setup check does not depend on SE, so outside shift
+  # the timer pairs the latch's clk edge with a ring_clk edge 1.5 ps later.
+  # The path carries no data there and is bounded like the other crossings.
+  # The latches exist only once the chains are stitched.
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups]} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from $lockups
+    set_false_path -hold -from $lockups
+  }
 }

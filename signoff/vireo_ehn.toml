@@ -122,3 +122,18 @@ scheme = "qualified"
 from   = ["u_ring_node.policy_xfer"]
 to     = ["u_core_regs.policy"]
 reason = "policy bits, held in the transfer register while the synchronized request is high"
+
+# ---------------------------------------------------------------------------
+# Scan (specification section 8.3)
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after placement, so scan_in and scan_out are rewired in the layout"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a chain passes between clk and ring_clk"

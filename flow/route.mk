@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------------
+# route.mk    Routing, filler, GDS and hand-off views
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: groute route final gds handoff signoff
+
+groute: $(FLOW_BUILD)/groute.odb
+route:  $(FLOW_BUILD)/route.odb
+final:  $(FLOW_BUILD)/final.odb
+gds:    $(FLOW_BUILD)/final.gds
+
+# Global routing with repair at both corners
+$(FLOW_BUILD)/groute.odb: flow/groute.tcl flow/common.tcl $(FLOW_BUILD)/repair.odb
+	/usr/bin/time -f "groute %e s" $(OPENROAD) -log $(LOG)/groute.log flow/groute.tcl > /dev/null
+	$(PYTHON) flow/check_log.py $(LOG)/groute.log $(FLOW_BUILD)/reports/groute_check_setup.txt
+	@overflow=$$(grep -A12 "GRT-0096" $(LOG)/groute.log | awk '/^Total/ { value = $$NF } END { print value }'); \
+	  if [ -z "$$overflow" ]; then echo "groute: no congestion report in the log"; exit 1; fi; \
+	  if [ "$$overflow" != "0" ]; then echo "groute: overflow $$overflow"; exit 1; fi; \
+	  echo "groute: no overflow"
+
+# Detailed routing
+$(FLOW_BUILD)/route.odb: flow/droute.tcl flow/common.tcl $(FLOW_BUILD)/groute.odb
+	/usr/bin/time -f "droute %e s" $(OPENROAD) -log $(LOG)/droute.log flow/droute.tcl > /dev/null
+	grep -E "^droute:" $(LOG)/droute.log
+
+# Filler cells and final database, DEF and netlist
+$(FLOW_BUILD)/final.odb: flow/finish.tcl flow/common.tcl $(FLOW_BUILD)/route.odb
+	/usr/bin/time -f "finish %e s" $(OPENROAD) -log $(LOG)/finish.log flow/finish.tcl > /dev/null
+
+$(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
+
+# GDS from the final DEF and the cell layouts. The delay-line macro has no
+# layout in the kit, so its cell is allowed to stay empty.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	cp $(TECH_LEF) $(FLOW_BUILD)/klayout_tech.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt \
+	  --lef-files $(FLOW_BUILD)/klayout_tech.lef $(CELL_LEFS) \
+	  --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz \
+	  -rd design_name=vireo_ehn \
+	  -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/gds.log 2>&1 || (tail -20 $(LOG)/gds.log; exit 1)
+
+# ---------------------------------------------------------------------------
+# Hand-off views: LEF, Liberty, SPEF and SDC of every mode, for each corner
+# ---------------------------------------------------------------------------
+
+HANDOFF_CORNERS := slow fast
+
+$(FLOW_BUILD)/handoff/vireo_ehn_%.lib: flow/handoff.tcl flow/common.tcl $(FLOW_BUILD)/final.odb
+	HANDOFF_CORNER=$* $(OPENROAD) -log $(LOG)/handoff_$*.log flow/handoff.tcl > /dev/null
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/handoff/vireo_ehn_$(corner).lib) $(FLOW_BUILD)/final.gds
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/handoff/
+	ls -l $(FLOW_BUILD)/handoff
+
+# ---------------------------------------------------------------------------
+# Full sign-off and the project's own checks on the final netlist
+# ---------------------------------------------------------------------------
+
+# Every check runs even when an earlier one fails, and the target fails if
+# any did. SIGNOFF OPEN (every miss listed in signoff/pending) exits 0.
+signoff: $(FLOW_BUILD)/final.gds handoff
+	@mkdir -p build/signoff; status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full > build/signoff/full.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" build/signoff/full.log; \
+	$(MAKE) four_state gate_bench SIM_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) check_floorplan slvt check_scan || status=1; \
+	exit $$status
