@@ -405,7 +405,7 @@ cycle at whose end the packet's lane result is complete.
    * - t_b + 1
      - ``ehn_ingress``
      - input register, framing, delay-line write data
-   * - t0 + 1 to min(t0 + 14, t_w + 6)
+   * - t0 + 1 to t_l
      - ``ehn_parse_lane`` with ``ehn_chain_walker`` and
        ``ehn_option_scanner``
      - captures the head window and walks and scans it at four words a cycle
@@ -450,8 +450,9 @@ cycle at whose end the packet's lane result is complete.
      - output beat k on ``m_axis``
 
 The parse side must finish within the deadlines of this table. A lane's result
-is complete at the end of cycle t_l = min(t0 + 14, t_w + 6), and the lane is
-free in the next cycle. The map of every accepted packet, passed or not, is
+is complete at the end of cycle t_l, no later than min(t0 + 11, t_w + 7) at
+192 bytes (section 5.6), and the lane is free in the next cycle. The map of
+every accepted packet, passed or not, is
 pushed in packet order by the end of t0 + 17. A map that waits for no earlier
 packet is pushed at the end of t_l + 4, so t_l must not come after t0 + 13
 (section 5.6). A packet that takes no lane (an early start) is held eight
@@ -540,20 +541,40 @@ proved free of overflow.
 
 Packets are given to the parse lanes in turn. A lane captures its packet's
 extension words as they arrive and walks them in chunks of four words, one
-chunk a cycle. The lane is released when its result leaves for the order
-checker. With back-to-back head beats that is at the end of cycle t_w + B,
-where B = ``HEAD_WORDS`` / 4 - ``HEAD_BEATS`` + 4, which is 8 at 256 bytes.
-The number of lanes follows from the lane-reuse rule, which is checked at
-elaboration.
+chunk a cycle. Each chunk passes through the four stages below, and a new
+chunk can enter every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work on chunk c, fetched in cycle f
+   * - f
+     - chunk taken from the beat register or the word store
+   * - f + 1
+     - walker decodes the header fields of the four words, scanner finds the
+       option jumps of each word
+   * - f + 2
+     - walker steps through the chunk, scanner joins the word tables into
+       two tables of word pairs
+   * - f + 3
+     - scanner follows the options through the chunk and closes the headers
+       that end in it
+
+The lane is released when its result leaves for the order checker. With
+back-to-back head beats that is at the end of cycle t_w + B, where
+B = ``HEAD_WORDS`` / 4 - ``HEAD_BEATS`` + 5, which is 8 at 192 bytes and 9 at
+256 bytes. The number of lanes follows from the lane-reuse rule, which is
+checked at elaboration.
 
 The worst legal sequence is a packet whose last beat is its last head beat,
 followed by packets that start every two cycles. The packet that next uses the
 same lane is ``LANES`` packets later, so it arrives no earlier than
 t_w + 1 + 2 (``LANES`` - 1) and is checked against the lane one cycle later.
 It must find the lane released with one cycle to spare, which gives
-2 (``LANES`` - 1) >= B. With B = 8, ``LANES`` is 5, and at 192 bytes B is 7
-and ``LANES`` is 5 as well. If the four-word walk cannot meet timing, a slower
-walk has a larger B, and the same rule gives its lane count.
+2 (``LANES`` - 1) >= B. At 192 bytes B is 8 and ``LANES`` is 5, with no cycle
+left over. At 256 bytes B would be 9 and ``LANES`` 6.
 
 A lane-busy assertion fails if a packet of legal traffic finds its lane busy.
 
@@ -588,9 +609,13 @@ The sizes below follow from ``WINDOW_BYTES``, with the values at the planned
    * - Read age
      - 27 - ``HIST_DEPTH``
      - 17
+   * - B
+     - ``HEAD_WORDS`` / 4 - ``HEAD_BEATS`` + 5, lane cycles after the last
+       head beat (section 5.5)
+     - 9
    * - ``LANES``
      - smallest value with 2 (``LANES`` - 1) >= B (section 5.5)
-     - 5
+     - 6
 
 Head beat j of a packet arrives no later than t0 + 2j, because at most one idle
 cycle separates two beats. The bank copy therefore reaches back to
@@ -599,19 +624,22 @@ reaches back to h[2 ``MAX_OFFSET``]. Both fit in 2 ``HEAD_BEATS`` entries except
 at 200, 208 and 216 bytes, where ``MAX_OFFSET`` equals ``HEAD_BEATS`` and one
 more entry is needed. At 192 bytes the history is 8 deep and the read age 19,
 and at 200 to 216 bytes they are 9 and 18.
-The lane deadlines of section 5.1 stay as they are for every window up to 256
-bytes, but the map deadline holds only up to 216 bytes. There the last head
-beat arrives no later than t0 + 6, so t_l is at most t0 + 12 and the map is
-pushed by the end of t0 + 16. From 224 bytes the last head beat can arrive at
-t0 + 8, t_l can be t0 + 14, and the map would be pushed one cycle after its
-deadline.
+
+The same arrival bound sets the lane finish. Chunk c is fetched no later than
+t0 + c + 1, because chunk 1 is fetched in t0 + 1 and chunks 2j and 2j + 1 of
+head beat j can be fetched by t0 + 2j + 1 and t0 + 2j + 2. The last chunk,
+c = ``HEAD_WORDS`` / 4, is scanned three cycles after its fetch, so t_l is at
+most t0 + ``HEAD_WORDS`` / 4 + 4. This is t0 + 11 at 192 bytes and t0 + 13 at 256
+bytes, so the map deadline of section 5.1 holds for every window up to 256
+bytes. The elaboration check rejects a window whose lane could finish after
+t0 + 13. With back-to-back head beats the fetch takes one chunk a cycle, and
+t_l is at most t_w + B - 1.
 
 Above 256 bytes the fixed latency no longer holds. At 264 to 280 bytes the tail
 needs h[10], which would take the rotation register into the history, and from
-288 bytes the last head beat can arrive at t0 + 10, so a lane would finish at
-t0 + 16, after the lane deadline. ``WINDOW_BYTES`` is therefore set within 192
-to 256 bytes, and the elaboration check rejects any other value or one that is
-not a multiple of 8.
+280 bytes a lane could finish at t0 + 14, after the lane deadline.
+``WINDOW_BYTES`` is therefore set within 192 to 256 bytes, and the elaboration
+check rejects any other value or one that is not a multiple of 8.
 
 6  Resets
 =========

@@ -29,7 +29,8 @@ pin_access
 global_route \
   -congestion_iterations 30 \
   -congestion_report_file $reports/groute_congestion.rpt \
-  -allow_congestion
+  -allow_congestion \
+  -verbose
 write_db $build/groute_raw.odb
 
 # ---------------------------------------------------------------------------
@@ -43,14 +44,14 @@ report_worst_slack -min >> $reports/groute_summary.txt
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+global_route -end_incremental -verbose -congestion_report_file $reports/groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 6
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+global_route -end_incremental -verbose -congestion_report_file $reports/groute_congestion_timing.rpt
 
 write_db $build/groute.odb
 

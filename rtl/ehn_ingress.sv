@@ -56,7 +56,6 @@ module ehn_ingress
 
   localparam int WINDOW_LIMIT = 8 * FIXED_WORDS + WINDOW_BYTES;
   localparam int BUSY_CYCLES  = lane_busy_cycles(WINDOW_BYTES);
-  localparam int CHUNKS       = head_words(WINDOW_BYTES) / 4;
 
   // -------------------------------------------------------------------------
   // Elaboration checks
@@ -66,14 +65,14 @@ module ehn_ingress
     $fatal(1, "WINDOW_BYTES must be a multiple of 8 in 192..320");
   end
 
-  // The last chunk is walked two cycles after its fetch, no later than
+  // The last chunk is scanned three cycles after its fetch, no later than
   // t0 + LANE_DEADLINE, and a lane is reused 2 * LANES cycles after the
   // previous packet on it in the worst legal sequence.
   if (2 * (LANES - 1) < BUSY_CYCLES) begin : g_lane_reuse
     $fatal(1, "LANES too small for the lane-reuse rule at this WINDOW_BYTES");
   end
 
-  if (CHUNKS + 3 > LANE_DEADLINE) begin : g_lane_deadline
+  if (lane_finish(WINDOW_BYTES) > LANE_DEADLINE) begin : g_lane_deadline
     $fatal(1, "head window too long for the lane deadline");
   end
 

@@ -43,22 +43,30 @@ module ehn_parse_lane
   localparam int CHUNKS     = HEAD_WORDS / 4;
 
   // -------------------------------------------------------------------------
-  // Head beat store
+  // Head word store
   // -------------------------------------------------------------------------
 
-  logic [HEAD_BEATS-1:0][7:0][63:0] head_store;
+  // Chunks 1 and 2 always come from the beat register: chunk 1 at the lane
+  // start, and chunk 2 because the fetch reaches it no later than beat 1
+  // reaches the beat register. The store therefore holds packet words 12 to
+  // HEAD_WORDS - 1 only.
+  localparam int STORE_FIRST = 12;
 
-  for (genvar j = 0; j < HEAD_BEATS; j++) begin : g_store
-    logic             store_gclk;
-    logic [7:0][63:0] store_beat;
+  logic [HEAD_BEATS-1:1]                  store_gclk;
+  logic [HEAD_WORDS-1:STORE_FIRST][63:0] head_word;
 
-    ehn_clock_gate u_cg_store (.clk(clk), .enable(lane_beat && beat_index == 4'(j)), .scan_en(scan_en), .gclk(store_gclk));
+  for (genvar j = 1; j < HEAD_BEATS; j++) begin : g_store
+    ehn_clock_gate u_cg_store (.clk(clk), .enable(lane_beat && beat_index == 4'(j)), .scan_en(scan_en), .gclk(store_gclk[j]));
+  end
 
-    always_ff @(posedge store_gclk) begin
-      store_beat <= beat_data;
+  for (genvar w = STORE_FIRST; w < HEAD_WORDS; w++) begin : g_word
+    logic [63:0] stored;
+
+    always_ff @(posedge store_gclk[w/8]) begin
+      stored <= beat_data[64*(w%8)+:64];
     end
 
-    assign head_store[j] = store_beat;
+    assign head_word[w] = stored;
   end
 
   // -------------------------------------------------------------------------
@@ -66,6 +74,7 @@ module ehn_parse_lane
   // -------------------------------------------------------------------------
 
   logic       active;
+  logic       lane_idle;
   logic [3:0] beats_stored;
   logic       ended;
   logic       packet_short;
@@ -104,12 +113,35 @@ module ehn_parse_lane
 
   assign lane_busy = active;
 
+  // An inverse copy of active drives the wide fetch select and the start
+  // captures, so the busy flag keeps a light load on the release path. The
+  // walker and scanner keep copies of their own that go idle a cycle after
+  // the release, which is no later than the next start on the lane, because
+  // the ingress starts a lane only when it was free in the cycle before.
+  logic release_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      release_seen <= 1'b0;
+      lane_idle    <= 1'b1;
+    end else begin
+      release_seen <= lane_release;
+      if (lane_start) begin
+        lane_idle <= 1'b0;
+      end else if (lane_release) begin
+        lane_idle <= 1'b1;
+      end
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Fixed header fields
   // -------------------------------------------------------------------------
 
+  // An idle lane takes the fields from the beat register in every cycle,
+  // so it holds those of its first beat once it starts.
   always_ff @(posedge clk) begin
-    if (lane_start) begin
+    if (lane_idle) begin
       result_fixed_nh <= beat_data[55:48];
       result_plen     <= {beat_data[39:32], beat_data[47:40]};
       result_policy   <= start_policy;
@@ -122,41 +154,43 @@ module ehn_parse_lane
 
   // Chunk c holds packet words 4c to 4c+3. The first chunk of a beat is
   // taken from the beat register in its arrival cycle, a cycle before the
-  // store holds it.
+  // store holds it. The chunk to fetch is kept in a binary and a one-hot
+  // register, and an idle lane points at chunk 1 and selects the beat
+  // register, so the word select starts from flops and never waits for the
+  // lane start. Before the packet end a beat whose index matches the chunk
+  // is always this packet's own, because its earlier beats are stored and
+  // its later ones have not come.
   logic [3:0]       fetch_chunk;
-  logic [3:0]       current_chunk;
-  logic [3:0]       current_stored;
-  logic             current_ended;
+  logic [CHUNKS:1]  fetch_select;
   logic [3:0]       fetch_beat;
+  logic             fetch_stored;
+  logic             fetch_open;
+  logic             fetch_match;
   logic             fetch_bypass;
   logic             fetch_go;
+  logic [3:0][63:0] store_word;
   logic [3:0][63:0] fetch_word;
   logic             chunk_valid;
   logic [3:0]       chunk_index;
   logic [3:0][63:0] chunk_data;
   logic             chunk_gclk;
 
-  assign current_chunk  = lane_start ? 4'd1 : fetch_chunk;
-  assign current_stored = lane_start ? 4'd0 : beats_stored;
-  assign current_ended  = lane_start ? 1'b0 : ended;
-  assign fetch_beat     = current_chunk >> 1;
-  assign fetch_bypass   = lane_beat && beat_index == fetch_beat;
-  assign fetch_go       = (lane_start || (active && !result_done)) &&
-                          current_chunk <= 4'(CHUNKS) &&
-                          (current_stored > fetch_beat || fetch_bypass || current_ended);
+  assign fetch_beat   = fetch_chunk >> 1;
+  assign fetch_stored = beats_stored > fetch_beat || ended;
+  assign fetch_open   = active && !result_done && fetch_select != '0;
+  assign fetch_match  = beat_index == fetch_beat;
+  assign fetch_bypass = lane_idle || (!ended && fetch_match);
+  assign fetch_go     = lane_start || (fetch_open && (fetch_stored || (lane_beat && fetch_match)));
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      fetch_word[k] = '0;
-      if (fetch_bypass) begin
-        fetch_word[k] = bypass_chunk[64*k+:64];
-      end else begin
-        for (int c = 1; c <= CHUNKS; c++) begin
-          if (current_chunk == 4'(c) && 4 * c + k > FIXED_WORDS - 1 && 4 * c + k < HEAD_WORDS) begin
-            fetch_word[k] = head_store[(4*c+k)/8][(4*c+k)%8];
-          end
+      store_word[k] = '0;
+      for (int c = STORE_FIRST / 4; c <= CHUNKS; c++) begin
+        if (4 * c + k < HEAD_WORDS) begin
+          store_word[k] = store_word[k] | ({64{fetch_select[c]}} & head_word[4*c+k]);
         end
       end
+      fetch_word[k] = fetch_bypass ? bypass_chunk[64*k+:64] : store_word[k];
     end
   end
 
@@ -164,19 +198,22 @@ module ehn_parse_lane
 
   always_ff @(posedge chunk_gclk) begin
     chunk_data  <= fetch_word;
-    chunk_index <= current_chunk;
+    chunk_index <= fetch_chunk;
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      fetch_chunk <= 4'd1;
-      chunk_valid <= 1'b0;
+      fetch_chunk  <= 4'd1;
+      fetch_select <= (CHUNKS)'(1);
+      chunk_valid  <= 1'b0;
     end else begin
       chunk_valid <= fetch_go;
       if (fetch_go) begin
-        fetch_chunk <= current_chunk + 4'd1;
-      end else if (lane_start) begin
-        fetch_chunk <= 4'd1;
+        fetch_chunk  <= fetch_chunk + 4'd1;
+        fetch_select <= fetch_select << 1;
+      end else if (lane_idle) begin
+        fetch_chunk  <= 4'd1;
+        fetch_select <= (CHUNKS)'(1);
       end
     end
   end
@@ -186,7 +223,6 @@ module ehn_parse_lane
   // -------------------------------------------------------------------------
 
   logic [3:0][31:0] chunk_head;
-  logic [3:0][31:0] fetch_head;
   logic [3:0]       bound;
   logic [3:0]       bound_scan;
   logic [3:0][2:0]  bound_index;
@@ -197,7 +233,6 @@ module ehn_parse_lane
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       chunk_head[k] = chunk_data[k][31:0];
-      fetch_head[k] = fetch_word[k][31:0];
     end
   end
 
@@ -207,8 +242,8 @@ module ehn_parse_lane
     .clk              (clk),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
-    .active           (active),
     .start            (lane_start),
+    .release_lane     (release_seen),
     .start_nh         (beat_data[55:48]),
     .start_version_ok (beat_data[7:4] == 4'd6),
     .start_plen       ({beat_data[39:32], beat_data[47:40]}),
@@ -216,9 +251,6 @@ module ehn_parse_lane
     .event_words      (end_words),
     .ended            (ended),
     .end_short        (packet_short),
-    .fetch_go         (fetch_go),
-    .fetch_chunk      (current_chunk),
-    .fetch_head       (fetch_head),
     .chunk_valid      (chunk_valid),
     .chunk_index      (chunk_index),
     .chunk_head       (chunk_head),
@@ -240,7 +272,8 @@ module ehn_parse_lane
     .clk         (clk),
     .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
-    .start       (lane_start),
+    .start        (lane_start),
+    .release_lane (release_seen),
     .chunk_valid (chunk_valid),
     .chunk_data  (chunk_data),
     .bound       (bound),

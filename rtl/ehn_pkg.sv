@@ -12,9 +12,11 @@ package ehn_pkg;
   localparam int WORD_INDEX_W = 6;
 
   // Latency budget
-  localparam int LATENCY      = 32;
-  localparam int MAP_DEADLINE = 17;
-  localparam int LANE_DEADLINE = 14;
+  // A map that waits for no earlier packet is pushed four cycles after its
+  // lane result, so the lane must finish by t0 + MAP_DEADLINE - 4.
+  localparam int LATENCY       = 32;
+  localparam int MAP_DEADLINE  = 17;
+  localparam int LANE_DEADLINE = MAP_DEADLINE - 4;
 
   // Next-header values
   localparam logic [7:0] NH_HBH  = 8'd0;
@@ -79,15 +81,23 @@ package ehn_pkg;
   endfunction
 
   // Lane count: the lane-reuse rule
-  // A lane walks its head window in chunks of four words, one chunk a
-  // cycle, and is released when its result leaves for the order checker.
-  // With back-to-back head beats the release falls at the end of cycle
+  // A lane fetches its head window in chunks of four words, one chunk a
+  // cycle, and the last chunk is scanned three cycles after its fetch. The
+  // lane is released when its result leaves for the order checker. With
+  // back-to-back head beats the release falls at the end of cycle
   // t_w + lane_busy_cycles, t_w being the last head beat. The packet that
   // next uses the lane arrives at least 1 + 2 * (LANES - 1) cycles after
   // t_w, is checked against the lane one cycle later, and must find it
   // released with one cycle to spare.
   function automatic int lane_busy_cycles(input int window_bytes);
-    return head_words(window_bytes) / 4 - head_beats(window_bytes) + 4;
+    return head_words(window_bytes) / 4 - head_beats(window_bytes) + 5;
+  endfunction
+
+  // Latest lane finish after t0: the last chunk is fetched by t0 + chunks + 1
+  // when every head beat comes after one idle cycle, and scanned three
+  // cycles later.
+  function automatic int lane_finish(input int window_bytes);
+    return head_words(window_bytes) / 4 + 4;
   endfunction
 
   function automatic int lanes_for(input int window_bytes);
