@@ -87,7 +87,9 @@ The findings of the plan review are listed below.
        payload as a fixed header.
      - Serious
      - Framing is tracked during reset too, and the beats of a packet that
-       started before the release are dropped. While ``rst_n`` is asserted no
+       started before the release are dropped. An idle cycle during the reset
+       ends the framed packet, and its remaining beats then form a packet
+       that starts before the reload completes, which is dropped whole. While ``rst_n`` is asserted no
        beat is accepted and ``m_axis_tvalid`` is low, so a leaving packet ends
        without ``tlast``.
      - reset_core (released in each beat of a packet, a packet in the first

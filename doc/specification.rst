@@ -1413,6 +1413,13 @@ area reduction: scanner tables built once in the ingress rather than in every
 lane, a map queue of eight entries for legal traffic, and a narrower lane word
 store. The design is neither padded nor cut to meet a count.
 
+The pipelined parse lane of section 5.5 adds the word-pair tables of the
+option scanner and the registers of the new stages, and drops the store of
+beat 0 and the lower half of beat 1, which are always read from the beat
+register. A lane grows from about 12,900 to 15,400 cells, and the block
+synthesizes to about 146,000 cells, 4 percent under the ceiling of 1.5 times
+the size setting that sign-off applies.
+
 11.2  Timing margins
 --------------------
 
