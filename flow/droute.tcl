@@ -8,9 +8,8 @@ read_db $build/groute.odb
 
 # The router's layer range matches the global route. M1 is reached only
 # through pin access, and M8 and M9 carry the grid alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -via_in_pin_bottom_layer M1 \
   -via_in_pin_top_layer M1 \
   -droute_end_iter 64 \
