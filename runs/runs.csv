@@ -6,3 +6,4 @@ place_192,2026-12-22,e876a77,192,legal placement with repair_design,134552,-793.
 place_192b,2026-12-22,ff2afc7,192,legal placement with repair_design,134289,-712.8,-671.8,40.3,,,49130,5.06,place_second.rst
 place_192c,2026-12-23,145d566,192,legal placement with repair_design and setup repair,134207,-334.2,-53.5,31.2,,,49130,7.50,place_second.rst
 groute_trial_b,2026-12-23,8d5be0a,192,global route on legal placement (no clock tree),140730,-317.5,-73.2,,34,,49130,,groute_trial.rst
+place_192d,2026-12-23,160be74,192,legal placement with repair_design and setup repair,146376,2.7,0.0,33.5,,,52501,1.88,place_third.rst
