@@ -7,3 +7,4 @@ place_192b,2026-12-22,ff2afc7,192,legal placement with repair_design,134289,-712
 place_192c,2026-12-23,145d566,192,legal placement with repair_design and setup repair,134207,-334.2,-53.5,31.2,,,49130,7.50,place_second.rst
 groute_trial_b,2026-12-23,8d5be0a,192,global route on legal placement (no clock tree),140730,-317.5,-73.2,,34,,49130,,groute_trial.rst
 place_192d,2026-12-23,160be74,192,legal placement with repair_design and setup repair,146376,2.7,0.0,33.5,,,52501,1.88,place_third.rst
+back_first,2026-12-23,eb9c204 on 8d5be0a placement,192,scan stitch clock tree and two-corner repair; global route,172576,-312.4,-97.1,-55.7,0,,49130,,back_first.rst

@@ -13,7 +13,7 @@ scripts.
 
 ![Placed block](doc/placement.png)
 
-The picture shows the legal placement of run place_192c (runs/runs.csv): the ten
+The picture shows the legal placement of run place_192d (runs/runs.csv): the ten
 macros in black, parse lanes light blue, egress window orange, gather red,
 rewriter brown, ring node green, and in grey the mapped gates whose names carry
 no unit. It is drawn by `flow/picture.tcl` and `flow/picture.py`.
@@ -21,54 +21,62 @@ no unit. It is drawn by `flow/picture.tcl` and `flow/picture.py`.
 ## Status
 
 The block is **not signed off**. The RTL, the reference model and the
-testbench are complete and the bench passes on the RTL. The flow reaches a
-legal placement at full size, and CI's checks (lock, design, bench, coverage,
-mutants, the early sign-off run and the floorplan and SLVT checks) pass. The
-block is 2.8 times the planned cell count, placed setup misses the 0.833 ns
-period by 334 ps, and the IR estimate is three times its limit. Clock trees,
-scan stitching, routing, GDS and the full sign-off have not been run.
+testbench are complete, and the bench passes on the RTL and on the synthesis
+netlist. At full size (`WINDOW_BYTES` = 192) the legal placement meets setup
+at the slow corner with ideal clocks, and the static IR estimate at the
+workload's power is under its limit. The stages after placement (scan
+stitching, clock trees, repair at both corners, global and detailed routing,
+fillers, GDS, hand-off views and the full sign-off run) are written, and have
+run once, up to detailed routing, on the placement of the earlier RTL (commit
+8d5be0a); the clock trees leave hold misses at both corners and the port
+registers outside their window. The full sign-off has not yet run on a routed
+database, and RTL freeze is not declared.
 
 The targets and the measured figures are listed below. Each figure names the
 run and the commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, ff2afc7 |
+| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, 160be74 |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
-| Bench runs | all pass | 12 of 12 | `signoff --only design,bench,mutants`, ff2afc7 |
-| Mutants | 85 % of 30, 70 % of 20 control | 90 % (27 of 30), control 90 % (18 of 20) | `signoff --only design,bench,mutants`, ff2afc7 |
-| Coverage | 90 % of lines and branches | 99.5 % lines, 96.4 % branches | `signoff --only coverage`, a56c8bc |
-| Cells | about 51,000 placed | 134,207 synthesized, 140,730 placed at 192 bytes | runs/place_second.rst, 145d566 |
-| SLVT share | at most 35 % | 27.4 % of placed cells | `flow/count_slvt.tcl`, 145d566 |
-| Aspect ratio, utilization | 1.3, 46 % | 1.300, 48.4 % after repair (core 194.40 x 252.72 um) | runs/place_second.rst, 145d566 |
-| Setup at SS, placed | within 5 % of 0.833 ns | WNS -334.2 ps, TNS -53.5 ns | runs/place_second.rst, 145d566 |
-| Static IR drop | at most 2.4 % at workload power | 7.5 % VDD, 6.2 % VSS (estimate, activity 0.2, 139 mW) | runs/place_second.rst, 145d566 |
-| MBIST | within 4,000 cycles | 1,834 cycles on RTL | bench `test=mbist`, ff2afc7 |
-| Scan | 12 chains within 2 % | not stitched | |
-| Routing, DRC, LVS, timing in every mode | clean | not run | |
+| Bench runs | all pass | 12 of 12 | `make function`, 160be74 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control (7 survivors) | `make function`, 160be74 |
+| Coverage | 90 % of lines and branches | passed (3 of 3 items) | `make function`, 160be74 |
+| Four-state reset check | no unknown control output | passed on the synthesis netlist | `make four_state`, 160be74 |
+| Cells | about 51,000 placed (size limit 153,000 synthesized) | 146,376 synthesized, 152,363 placed | runs/place_third.rst, 160be74 |
+| SLVT share | at most 35 % | 22.8 % of placed cells | `flow/count_slvt.tcl`, 160be74 |
+| Aspect ratio, utilization | 1.3, 46 % | 1.301, 48.5 % (core 200.88 x 261.36 um) | runs/place_third.rst, 160be74 |
+| Setup at SS, placed | within 5 % of 0.833 ns | WNS +2.7 ps, no violating endpoint | runs/place_third.rst, 160be74 |
+| Static IR drop | at most 2.4 % at workload power | 1.72 % VDD, 1.88 % VSS (estimate, 84.6 mW) | runs/place_third.rst, 160be74 |
+| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the synthesis netlist | bench `test=mbist`, `make gate_bench`, 8d5be0a |
+| Scan | 12 chains within 2 % | 12 chains of 2,291 or 2,292 flops, one lockup latch; shift simulation passes | runs/back_first.rst, 8d5be0a placement |
+| Hold after the clock tree | met at SS and FF | -35.3 ps SS, -55.7 ps FF after 26,329 hold buffers | runs/back_first.rst, 8d5be0a placement |
+| Port registers | within 30 ps of the mean arrival | `s_axis` -26/+56 ps at SS | runs/back_first.rst, 8d5be0a placement |
+| Routing, DRC, LVS, timing in every mode | clean | global route without overflow; detailed route not finished | runs/back_first.rst |
 
 ## Open items
 
-- Size. The parse lanes, the egress window and the gather are each several
-  times their planned size (runs/synth_first.rst). The planned size in the
-  specification is corrected, and the units that an area reduction would
-  target are listed there.
-- Timing. Placed slow-corner setup misses the period by 334 ps, in the
-  parse lanes' scanner and walker loops (runs/place_second.rst).
-- IR drop. The estimate uses a fixed switching activity, not the
-  workload's, and is three times the limit.
-- Not yet built: scan stitching with lockup latches, the clock trees, timing
-  repair at both corners, routing, GDS, the hand-off views, the gate-level
-  and four-state simulations, and the full sign-off run.
-- Five mutants survive the bench and want better tests: the walker's
-  over-limit compare (`ehn_chain_walker.sv` lines 174 and 175), the egress
-  look-ahead bit `look_position[4]` and the ingress cut-path length compare
-  (both believed to change no output, not proved), and the BIST read enable
-  stuck at 1 during writes.
+- Clock trees. Gated subtrees arrive 110 to 230 ps before the ungated
+  register tree, so scan-in hold checks between neighbours fail and hold
+  repair adds about 26,000 buffers. The `s_axis` port registers and the
+  macro clocks miss their arrival targets, and the clock-pin slew reaches
+  92 ps at SS (60 ps at TT is the limit, not yet measured at TT).
+- Routing and sign-off. Detailed routing, GDS, the hand-off views and the
+  full `signoff run` have not completed on any database.
+- Size. The block synthesizes to 2.9 times the planned 51,000 cells, within
+  the size limit. The units that an area reduction would target are listed in
+  specification section 11.1.
+- Seven mutants survive the bench and want better tests (the egress
+  look-ahead bit `look_position[4]`, the ingress cut-path length compare,
+  the BIST read enable stuck at 1 during writes, two walker limit compares,
+  and one bit of the option scanner's exit code).
+- Idle cycles. At most one idle cycle between two beats of a packet is legal;
+  two or more in a row end the packet as a protocol error (specification
+  section 2.2). An upstream source that bunches its idle cycles is not served.
 - The map queue is shown free of overflow for bursts of early starts (bench
   run burst), not proved for every mix of traffic.
-- The map deadline holds for windows up to 216 bytes (specification section
-  5.6), narrower than the accepted range of 192 to 320.
+- The workload VCD annotates only registers, ports and macro pins (5 % of
+  pins); sign-off's power check needs the workload on the final netlist.
 - `signoff/pending` holds no rows: every check that CI runs passes. The
   checks that need a routed layout have not been run and are listed above.
 
@@ -100,8 +108,9 @@ placed database.
 | `model/` | the Python reference model and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `tb/` | the self-checking testbench |
+| `sim/` | netlist simulations: four-state reset check, netlist bench, scan shift |
 | `constraints/` | one SDC for each mode (func, shift, capture, bist) |
-| `flow/` | synthesis, scan swap, floorplan, power grid, placement and checks |
+| `flow/` | synthesis to GDS: one script a stage, make rules, and the flow's checks |
 | `signoff/` | sign-off configuration, locked limits and open rows |
 | `doc/` | specification, interface and design-review documents |
 | `runs/` | the run table and a record of each run that decided something |
