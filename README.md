@@ -83,7 +83,7 @@ run and the commit that made it.
 ## Tools
 
 The project needs the tools of the chip machine image: Yosys with
-`read_slang`, Verilator, OpenROAD and OpenSTA, Python 3, and the `signoff`
+`read_slang`, Verilator, Icarus Verilog, OpenROAD and OpenSTA, KLayout, Python 3, and the `signoff`
 command, which is the project's sign-off. Only `SIGNOFF PASS` from
 `signoff run signoff/vireo_ehn.toml` counts as signed off. The ASAP7 platform
 files are read where the OpenROAD flow scripts install them (`$FLOW_HOME`).
@@ -94,10 +94,17 @@ files are read where the OpenROAD flow scripts install them (`$FLOW_HOME`).
 
 This runs the reference model's self-check and compares the committed vectors
 with a fresh generation, then `signoff run signoff/vireo_ehn.toml --only
-lock,design,bench,coverage,mutants`, the flow through legal placement (it stops on an
-unmatched constraint, an unconstrained endpoint, an illegal macro or an
-unconnected supply), the floorplan check, and `signoff run --early` on the
-placed database.
+lock,design,bench,coverage,mutants`, the flow through legal placement (it stops
+on an unmatched constraint, an unconstrained endpoint, an illegal macro or an
+unconnected supply), the floorplan and SLVT checks, `signoff run --early` on
+the placed database, the four-state reset check on the synthesis netlist, the
+shift simulation of a small two-chain case (which must pass, and fail with two
+cells out of order), and the scan-chain check on the stitched database.
+
+`make signoff` continues from the placement to GDS and the hand-off views,
+runs the full `signoff run signoff/vireo_ehn.toml`, and then the four-state
+check, the netlist bench, the scan shift simulation and the floorplan, SLVT
+and scan checks on the final netlist. It takes hours and runs outside CI.
 
 ## Layout of the repository
 
