@@ -60,6 +60,8 @@ $(FLOW_BUILD)/reports/ir.txt: flow/ir.tcl flow/common.tcl $(FLOW_BUILD)/legal.od
 	/usr/bin/time -f "ir %e s" $(OPENROAD) -log $(LOG)/ir.log flow/ir.tcl > /dev/null
 	grep -E "^ir:|Net |Supply voltage|Worstcase voltage|Average|Worstcase IR|Percentage drop|Total power" $(LOG)/ir.log > $@
 	cat $@
+	cmp $(FLOW_BUILD)/reports/power_sources.toml signoff/vireo_ehn.power.toml || \
+	  (echo "ir: signoff/vireo_ehn.power.toml does not match this placement's bumps"; exit 1)
 
 # Floorplan targets
 $(FLOW_BUILD)/reports/check_floorplan.txt: flow/check_floorplan.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb

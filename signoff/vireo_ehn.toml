@@ -2,7 +2,7 @@
 # vireo_ehn.toml    Sign-off configuration of the Vireo-EHN block
 # ---------------------------------------------------------------------------
 
-include = "signoff/vireo_ehn.limits.toml"
+include = ["signoff/vireo_ehn.limits.toml", "signoff/vireo_ehn.power.toml"]
 design  = "design.json"
 patience = 4
 
