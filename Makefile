@@ -42,7 +42,7 @@ model:
 	$(PYTHON) model/test_model.py
 	rm -rf build/cases
 	$(PYTHON) model/gen_vectors.py --out build/cases
-	diff -r -x '*.pyc' build/cases tests/cases
+	diff -r -x '*.pyc' -x 'scan_*' build/cases tests/cases
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -452,6 +452,39 @@ def eight_header_packet(rng, window_bytes, length_range=(128, 128)):
             return packet
 
 
+def long_padn_chain(rng, first_word):
+    """A padding-only DST of 16 words at first_word, behind a 3-word HBH
+    when it starts at word 8. Its first PadN starts at byte 2 and ends 8 to
+    15 words past the start of the next chunk, and its fill holds no Pad1
+    or PadN type byte."""
+    words = 16
+    k = first_word % 4
+    least = 8 * (12 - k) - 4
+    most = min(8 * (20 - k) - 5, words * 8 - 4)
+    size = rng.randint(least, most)
+    rest = words * 8 - 4 - size
+    area = bytes([1, size]) + bytes(rng.randint(2, 255) for _ in range(size))
+    if rest >= 2:
+        area += bytes([1, rest - 2]) + bytes(rng.randint(2, 255)
+                                             for _ in range(rest - 2))
+    elif rest == 1:
+        area += bytes(1)
+    headers = [dst(rng, words, area=area)]
+    if first_word == 8:
+        headers.insert(0, hbh(rng, 3))
+    return headers
+
+
+def lane_count(window_bytes):
+    """Parse lanes of the design, from the lane-reuse rule."""
+    head_words = 5 + window_bytes // 8
+    busy = head_words // 4 - -(-head_words // 8) + 5
+    lanes = 1
+    while 2 * (lanes - 1) < busy:
+        lanes += 1
+    return lanes
+
+
 def window_chain(rng, window_words, padding=False):
     """Eight headers that end exactly at the end of the window."""
     sizes = [1] * 8
@@ -783,6 +816,28 @@ def set_directed(window_bytes):
                               if rng.random() < 0.3)
                 add("PadN length sweep", packet, REASON_NONE, 1,
                     gap=stream.legal_gap(rng.randint(0, 2)), idles=idles)
+
+    # Payload length ending inside the chain of a packet whose end comes
+    # first, as many in a row as there are lanes so that each lane takes one
+    lanes = lane_count(window_bytes)
+    for _ in range(lanes):
+        add("one-beat packet, plen 8, two padding-only headers",
+            ipv6_packet(rng, [dst(rng, 1, True), hbh(rng, 1, True)], NH_NONE,
+                        length=rng.randint(56, 64), payload_length=8),
+            REASON_TRUNCATED, 0, gap=1)
+    for _ in range(lanes):
+        add("two-beat packet, plen 24, HBH crosses it",
+            ipv6_packet(rng, [dst(rng, 2), dst(rng), hbh(rng), dst(rng)],
+                        length=rng.randint(96, 127), payload_length=24),
+            REASON_TRUNCATED, 0, gap=stream.legal_gap(0))
+
+    # A PadN from byte 2 of the first or second word of a chunk that jumps
+    # two chunks and more past the next one, on every lane
+    for first_word in (5, 8):
+        for _ in range(lanes):
+            add("long PadN jumps two chunks",
+                ipv6_packet(rng, long_padn_chain(rng, first_word)),
+                REASON_NONE, 1, gap=stream.legal_gap(rng.randint(0, 2)))
 
     return stream, RESET_POLICY, cases
 

@@ -1494,6 +1494,52 @@ module vireo_ehn_tb;
     end
   endtask
 
+  // Reset asserted inside a long packet with an idle cycle after every beat
+  // and released while the packet still arrives. Each idle cycle under the
+  // reset ends the framed packet, so the following beat opens a packet that
+  // started before the release and must be dropped with the rest of it.
+  task automatic core_reset_split_packet();
+    int beats;
+    int base;
+    int assert_slot;
+    int release_slot;
+
+    beats = 60;
+    for (int round = 0; round < 4; round++) begin
+
+      // Traffic, then the split packet
+      stage.delete();
+      for (int i = 0; i < 2; i++)
+        stage_random_packet(random_kind(KINDS_ALL), 6, MODE_AUTO);
+      build_packet(KIND_PLAIN, 64 * beats - random_range(0, 63), expect_policy);
+      base = stage.size();
+      void'(stage_packet(MODE_AUTO, 100, 1'b0));
+
+      // Assert on a beat or an idle cycle, release on either as well
+      assert_slot  = base + 2 * random_range(2, 6) + round % 2;
+      release_slot = assert_slot + min_core_reset() + random_range(0, 8);
+      if ((release_slot - base) % 2 != round / 2)
+        release_slot = release_slot + 1;
+      stage[assert_slot].action  = ACTION_RESET_ASSERT;
+      stage[release_slot].action = ACTION_RESET_RELEASE;
+
+      // Packets that leave whole or not at all, then a poll until ready
+      stage_policy_packets(40, MODE_AUTO);
+      commit_stage();
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1);
+      ring_after_core_release(ADDR_DST, expect_policy[5:3]);
+      wait_drained();
+
+      // Normal packets, all of which must leave exactly
+      for (int i = 0; i < 12; i++)
+        stage_random_packet(random_kind(KINDS_ALL), 6, MODE_AUTO);
+      commit_stage();
+      wait_drained();
+      check_counters($sformatf("packet split by a core reset, round %0d", round));
+    end
+  endtask
+
   // Core reset at each cycle of a policy write or a snapshot
   task automatic core_reset_handshake_sweep();
     for (int offset = 0; offset < 48; offset += 3) begin
@@ -1577,6 +1623,7 @@ module vireo_ehn_tb;
     traffic_kinds = KINDS_ALL;
     ring_write_policy(ADDR_HBH, 3'd7);
     reset_release_sweep();
+    core_reset_split_packet();
     core_reset_handshake_sweep();
     core_reset_long();
   endtask
