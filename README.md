@@ -40,7 +40,7 @@ run and the commit that made it.
 | Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, 160be74 |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
 | Bench runs | all pass | 12 of 12 | `make function`, 160be74 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 control (7 survivors) | `make function`, 160be74 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors) | `signoff --only design,bench,coverage,mutants`, 2a38085 |
 | Coverage | 90 % of lines and branches | passed (3 of 3 items) | `make function`, 160be74 |
 | Four-state reset check | no unknown control output | passed on the synthesis netlist | `make four_state`, 160be74 |
 | Cells | about 51,000 placed (size limit 153,000 synthesized) | 146,376 synthesized, 152,363 placed | runs/place_third.rst, 160be74 |
@@ -66,10 +66,14 @@ run and the commit that made it.
 - Size. The block synthesizes to 2.9 times the planned 51,000 cells, within
   the size limit. The units that an area reduction would target are listed in
   specification section 11.1.
-- Seven mutants survive the bench and want better tests (the egress
-  look-ahead bit `look_position[4]`, the ingress cut-path length compare,
-  the BIST read enable stuck at 1 during writes, two walker limit compares,
-  and one bit of the option scanner's exit code).
+- Four mutants survive the bench: the egress look-ahead bit
+  `look_position[4]` stuck at 0, the ingress cut-path length compare, the BIST
+  read enable stuck at 1 during writes, and the walker's over-limit compare
+  when no chunk is decoded. For each, a reading of the RTL finds no input that
+  changes an output (the first two are masked by valid bits and by the cut
+  packet's forced PROTOCOL pass, the BIST's extra reads are overwritten before
+  use, the walker's is only a one-chunk delay of the same pass reason). These
+  are arguments, not proofs: sign-off's own proofs stayed undecided.
 - Idle cycles. At most one idle cycle between two beats of a packet is legal;
   two or more in a row end the packet as a protocol error (specification
   section 2.2). An upstream source that bunches its idle cycles is not served.
