@@ -969,6 +969,16 @@ through shift and capture. Twelve chains are stitched in placement order after
 global placement, and their lengths are within 2 percent of each other. On the
 estimate of section 11.1 a chain holds about 2,000 flip-flops.
 
+Once the clock tree is built, the flip-flops of each clock-domain segment of a
+chain are put in a new order, so that neighbours hang on one clock leaf net
+wherever that costs little wire. The order is a nearest-neighbour walk from the
+start of the segment, in which a flip-flop on another leaf net counts as 60 um
+farther away. A shift path within one leaf net has its whole clock path in
+common, so on-chip variation takes nothing from its hold slack. A chain keeps
+its flip-flops, its lockup latch and its two ends, and its length does not
+change. On the first full-size tree 86 percent of the shift paths lay within
+one leaf net, for half as much scan wire again as the placement order needs.
+
 A ``DLLx1_ASAP7_75t_R`` lockup latch follows the last flip-flop of a chain
 segment wherever the chain passes between ``clk`` and ``ring_clk``. It is
 clocked by the launching domain's clock and is transparent while that clock is
@@ -980,7 +990,8 @@ Chain i starts at ``scan_in[i]`` and ends at ``u_scan_out_i``, an
 ``AND2x2_ASAP7_75t_R`` gated by ``test_mode``, so ``scan_out`` stays 0 outside
 test mode. Every clock gate (``ICGx1_ASAP7_75t_R``) has its SE pin on
 ``scan_en``, so gated clocks run during shift. The flow writes the chain
-description, and a shift simulation flushes every chain on the final netlist.
+description once the chains have their final order, and a shift simulation
+flushes every chain on the final netlist.
 
 9  Clocking
 ===========
@@ -1118,6 +1129,39 @@ two flip-flops, so the data has settled at least one period before it is used.
 
 9.4  Clock tree and port timing
 -------------------------------
+
+The clock tree is built by the tool from ``BUFx12_ASAP7_75t_L`` buffers at
+most 60 um apart and is then balanced. The tool puts the clock gates on a tree
+of their own and balances that tree against the ungated registers by its mean
+arrival only, which leaves whole gated branches early or late. Every branch is
+therefore delayed to a common target. Delay buffers go first ahead of each
+clock gate whose registers arrive early on average, and then ahead of each
+early leaf net. The count is set at FF, where hold is checked, and SS follows,
+because buffer delay and tree delay scale alike between the corners. The
+settings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Setting
+     - Value
+   * - Target
+     - upper quartile of the register clock arrivals, at each corner
+   * - Delay buffer
+     - ``BUFx4_ASAP7_75t_L``, about 14 ps at FF
+   * - Branch delayed
+     - more than 6 ps before the target at FF
+   * - Clock-pin slew
+     - at most 60 ps at TT, 65 ps at SS in the flow
+   * - Hold margin
+     - 10 ps at FF and SS
+
+A clock net whose registers see more than the slew limit is split, and the
+half of its loads farther from the driver moves to a second buffer fed from
+the driver's input net. A shift path within one leaf net meets the hold margin
+without a buffer, because its slack at FF is the flip-flop's clock-to-QN delay
+less the SI hold time and the 8 ps of uncertainty.
 
 The port registers on the west and east edges lie within 30 ps of the mean
 clock arrival at them. ``tdo`` is launched on the falling edge of ``tck``, so

@@ -20,6 +20,12 @@ FAST_LIB_COPIES := $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),\
                        $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz))))) \
                      $(FLOW_BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 
+# Typical Liberty, for the clock-pin slew limit
+TYPICAL_LIB_COPIES := $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),\
+                        $(patsubst %.lib.gz,$(FLOW_BUILD)/lib/%.lib,$(notdir \
+                          $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)))) \
+                        $(FLOW_BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
 # Scan chains
 $(FLOW_BUILD)/stitch.odb: flow/scan_stitch.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
 	/usr/bin/time -f "stitch %e s" $(OPENROAD) -log $(LOG)/stitch.log flow/scan_stitch.tcl > /dev/null
@@ -32,13 +38,18 @@ $(FLOW_BUILD)/reports/check_scan.txt: flow/check_scan.tcl $(FLOW_BUILD)/stitch.o
 	grep -E "^(PASS|FAIL|check_scan)" $(LOG)/check_scan.log > $@
 	cat $@
 
-# Clock trees
-$(FLOW_BUILD)/cts.odb: flow/cts.tcl flow/common.tcl $(FLOW_BUILD)/reports/check_scan.txt $(FAST_LIB_COPIES)
+# Clock trees, and the chains again once put in order of clock leaf
+$(FLOW_BUILD)/cts.odb: flow/cts.tcl flow/common.tcl flow/check_scan.tcl $(FLOW_BUILD)/reports/check_scan.txt $(FAST_LIB_COPIES)
 	/usr/bin/time -f "cts %e s" $(OPENROAD_TREE) -log $(LOG)/cts.log flow/cts.tcl > /dev/null
 	grep -E "^cts:" $(LOG)/cts.log
+	CHECK_DB=$@ $(OPENROAD) -log $(LOG)/check_scan_cts.log flow/check_scan.tcl > /dev/null || \
+	  (grep -E "^(PASS|FAIL|check_scan)" $(LOG)/check_scan_cts.log; rm -f $@; exit 1)
+	grep -E "^(PASS|FAIL|check_scan)" $(LOG)/check_scan_cts.log > $(FLOW_BUILD)/reports/check_scan_cts.txt
+	cat $(FLOW_BUILD)/reports/check_scan_cts.txt
 
 # Setup and hold repair at both corners
-$(FLOW_BUILD)/repair.odb: flow/repair.tcl flow/common.tcl $(FLOW_BUILD)/cts.odb $(FAST_LIB_COPIES)
+$(FLOW_BUILD)/repair.odb: flow/repair.tcl flow/common.tcl $(FLOW_BUILD)/cts.odb $(FAST_LIB_COPIES) $(TYPICAL_LIB_COPIES)
 	/usr/bin/time -f "repair %e s" $(OPENROAD_TREE) -log $(LOG)/repair.log flow/repair.tcl > /dev/null
 	$(PYTHON) flow/check_log.py $(LOG)/repair.log $(FLOW_BUILD)/reports/repair_check_setup.txt
-	cat $(FLOW_BUILD)/reports/repair_summary.txt
+	CLOCK_SLEW=1 $(OPENROAD) -log $(LOG)/clock_slew.log flow/repair.tcl > /dev/null
+	cat $(FLOW_BUILD)/reports/repair_summary.txt $(FLOW_BUILD)/reports/repair_clock_slew.txt

@@ -53,7 +53,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Early macro clock
+# Branch balance
 # ---------------------------------------------------------------------------
 
 # Latest and earliest rising arrival of a clock at a pin, in ps
@@ -82,6 +82,178 @@ proc mid_arrival {pin corner} {
   }
   return [expr {($early + $late) / 2.0}]
 }
+
+# The tree builder hangs the clock gates on a tree of their own and then
+# balances that tree against the free registers by its mean arrival only,
+# which left gated branches up to 50 ps early at the slow corner and the
+# free register tree 190 ps wide. Branches are brought up to a common
+# target by delay buffers ahead of them: first each clock gate, by the mean
+# of its registers, then each leaf net. Only delay is added, so the target
+# is set at the upper quartile of the register arrivals. The fast corner
+# sets the count of buffers because hold is judged there, and the slow
+# corner follows, since buffer and tree delays scale alike between them.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc driver_pin {inst} {
+  return [get_pins "[$inst getName]/[expr {[is_gate $inst] ? "GCLK" : "Y"}]"]
+}
+
+proc gate_of {inst} {
+  while {![is_gate $inst]} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set inst [net_driver $net]
+  }
+  return $inst
+}
+
+# Leaf nets by driver, with their registers and the mean wire delay from
+# the driver to them
+sta::find_timing
+set leaves [dict create]
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne ""} {
+    dict lappend leaves $driver $pin
+  }
+}
+set leaf_wire [dict create]
+dict for {driver pins} $leaves {
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach pin $pins {
+      set arrival [mid_arrival $pin $corner]
+      if {$arrival eq ""} {
+        error "cts: no clk arrival at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + $arrival}]
+    }
+    set source [mid_arrival [driver_pin $driver] $corner]
+    if {$source eq ""} {
+      error "cts: no clk arrival at [$driver getName]"
+    }
+    dict set leaf_wire $driver $corner [expr {$sum / [llength $pins] - $source}]
+  }
+}
+
+proc leaf_arrivals {} {
+  global leaves leaf_wire
+  set arrivals [dict create]
+  dict for {driver pins} $leaves {
+    foreach corner {slow fast} {
+      dict set arrivals $driver $corner \
+        [expr {[mid_arrival [driver_pin $driver] $corner] + [dict get $leaf_wire $driver $corner]}]
+    }
+  }
+  return $arrivals
+}
+
+# Upper quartile of the register arrivals
+proc quartile {arrivals corner} {
+  global leaves
+  set weighted {}
+  set total 0
+  dict for {driver pins} $leaves {
+    lappend weighted [list [dict get $arrivals $driver $corner] [llength $pins]]
+    incr total [llength $pins]
+  }
+  set count 0
+  foreach entry [lsort -real -index 0 $weighted] {
+    incr count [lindex $entry 1]
+    if {$count >= 0.75 * $total} {
+      return [lindex $entry 0]
+    }
+  }
+}
+
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_count 0
+proc delay_ahead {inst count} {
+  global block delay_buffer balance_count
+  set iterm [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set source [$iterm getNet]
+    set buffer [odb::dbInst_create $block $delay_buffer clkbuf_balance_$balance_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_balance_$balance_count]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    incr balance_count
+  }
+}
+
+set arrivals [leaf_arrivals]
+set target_slow [quartile $arrivals slow]
+set target_fast [quartile $arrivals fast]
+puts [format "cts: branch target %.1f ps slow, %.1f ps fast" $target_slow $target_fast]
+
+# A buffer's delay is first guessed high, so that no branch is pushed past
+# the target, and then taken from the branches of the previous pass.
+set step_delay     14.0
+set balance_window 6.0
+foreach {level pass} {gate 1 gate 2 leaf 1 leaf 2} {
+  set offsets [dict create]
+  set weights [dict create]
+  set sample  [dict create]
+  dict for {driver pins} $leaves {
+    set branch [expr {$level eq "gate" ? [gate_of $driver] : $driver}]
+    if {$branch eq ""} continue
+    set offset [expr {[dict get $arrivals $driver fast] - $target_fast}]
+    if {![dict exists $offsets $branch]} {
+      dict set offsets $branch 0.0
+    }
+    dict set offsets $branch [expr {[dict get $offsets $branch] + [llength $pins] * $offset}]
+    dict incr weights $branch [llength $pins]
+    dict set sample $branch $driver
+  }
+
+  set changed {}
+  set inserted 0
+  dict for {branch weight} $weights {
+    set offset [expr {[dict get $offsets $branch] / $weight}]
+    if {$offset >= -$balance_window} continue
+    set count [expr {max(1, int(round(-$offset / $step_delay)))}]
+    delay_ahead $branch $count
+    set driver [dict get $sample $branch]
+    lappend changed $driver [dict get $arrivals $driver fast] $count
+    incr inserted $count
+  }
+
+  estimate_parasitics -placement
+  sta::find_timing
+  set arrivals [leaf_arrivals]
+  set gains {}
+  foreach {driver before count} $changed {
+    lappend gains [expr {([dict get $arrivals $driver fast] - $before) / $count}]
+  }
+  if {[llength $gains]} {
+    set step_delay [expr {max(4.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  }
+  puts [format "cts: %s pass %d, %d buffers ahead of %d branches, %.1f ps a buffer at fast" \
+    $level $pass $inserted [expr {[llength $changed] / 3}] $step_delay]
+}
+
+# ---------------------------------------------------------------------------
+# Early macro clock
+# ---------------------------------------------------------------------------
 
 # Mean arrival at the core registers, fast corner, from the SDC's helper
 set register_mean [mean_clock_arrival clk fast]
@@ -203,17 +375,9 @@ foreach pass {1 2} {
 # net's driver is near and the net takes no more than four such registers.
 # Unbounded moves loaded tree nets to 400 ps of slew. The window is 25 ps,
 # so the registers stay inside 30 ps as the mean moves.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 set port_window 25.0
 set move_reach  [expr {40 * $dbu}]
+set slew_limit  65.0
 set port_pins {}
 foreach cell [concat \
     [get_fanout -from [get_ports s_axis_*] -flat -endpoints_only -only_cells] \
@@ -235,6 +399,8 @@ foreach pass {1 2} {
   set fast_mean [mean_clock_arrival clk fast]
   set early_by_net {}
   set moved 0
+  set moved_now {}
+  set returned 0
   foreach pin $port_pins {
     set offsets [list \
       [expr {[mid_arrival $pin slow] - $slow_mean}] \
@@ -258,7 +424,20 @@ foreach pass {1 2} {
       $iterm disconnect
       $iterm connect $parent
       lappend moved_pins $iterm
+      lappend moved_now $pin $iterm $net $parent
       incr moved
+    }
+  }
+
+  # A move that spoils the clock-pin slew goes back
+  estimate_parasitics -placement
+  foreach {pin iterm net parent} $moved_now {
+    if {[get_property $pin slew_max] > $slew_limit} {
+      $iterm disconnect
+      $iterm connect $net
+      dict incr moves_per_net $parent -1
+      incr moved -1
+      incr returned
     }
   }
   dict for {net_name iterms} $early_by_net {
@@ -277,14 +456,343 @@ foreach pass {1 2} {
     }
     incr added
   }
-  puts "cts: pass $pass, [llength $port_pins] stream registers, [dict size $early_by_net] early nets buffered, $moved late registers moved up"
+  puts "cts: pass $pass, [llength $port_pins] stream registers, [dict size $early_by_net] early nets buffered, $moved late registers moved up, $returned moved back for slew"
 }
 global_connect
+
+# ---------------------------------------------------------------------------
+# Clock-pin slew
+# ---------------------------------------------------------------------------
+
+# The tree builder leaves a few leaf nets up to 100 um long, whose far
+# registers miss the clock-pin slew limit of 60 ps at the typical corner.
+# The far half of the loads of such a net moves to a second buffer of the
+# driver's type, fed from the driver's input net, so the branch keeps its
+# depth. The limit here is at the slow corner, whose slew is the larger.
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set slow_nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[lsearch -exact $slow_nets $net] < 0} {
+      lappend slow_nets $net
+    }
+  }
+  set split 0
+  foreach net $slow_nets {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "cts: clock net [$net getName] misses the slew limit and has no buffer to split"
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      incr sum_x [lindex $load 2]
+      incr sum_y [lindex $load 3]
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${pass}_$split]
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clknet_split_${pass}_$split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $branch
+    foreach load $far {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split
+  }
+  puts "cts: slew pass $pass, [llength $slow_nets] clock nets over $slew_limit ps at slow, $split split"
+}
+global_connect
+
+# ---------------------------------------------------------------------------
+# Scan order by clock leaf
+# ---------------------------------------------------------------------------
+
+# The chains are stitched in placement order before the tree exists, so
+# neighbours on a chain often hang on different leaf nets, and the SI hold
+# check of such a pair sees the on-chip variation of two whole branches.
+# Each clock-domain segment of a chain is therefore put in a new order that
+# keeps neighbours on one leaf net where that costs little wire. Every chain
+# keeps its flops, its lockup latch and its two ends, so lengths and
+# crossings do not change.
+proc shift_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if {([string match SDFH* $master] && $pin eq "SI")
+        || ([string match DLL* $master] && $pin eq "D")
+        || ([regexp {(^|\.)u_scan_out_\d+$} [$inst getName]] && $pin eq "A")} {
+      lappend loads $iterm
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend loads {*}[shift_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $loads
+}
+
+proc first_stage {name} {
+  return [regexp {u_sync[^.]*\.stage_q\\?\[0\\?\]} $name]
+}
+
+# The clock port behind a clock net, through the tree and the clock gates
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "cts: clock net [$net getName] has no driver"
+  }
+  set input [expr {[is_gate $driver] ? "CLK" : "A"}]
+  return [clock_root [[$driver findITerm $input] getNet]]
+}
+
+# Greedy walk from the segment start: the next flop is the nearest one
+# left, where one on another leaf net counts 60 um farther. Grouping each
+# leaf net whole gave the same share of shift paths within one leaf net
+# (86 percent) for six times the scan wire of the placement order, since a
+# leaf net spans up to 50 um. This walk needs half as much wire again.
+set leaf_penalty [expr {60 * $dbu}]
+
+proc leaf_order {flops} {
+  global leaf_penalty
+  foreach flop $flops {
+    lassign [$flop getLocation] x($flop) y($flop)
+    set leaf($flop) [[$flop findITerm CLK] getNet]
+  }
+  set current [lindex $flops 0]
+  set remaining [lrange $flops 1 end]
+  set order [list $current]
+  while {[llength $remaining]} {
+    set best_index 0
+    set best_cost ""
+    set index 0
+    foreach flop $remaining {
+      set cost [expr {abs($x($flop) - $x($current)) + abs($y($flop) - $y($current))}]
+      if {$leaf($flop) ne $leaf($current)} {
+        set cost [expr {$cost + $leaf_penalty}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best_index $index
+      }
+      incr index
+    }
+    set current [lindex $remaining $best_index]
+    set remaining [lreplace $remaining $best_index $best_index]
+    lappend order $current
+  }
+  return $order
+}
+
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+    incr chain_count
+  }
+}
+
+set description {}
+set shift_paths 0
+set leaf_paths  0
+for {set index 0} {$index < $chain_count} {incr index} {
+
+  # Present chain, as segments of flops between lockup latches
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set start_net ""
+  set segments {}
+  set lockups  {}
+  set flops    {}
+  while {1} {
+    set loads [shift_loads $net]
+    if {[llength $loads] != 1} {
+      error "cts: chain $index has [llength $loads] shift loads on [$net getName]"
+    }
+    set load [lindex $loads 0]
+    if {$start_net eq ""} {
+      set start_net [$load getNet]
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {(^|\.)u_scan_out_\d+$} [$inst getName]]} {
+      set gate $inst
+      break
+    }
+    if {[string match DLL* $master]} {
+      lappend segments $flops
+      lappend lockups $inst
+      set flops {}
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  lappend segments $flops
+
+  set ordered [lmap segment $segments {leaf_order $segment}]
+
+  # A synchronizer first stage moves back from the chain end
+  set tail [lindex $ordered end]
+  set last [expr {[llength $tail] - 1}]
+  set swap $last
+  while {$swap > 0 && [first_stage [[lindex $tail $swap] getName]]} {
+    incr swap -1
+  }
+  if {$swap != $last} {
+    set moved [lindex $tail $swap]
+    set tail [lreplace $tail $swap $swap [lindex $tail $last]]
+    set tail [lreplace $tail $last $last $moved]
+    lset ordered end $tail
+  }
+
+  # Restitch
+  foreach segment $ordered {
+    foreach flop $segment {
+      [$flop findITerm SI] disconnect
+    }
+  }
+  foreach lockup $lockups {
+    [$lockup findITerm D] disconnect
+  }
+  [$gate findITerm A] disconnect
+
+  set shift_net $start_net
+  set names {}
+  set segment_entries {}
+  set previous_leaf ""
+  foreach segment $ordered lockup [concat $lockups {""}] {
+    set first [llength $names]
+    foreach flop $segment {
+      [$flop findITerm SI] connect $shift_net
+      set leaf [[$flop findITerm CLK] getNet]
+      if {$previous_leaf ne ""} {
+        incr shift_paths
+        if {$leaf eq $previous_leaf} {
+          incr leaf_paths
+        }
+      }
+      set previous_leaf $leaf
+      set shift_net [[$flop findITerm QN] getNet]
+      lappend names [$flop getName]
+    }
+    set last_flop [lindex $segment end]
+    set clock [clock_root [[$last_flop findITerm CLK] getNet]]
+    if {$lockup ne ""} {
+      [$lockup findITerm D] connect $shift_net
+      set lockup_clock [$lockup findITerm CLK]
+      $lockup_clock disconnect
+      $lockup_clock connect [[$last_flop findITerm CLK] getNet]
+      $lockup setLocation {*}[$last_flop getLocation]
+      set shift_net [[$lockup findITerm Q] getNet]
+      set previous_leaf ""
+    }
+    lappend segment_entries [list $clock $first [expr {[llength $names] - 1}] \
+      [expr {$lockup eq "" ? "" : [$lockup getName]}]]
+  }
+  [$gate findITerm A] connect $shift_net
+
+  lappend description [list $index $names [lmap lockup $lockups {$lockup getName}] $segment_entries]
+}
+puts "cts: $leaf_paths of $shift_paths shift paths within one clock leaf net"
+
+# Buffers that fed only a shift input now drive nothing
+set removed 1
+set removed_total 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  incr removed_total $removed
+}
+puts "cts: $removed_total unloaded shift buffers removed"
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance
+# ---------------------------------------------------------------------------
+
+# The new shift wires, and the test_mode net to the scan-out gates. The
+# SDC holds test_mode by case analysis, and repair_design leaves a constant
+# net alone (960 ps of slew on it after the first tree), so the case is
+# lifted here. The reports below read the SDC again.
+set test_mode_pin [get_pins -of_objects [get_cells u_tap.test_mode*] -filter "direction == output"]
+unset_case_analysis $test_mode_pin
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
 check_placement -verbose
 
 write_db $build/cts.odb
+
+# ---------------------------------------------------------------------------
+# Chain description
+# ---------------------------------------------------------------------------
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} [string map {\\\[ \[ \\\] \]} $text]]\""
+}
+
+proc json_list {items} {
+  set quoted {}
+  foreach item $items {
+    lappend quoted [json_string $item]
+  }
+  return "\[[join $quoted {, }]\]"
+}
+
+set channel [open $reports/scan_chains.json w]
+puts $channel "{\"design\": \"$design\","
+puts $channel " \"inversion\": \"every scan flop shifts its QN into the next SI, so each flop inverts; lockup latches and the scan_out gates do not\","
+puts $channel " \"chains\": \["
+set entries {}
+foreach chain $description {
+  lassign $chain index names lockups segments
+  set length [llength $names]
+  set inverting [expr {$length % 2 ? "true" : "false"}]
+  set segment_entries {}
+  foreach segment $segments {
+    lassign $segment clock first last lockup
+    set lockup_value [expr {$lockup eq "" ? "null" : [json_string $lockup]}]
+    lappend segment_entries "{\"clock\": \"$clock\", \"first\": $first, \"last\": $last, \"lockup\": $lockup_value}"
+  }
+  set entry "  {\"index\": $index, \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\",\n"
+  append entry "   \"length\": $length, \"inverting\": $inverting,\n"
+  append entry "   \"segments\": \[[join $segment_entries {, }]\],\n"
+  append entry "   \"lockups\": [json_list $lockups],\n"
+  append entry "   \"cells\": [json_list $names]}"
+  lappend entries $entry
+}
+puts $channel [join $entries ",\n"]
+puts $channel " \]}"
+close $channel
 
 # ---------------------------------------------------------------------------
 # Reports

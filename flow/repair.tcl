@@ -2,6 +2,42 @@
 # repair.tcl    Setup and hold repair on the clock trees
 # ---------------------------------------------------------------------------
 
+# ---------------------------------------------------------------------------
+# Clock-pin slew at the typical corner
+# ---------------------------------------------------------------------------
+
+# The clock-pin slew limit applies at the typical corner, which the repair
+# session does not load, so make runs this file once more with CLOCK_SLEW
+# set, on the repaired database and the typical Liberty alone.
+if {[info exists ::env(CLOCK_SLEW)]} {
+  set build    $::env(FLOW_BUILD)
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  foreach file [lsort [glob $build/lib/asap7sc7p5t_*_TT_*.lib]] {
+    read_liberty $file
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+  read_db $build/repair.odb
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc constraints/vireo_ehn_func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set channel [open $build/reports/repair_clock_slew.txt w]
+  puts $channel [format "worst clock-pin slew %.1f ps at %s, typical corner" {*}[lindex $slews 0]]
+  foreach entry [lrange $slews 1 9] {
+    puts $channel [format "%8.1f ps  %s" {*}$entry]
+  }
+  close $channel
+  exit
+}
+
 set flow_corners {slow fast}
 source flow/common.tcl
 
@@ -16,7 +52,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
-set hold_margin 20
+set hold_margin 10
 
 # ---------------------------------------------------------------------------
 # Setup and hold, both corners
@@ -69,7 +105,7 @@ report_design_area > $reports/repair_area.txt
 check_setup -verbose > $reports/repair_check_setup.txt
 
 # ---------------------------------------------------------------------------
-# Clock arrival at the port registers and clock-pin slew
+# Clock arrival at the port registers
 # ---------------------------------------------------------------------------
 
 # Earliest and latest rising arrival of a clock at a pin, in ps
@@ -139,19 +175,4 @@ foreach {group clock direction} $port_groups {
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   }
 }
-close $channel
-
-# Worst slew over both corners, which the slow corner sets. Typical is
-# not loaded here, and its slew is below the slow corner's.
-set worst 0.0
-set worst_pin ""
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
-set channel [open $reports/repair_clock_slew.txt w]
-puts $channel [format "worst clock-pin slew %.1f ps at %s" $worst $worst_pin]
 close $channel

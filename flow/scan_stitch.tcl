@@ -153,7 +153,6 @@ if {[dict size $gates] != $chain_count} {
   error "scan_stitch: [dict size $gates] scan-out gates, $chain_count expected"
 }
 
-set description {}
 set lockup_count 0
 set index 0
 foreach chain $chains {
@@ -162,10 +161,7 @@ foreach chain $chains {
   set shift_net  [$gate_input getNet]
   $gate_input disconnect
 
-  set names    {}
   set lockups  {}
-  set segments {}
-  set first    0
   set position 0
   foreach entry $chain {
     lassign $entry flop clock
@@ -173,11 +169,9 @@ foreach chain $chains {
     $scan_input disconnect
     $scan_input connect $shift_net
     set shift_net [[$flop findITerm QN] getNet]
-    lappend names [$flop getName]
 
     # Lockup latch behind the last flop of a domain, on that flop's clock
     set next [lindex $chain [expr {$position + 1}]]
-    set lockup ""
     if {$next ne "" && [lindex $next 1] ne $clock} {
       set lockup "scan_lockup_${index}_[llength $lockups]"
       set latch [odb::dbInst_create $block $lockup_master $lockup]
@@ -191,15 +185,9 @@ foreach chain $chains {
       lappend lockups $lockup
       incr lockup_count
     }
-    if {$next eq "" || [lindex $next 1] ne $clock} {
-      lappend segments [list $clock $first $position $lockup]
-      set first [expr {$position + 1}]
-    }
     incr position
   }
   $gate_input connect $shift_net
-
-  lappend description [list $index $names $lockups $segments]
   incr index
 }
 puts "scan_stitch: $total flops in $chain_count chains, $lockup_count lockup latches"
@@ -228,45 +216,3 @@ detailed_placement
 check_placement -verbose
 
 write_db $build/stitch.odb
-
-# ---------------------------------------------------------------------------
-# Chain description
-# ---------------------------------------------------------------------------
-
-proc json_string {text} {
-  return "\"[string map {\\ \\\\ \" \\\"} [string map {\\\[ \[ \\\] \]} $text]]\""
-}
-
-proc json_list {items} {
-  set quoted {}
-  foreach item $items {
-    lappend quoted [json_string $item]
-  }
-  return "\[[join $quoted {, }]\]"
-}
-
-set channel [open $reports/scan_chains.json w]
-puts $channel "{\"design\": \"$design\","
-puts $channel " \"inversion\": \"every scan flop shifts its QN into the next SI, so each flop inverts; lockup latches and the scan_out gates do not\","
-puts $channel " \"chains\": \["
-set entries {}
-foreach chain $description {
-  lassign $chain index names lockups segments
-  set length [llength $names]
-  set inverting [expr {$length % 2 ? "true" : "false"}]
-  set segment_entries {}
-  foreach segment $segments {
-    lassign $segment clock first last lockup
-    set lockup_value [expr {$lockup eq "" ? "null" : [json_string $lockup]}]
-    lappend segment_entries "{\"clock\": \"$clock\", \"first\": $first, \"last\": $last, \"lockup\": $lockup_value}"
-  }
-  set entry "  {\"index\": $index, \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\",\n"
-  append entry "   \"length\": $length, \"inverting\": $inverting,\n"
-  append entry "   \"segments\": \[[join $segment_entries {, }]\],\n"
-  append entry "   \"lockups\": [json_list $lockups],\n"
-  append entry "   \"cells\": [json_list $names]}"
-  lappend entries $entry
-}
-puts $channel [join $entries ",\n"]
-puts $channel " \]}"
-close $channel
