@@ -65,7 +65,19 @@ Global routing of the repaired database (M2 to M7, adjustments 0.25, 0.20 and
 0.10) finished without overflow; on its parasitics setup read -283.1 ps and
 hold -55.4 ps. The repair on global-route parasitics was stopped, because
 the setup misses belong to the earlier lane RTL, and detailed routing was
-started from the global route alone.
+started from the global route alone, at 8 threads. Its first passes are
+listed below; the run was stopped in its third pass, once the RTL and the
+clock-tree scripts it was built from had been replaced.
+
+.. code-block:: text
+
+   pass 0   91,591 violations   30 min   26.3 GB
+   pass 1   50,213 violations   33 min
+   pass 2   52,201 at 40 percent of the pass
+
+At about half an hour a pass on this machine, under load, a detailed route of
+this size needs several hours, so it is started only on a database whose
+clock trees and hold are settled.
 
 Not checked
 ===========
