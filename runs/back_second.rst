@@ -45,7 +45,7 @@ Hold WNS, SS / FF                   -35.3 / -55.7 ps      +16.9 / +9.6 ps
 Ring port registers to mean         within 10.3 ps        within 3.7 ps
 Macro clock early at FF, target 40  21.7 to 55.7 ps       28.0 to 60.7 ps
 Worst clock-pin slew                91.8 ps at SS         51.7 ps at TT
-Stage times                         CTS 423 s, 1,739 s    CTS 981 s, 559 s
+Stage times, CTS and repair         423 s, 1,739 s        981 s, 559 s
 ==================================  ====================  ====================
 
 The one setup miss is a clock-gating check: the enable of a lane walker's

@@ -26,10 +26,10 @@ netlist. At full size (`WINDOW_BYTES` = 192) the legal placement meets setup
 at the slow corner with ideal clocks, and the static IR estimate at the
 workload's power is under its limit. The stages after placement (scan
 stitching, clock trees, repair at both corners, global and detailed routing,
-fillers, GDS, hand-off views and the full sign-off run) are written, and have
-run once, up to detailed routing, on the placement of the earlier RTL (commit
-8d5be0a); the clock trees leave hold misses at both corners and the port
-registers outside their window. The full sign-off has not yet run on a routed
+fillers, GDS, hand-off views and the full sign-off run) are written. On the
+current RTL the clock trees and the repair at both corners meet hold and the
+port-register window, with one setup miss at a clock-gate enable. Detailed
+routing has run only in part, on an earlier database. The full sign-off has not yet run on a routed
 database, and RTL freeze is not declared.
 
 The targets and the measured figures are listed below. Each figure names the
@@ -49,18 +49,20 @@ run and the commit that made it.
 | Setup at SS, placed | within 5 % of 0.833 ns | WNS +2.7 ps, no violating endpoint | runs/place_third.rst, 160be74 |
 | Static IR drop | at most 2.4 % at workload power | 1.72 % VDD, 1.88 % VSS (estimate, 84.6 mW) | runs/place_third.rst, 160be74 |
 | MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the synthesis netlist | bench `test=mbist`, `make gate_bench`, 8d5be0a |
-| Scan | 12 chains within 2 % | 12 chains of 2,291 or 2,292 flops, one lockup latch; shift simulation passes | runs/back_first.rst, 8d5be0a placement |
-| Hold after the clock tree | met at SS and FF | -35.3 ps SS, -55.7 ps FF after 26,329 hold buffers | runs/back_first.rst, 8d5be0a placement |
-| Port registers | within 30 ps of the mean arrival | `s_axis` -26/+56 ps at SS | runs/back_first.rst, 8d5be0a placement |
+| Scan | 12 chains within 2 % | 12 chains of 2,409 or 2,410 flops, one lockup latch | runs/back_second.rst, 5cc780c |
+| Scan shift simulation | every chain flushes | passed on the stitched netlist of the earlier RTL | `make scan_shift`, runs/back_first.rst |
+| Hold after the clock tree | met at SS and FF | +16.9 ps SS, +9.6 ps FF, 5,329 hold buffers | runs/back_second.rst, 5cc780c |
+| Setup after the clock tree | met at SS | -49.0 ps at one clock-gate enable (placement parasitics) | runs/back_second.rst, 5cc780c |
+| Port registers | within 30 ps of the mean arrival | `s_axis` -27.5/0.0 ps, `m_axis` -26.1/+7.7 ps at SS | runs/back_second.rst, 5cc780c |
+| Clock-pin slew | at most 60 ps at TT | 51.7 ps | runs/back_second.rst, 5cc780c |
 | Routing, DRC, LVS, timing in every mode | clean | global route without overflow; detailed route not finished | runs/back_first.rst |
 
 ## Open items
 
-- Clock trees. Gated subtrees arrive 110 to 230 ps before the ungated
-  register tree, so scan-in hold checks between neighbours fail and hold
-  repair adds about 26,000 buffers. The `s_axis` port registers and the
-  macro clocks miss their arrival targets, and the clock-pin slew reaches
-  92 ps at SS (60 ps at TT is the limit, not yet measured at TT).
+- Clock trees. After the tree one clock-gate enable in each lane walker
+  misses setup by up to 49 ps (an RTL fix), hold at FF ends 0.4 ps under the
+  flow's 10 ps margin, and the macro clocks are 28 to 61 ps early at FF
+  against the 40 ps planned (runs/back_second.rst).
 - Routing and sign-off. Detailed routing, GDS, the hand-off views and the
   full `signoff run` have not completed on any database.
 - Size. The block synthesizes to 2.9 times the planned 51,000 cells, within
