@@ -9,3 +9,4 @@ groute_trial_b,2026-12-23,8d5be0a,192,global route on legal placement (no clock 
 place_192d,2026-12-23,160be74,192,legal placement with repair_design and setup repair,146376,2.7,0.0,33.5,,,52501,1.88,place_third.rst
 back_first,2026-12-23,eb9c204 on 8d5be0a placement,192,scan stitch clock tree and two-corner repair; global route,172576,-312.4,-97.1,-55.7,0,,49130,,back_first.rst
 back_192d,2026-12-23,5cc780c on 160be74 placement,192,scan stitch clock tree and two-corner repair,,-49.0,-0.05,9.6,,,52501,,back_second.rst
+groute_192d,2026-12-23,84ccc38 on 160be74,192,global route of the repaired database (before its repair),,-215.8,,-129.2,0,,52501,,groute_first.rst

@@ -55,7 +55,7 @@ run and the commit that made it.
 | Setup after the clock tree | met at SS | -49.0 ps at one clock-gate enable (placement parasitics) | runs/back_second.rst, 5cc780c |
 | Port registers | within 30 ps of the mean arrival | `s_axis` -27.5/0.0 ps, `m_axis` -26.1/+7.7 ps at SS | runs/back_second.rst, 5cc780c |
 | Clock-pin slew | at most 60 ps at TT | 51.7 ps | runs/back_second.rst, 5cc780c |
-| Routing, DRC, LVS, timing in every mode | clean | global route without overflow; detailed route not finished | runs/back_first.rst |
+| Routing, DRC, LVS, timing in every mode | clean | global route without overflow; on its parasitics setup -215.8 ps and hold -129.2 ps before repair; detailed route not run on this database | runs/groute_first.rst, 84ccc38 |
 
 ## Open items
 
@@ -63,6 +63,10 @@ run and the commit that made it.
   misses setup by up to 49 ps (an RTL fix), hold at FF ends 0.4 ps under the
   flow's 10 ps margin, and the macro clocks are 28 to 61 ps early at FF
   against the 40 ps planned (runs/back_second.rst).
+- Global-route timing. On global-route parasitics the egress window to
+  gather paths miss setup by 216 ps and history-slot shifts miss hold by
+  129 ps, from a clock branch that is long only on the routed estimate
+  (runs/groute_first.rst).
 - Routing and sign-off. Detailed routing, GDS, the hand-off views and the
   full `signoff run` have not completed on any database.
 - Size. The block synthesizes to 2.9 times the planned 51,000 cells, within
