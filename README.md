@@ -28,9 +28,10 @@ workload's power is under its limit. The stages after placement (scan
 stitching, clock trees, repair at both corners, global and detailed routing,
 fillers, GDS, hand-off views and the full sign-off run) are written. On the
 current RTL the clock trees and the repair at both corners meet hold and the
-port-register window, with one setup miss at a clock-gate enable. Detailed
-routing has run only in part, on an earlier database. The full sign-off has not yet run on a routed
-database, and RTL freeze is not declared.
+port-register window on placement parasitics, with one setup miss at a
+clock-gate enable. Detailed routing has run only in part, on an earlier
+database. The full sign-off has not yet run on a routed database, and RTL
+freeze is not declared. CI (`.ci/run` on a clean checkout of 7e354bd) passed.
 
 The targets and the measured figures are listed below. Each figure names the
 run and the commit that made it.
@@ -39,9 +40,9 @@ run and the commit that made it.
 |---|---|---|---|
 | Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, 160be74 |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
-| Bench runs | all pass | 12 of 12 | `make function`, 160be74 |
+| Bench runs | all pass | 12 of 12 | `.ci/run` on a clean checkout, 7e354bd |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors) | `signoff --only design,bench,coverage,mutants`, 2a38085 |
-| Coverage | 90 % of lines and branches | passed (3 of 3 items) | `make function`, 160be74 |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | `signoff --only design,bench,coverage,mutants`, 2a38085 |
 | Four-state reset check | no unknown control output | passed on the synthesis netlist | `make four_state`, 160be74 |
 | Cells | about 51,000 placed (size limit 153,000 synthesized) | 146,376 synthesized, 152,363 placed | runs/place_third.rst, 160be74 |
 | SLVT share | at most 35 % | 22.8 % of placed cells | `flow/count_slvt.tcl`, 160be74 |
@@ -51,7 +52,7 @@ run and the commit that made it.
 | MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the synthesis netlist | bench `test=mbist`, `make gate_bench`, 8d5be0a |
 | Scan | 12 chains within 2 % | 12 chains of 2,409 or 2,410 flops, one lockup latch | runs/back_second.rst, 5cc780c |
 | Scan shift simulation | every chain flushes | passed on the stitched netlist of the earlier RTL | `make scan_shift`, runs/back_first.rst |
-| Hold after the clock tree | met at SS and FF | +16.9 ps SS, +9.6 ps FF, 5,329 hold buffers | runs/back_second.rst, 5cc780c |
+| Hold after the clock tree | met at SS and FF | +16.9 ps SS, +9.6 ps FF, 5,329 hold buffers (placement parasitics) | runs/back_second.rst, 5cc780c |
 | Setup after the clock tree | met at SS | -49.0 ps at one clock-gate enable (placement parasitics) | runs/back_second.rst, 5cc780c |
 | Port registers | within 30 ps of the mean arrival | `s_axis` -27.5/0.0 ps, `m_axis` -26.1/+7.7 ps at SS | runs/back_second.rst, 5cc780c |
 | Clock-pin slew | at most 60 ps at TT | 51.7 ps | runs/back_second.rst, 5cc780c |
