@@ -54,11 +54,16 @@ $(FLOW_BUILD)/route.odb: flow/droute.tcl flow/common.tcl $(FLOW_BUILD)/groute.od
 	/usr/bin/time -f "droute %e s" $(OPENROAD) -log $(LOG)/droute.log flow/droute.tcl > /dev/null
 	grep -E "^droute:" $(LOG)/droute.log
 
-# Timing ECO on extracted parasitics of the routed database
-ECO_REPAIR ?= timing
+# Parasitics of the routed database, in a session that writes no database
+$(FLOW_BUILD)/route.spef: flow/extract.tcl flow/common.tcl $(FLOW_BUILD)/route.odb
+	/usr/bin/time -f "extract %e s" $(OPENROAD) -log $(LOG)/extract.log flow/extract.tcl > /dev/null
+	grep -E "^extract:" $(LOG)/extract.log
+
+# Timing ECO on those parasitics: threshold-voltage swaps (flow/eco.tcl)
+ECO_REPAIR ?= vt
 export ECO_REPAIR
 
-$(FLOW_BUILD)/eco.odb: flow/eco.tcl flow/common.tcl $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.odb: flow/eco.tcl flow/eco_vt.tcl flow/common.tcl $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
 	/usr/bin/time -f "eco %e s" $(OPENROAD) -log $(LOG)/eco.log flow/eco.tcl > /dev/null
 	grep -E "^eco:" $(LOG)/eco.log
 

@@ -61,8 +61,37 @@ hierarchy -check -top $design
 
 # Every unit keeps its own module, so cells can be counted by unit and
 # equal registers of different lanes are never merged.
-synth -top $design -noabc
-opt -purge
+#
+# The steps of 'synth -noabc' are written out so that every optimization runs
+# with -keepdc. The registers carry no initial value, so without it opt_merge
+# joins registers whose inputs are equal and opt_dff replaces a register whose
+# next state is constant by that constant; the netlist's registers would then
+# no longer match the RTL's one for one. FSM extraction is left out for the
+# same reason: it re-encodes state registers.
+hierarchy -check -top $design
+yosys proc
+check
+opt_expr -keepdc
+opt_clean
+check
+opt -keepdc -nodffe -nosdff
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+techmap
+opt -keepdc -fast
+hierarchy -check
+check
+opt -keepdc -purge
 
 splitnets
 yosys rename -wire t:*DFF*
@@ -72,7 +101,7 @@ yosys rename -wire t:*DFF*
 # ---------------------------------------------------------------------------
 
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
-opt
+opt -keepdc
 
 setundef -zero
 
