@@ -69,10 +69,10 @@ input_pct = [0, 25]
 # Structure
 # ---------------------------------------------------------------------------
 
-[[allow]]
-what   = "constant_output"
-names  = ["m_axis_tuser[62]", "m_axis_tuser[63]"]
-reason = "reserved bits of the status field, driven 0 (specification section 3.9)"
+# The reserved status bits m_axis_tuser[63:62] (specification section 3.9)
+# come from output registers whose next state is 0. Synthesis keeps those
+# registers (flow/synth.tcl), so the outputs are not tied constants and need
+# no [[allow]] entry.
 
 # ---------------------------------------------------------------------------
 # Crossings (specification section 9.3)
