@@ -45,7 +45,20 @@ set eco_setup_guard  20
 set eco_passes       8
 set eco_paths        5000
 
-read_db $build/route.odb
+# ECO_STEP=report times the written ECO database in a new session. Within
+# the session that swaps, the worst slack read after replace_cell did not
+# agree with the path reports (-1,007.5 against -194.4 ps on the frozen
+# RTL), so the figures after the swaps come from a session of their own.
+set eco_step swap
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) ne ""} {
+  set eco_step $::env(ECO_STEP)
+}
+
+if {$eco_step eq "report"} {
+  read_db $build/eco.odb
+} else {
+  read_db $build/route.odb
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
@@ -68,6 +81,11 @@ proc timing_reports {tag} {
   puts $out "hold_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]]"
   close $out
   puts "eco: $tag [exec cat $reports/eco_${tag}_summary.txt]"
+}
+
+if {$eco_step eq "report"} {
+  timing_reports after
+  exit 0
 }
 
 timing_reports before
@@ -113,4 +131,4 @@ foreach inst [$block getInsts] {
 puts [format "eco: SLVT %d of %d cells, %.1f percent" $slvt $total [expr {100.0 * $slvt / $total}]]
 check_placement
 write_db $build/eco.odb
-timing_reports after
+timing_reports swap_session

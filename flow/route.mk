@@ -66,6 +66,8 @@ export ECO_REPAIR
 $(FLOW_BUILD)/eco.odb: flow/eco.tcl flow/eco_vt.tcl flow/common.tcl $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
 	/usr/bin/time -f "eco %e s" $(OPENROAD) -log $(LOG)/eco.log flow/eco.tcl > /dev/null
 	grep -E "^eco:" $(LOG)/eco.log
+	ECO_STEP=report $(OPENROAD) -log $(LOG)/eco_report.log flow/eco.tcl > /dev/null
+	grep -E "^eco:" $(LOG)/eco_report.log
 
 # Final database, DEF and netlist
 $(FLOW_BUILD)/final.odb: flow/finish.tcl flow/common.tcl $(FLOW_BUILD)/eco.odb
