@@ -11,12 +11,14 @@ if {[info exists ::env(SLVT_DATABASE)]} {
 }
 read_db $database
 
-# Taps and macros are not standard cells of the logic
+# Taps, macros, filler and decaps are not standard cells of the logic
 set total 0
 set slvt  0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
+  if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]
+      || [string match "FILLER*" [$master getName]]
+      || [string match "DECAP*" [$master getName]]} {
     continue
   }
   incr total

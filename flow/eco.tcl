@@ -122,7 +122,9 @@ set total 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} continue
+  if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]
+      || [string match "FILLER*" [$master getName]]
+      || [string match "DECAP*" [$master getName]]} continue
   incr total
   if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
     incr slvt
