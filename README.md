@@ -13,13 +13,13 @@ scripts.
 
 ![Placed block](doc/placement.png)
 
-The picture shows the legal placement of run back_192g (runs/route_second.rst,
-commit 224c960 on c7a4fd7): the ten macros in black, parse lanes light blue,
+The picture shows the legal placement of run back_192h (runs/route_third.rst,
+commit 45d1f00 on c7a4fd7): the ten macros in black, parse lanes light blue,
 egress window orange, gather red, rewriter brown, ring node green, and in grey
-the mapped gates whose names carry no unit. The egress logic is spread over
-the east half, where the gather band was held to 40 percent density during
-global placement. It is drawn by `make picture` (`flow/picture.tcl` and
-`flow/picture.py`).
+the mapped gates whose names carry no unit. The five parse lanes share the
+west half and are not kept apart: the option scanners of three lanes spread
+over most of the core height, which sets the worst setup paths. It is drawn
+by `make picture` (`flow/picture.tcl` and `flow/picture.py`).
 
 ## Status
 
