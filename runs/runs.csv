@@ -19,3 +19,9 @@ back_192g,2026-12-23,224c960 on c7a4fd7,192,synthesis to scan stitch clock tree 
 groute_192g,2026-12-23,2f81b2c on c7a4fd7,192,global route with clock tree nets first and repair at both corners,,-19.7,-0.08,6.5,0,,52501,,route_second.rst
 route_192g,2026-12-23,2f81b2c on c7a4fd7,192,detailed route (11 passes),,,,,0,0,52501,,route_second.rst
 phys_192g,2026-12-23,9249bf1 on c7a4fd7,192,finish GDS and sign-off drc and lvs (pass),,-97.9,-9.67,-9.1,0,0,52501,,route_second.rst
+synth_192h,2026-12-24,45d1f00 on c7a4fd7,192,synthesis with every opt at -keepdc (all registers kept),151788,,,,,,52501,,route_third.rst
+back_192h,2026-12-24,45d1f00 on c7a4fd7,192,legal placement scan stitch clock tree and two-corner repair,,-184.8,-1.64,9.3,,,52501,,route_third.rst
+place_td,2026-12-24,45d1f00 on c7a4fd7,192,timing-driven global placement trial (stopped with signal 8),,,,,,,52501,,route_third.rst
+groute_192h,2026-12-24,45d1f00 on c7a4fd7,192,global route with clock tree nets first and repair at both corners,,-127.3,-1.19,10.6,0,,52501,,route_third.rst
+route_192h,2026-12-24,45d1f00 on c7a4fd7,192,detailed route (10 passes),,,,,0,0,52501,,route_third.rst
+eco_192h,2026-12-24,45d1f00 on c7a4fd7,192,extraction and threshold-voltage ECO then finish and GDS,,-194.4,-3.01,-10.0,0,0,52501,,route_third.rst

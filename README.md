@@ -31,19 +31,26 @@ detailed-route passes, leaving 89,367 router violations, and taken to GDS,
 hand-off views and the full sign-off run (runs/route_first.rst).
 
 The detailed router could not clear that pass because the gather and egress
-window logic packed the band between the macros and the east edge, where
-global routing used 85 to 110 percent of the tracks on M2 to M5
+window logic packed the band between the macros and the east edge
 (runs/gather_band.rst). Global placement now estimates congestion with the
 global router and holds that band to 40 percent density while it places.
-The frozen RTL was built again with it (runs/route_second.rst, commit
-2f81b2c): setup -19.7 ps and hold +6.5 ps on global-route parasitics, no
-overflow, and the densest 10 um bin at 72 percent of the raw tracks against
-98. Its detailed route ended after 11 passes with no violation and no net
-without wires (4,728 s at 12 threads; the first pass had 146,866 violations
-after its first pass and 8,448 after its fifteenth), and sign-off's DRC and
-LVS pass on its GDS (run phys_g2, commit 9249bf1). Timing on extracted
-parasitics still misses (setup -97.9 ps, hold -9.1 ps), and the ECO stage
-that should repair it stops in the resizer.
+The frozen RTL was routed with it (runs/route_second.rst, commit 2f81b2c):
+no router violation after 11 passes, and sign-off's DRC and LVS pass on its
+GDS (run phys_g2), with setup -97.9 ps and hold -9.1 ps on extracted
+parasitics.
+
+The frozen RTL was then built again from synthesis with every optimization
+at `-keepdc`, so that the netlist keeps each register of the RTL
+(runs/route_third.rst, commit 45d1f00 and later). Sign-off's rtl check now
+passes (run rtl_legal). The detailed route ended after 10 passes with no
+violation and no net without wires (5,003 s at 12 threads), the ECO stage
+swapped 1,078 cells between threshold-voltage flavors, and the final
+database was streamed to GDS and written as hand-off views. On extracted
+parasitics setup misses by 194.4 ps at SS (TNS -3.01 ns), in the option
+scanners of lanes 2 and 3, whose registers the placement spreads over most
+of the core height, and hold misses by 10.0 ps at FF on scan shift paths.
+
+SIGNOFF_RESULT
 
 **RTL freeze** is declared at commit c7a4fd7. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed from that
@@ -56,7 +63,9 @@ commit on (`flow/common.tcl`):
 
 The core gives the scan netlist of c7a4fd7 (21,936.6 um2 of cells and
 2,340.8 um2 of macros) a utilization of 46.2 percent, at an aspect ratio
-of 1.30.
+of 1.30. The synthesis that keeps every register (commit 45d1f00) gives the
+same RTL 22,536.5 um2 of cells after the scan swap, 47.4 percent of the
+fixed core.
 
 The targets and the measured figures are listed below. Each figure names the
 run and the commit that made it.
