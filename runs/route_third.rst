@@ -171,3 +171,46 @@ Sign-off's routing check on the routed database (run routing_h, ``--only
 routing,antenna -D stage=route``, 2,096 s) passed every item; its only
 failing item was the pending row of the routing check, which was removed.
 The threshold-voltage swaps of the ECO change no wire.
+
+Full sign-off (run signoff_h)
+=============================
+
+``signoff run signoff/vireo_ehn.toml --record`` ran on the final database
+and GDS (commit ba5bd77 for the sign-off files, RTL of c7a4fd7) in all four
+modes at every corner.
+
+==========  =====================================================================
+Check       Result
+==========  =====================================================================
+pass        lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+            structure, crossings, grid, macros, placement, power (168.5 mW), ir,
+            drc (114 of 567 windows), lvs, parasitics, corners, sdc,
+            constrained, exceptions, goals
+routing     every layout item passed; failed only on its pending row
+record      wrote ``runs/signoff.csv``; failed only on its pending row
+N/A         rebuilt (no view listed), frozen (nothing frozen), antenna (the kit
+            has no antenna rules), levels (no hardened block), faults (none
+            listed)
+slack       setup -194.4 ps at SS in func and bist (75 endpoints, -3.05 ns) and
+            capture (401 endpoints, -11.46 ns), lane-3 option scanner;
+            ``scan_out[7]`` output setup -69.0 ps in capture; hold -10.0 ps at
+            FF in every mode (91 endpoints, -0.28 ns), scan shift paths
+electrical  data-pin slew over 320 ps on 1,240 pins at SS (worst 478 ps), 38 at
+            TT and 39 at FF, in every mode
+clocks      clock-pin slew 72.3 ps at TT on 2 of 29,540 pins; one of 1,324 port
+            registers 60.5 ps from the mean at SS (limit 41.65 ps)
+==========  =====================================================================
+
+The run took 7,064 s. Its verdict was SIGNOFF FAIL, because routing and
+record failed only on their pending rows, which had nothing left to cover
+and were removed, and clocks had no pending row yet; a row for clocks was
+added. The run wrote ``runs/signoff.csv`` (setup -0.194 ns, hold -0.010
+ns, 151,522 cells counted, 25,948.6 um2 of cells, 2,311,320 um of wire,
+168.5 mW). The run was not repeated with the rows as committed.
+
+Not checked
+===========
+
+The full sign-off was not run again after the pending rows changed. DRC
+ran on 114 of the die's 567 windows. The timing-driven placement was tried
+once, with the routability options of the flow, and not without them.

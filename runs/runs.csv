@@ -25,3 +25,6 @@ place_td,2026-12-24,45d1f00 on c7a4fd7,192,timing-driven global placement trial 
 groute_192h,2026-12-24,45d1f00 on c7a4fd7,192,global route with clock tree nets first and repair at both corners,,-127.3,-1.19,10.6,0,,52501,,route_third.rst
 route_192h,2026-12-24,45d1f00 on c7a4fd7,192,detailed route (10 passes),,,,,0,0,52501,,route_third.rst
 eco_192h,2026-12-24,45d1f00 on c7a4fd7,192,extraction and threshold-voltage ECO then finish and GDS,,-194.4,-3.01,-10.0,0,0,52501,,route_third.rst
+signoff_h,2026-12-24,ba5bd77 on c7a4fd7,192,full sign-off in every mode at every corner (24 pass; slack electrical clocks miss),151522,-194.4,-3.05,-10.0,0,0,52501,,route_third.rst
+rtl_legal,2026-12-24,45d1f00 on c7a4fd7,192,sign-off rtl check on the legal placement (pass),,,,,,,52501,,route_third.rst
+routing_h,2026-12-24,45d1f00 on c7a4fd7,192,sign-off routing check on the routed database (pass),,,,,0,0,52501,,route_third.rst

@@ -50,7 +50,19 @@ parasitics setup misses by 194.4 ps at SS (TNS -3.01 ns), in the option
 scanners of lanes 2 and 3, whose registers the placement spreads over most
 of the core height, and hold misses by 10.0 ps at FF on scan shift paths.
 
-SIGNOFF_RESULT
+The full sign-off run on this layout (run signoff_h, sign-off files of
+commit ba5bd77, RTL of c7a4fd7, every mode at every corner, 7,064 s) passed
+lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, grid, macros, placement, power (168.5 mW), ir, drc,
+lvs, parasitics, corners, sdc, constrained, exceptions and goals;
+rebuilt, frozen, antenna, levels and faults had nothing to judge. It misses
+slack (setup -194.4 ps at SS, hold -10.0 ps at FF), electrical (data-pin
+slew up to 478 ps at SS on 1,240 pins) and clocks (clock-pin slew 72.3 ps
+at TT on 2 pins, one port register 60.5 ps from the mean at SS); each
+stands in `signoff/pending` with its figures. The routing check passed
+every layout item, and it and the record check failed only on their pending
+rows, which had nothing left to cover and were removed; the run wrote `runs/signoff.csv`. With the rows as
+committed the verdict is SIGNOFF OPEN, not PASS.
 
 **RTL freeze** is declared at commit c7a4fd7. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed from that
@@ -75,58 +87,55 @@ run and the commit that made it.
 | Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, 160be74 |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
 | Bench runs | all pass | 12 of 12 | `.ci/run` on a clean checkout, 7e354bd |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors) | `make function`, c7a4fd7 |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | `make function`, c7a4fd7 |
-| Four-state reset check | no unknown control output | passed on the synthesis netlist | `make four_state`, 160be74 |
-| Cells | about 51,000 placed (size limit 153,000 synthesized) | 146,376 synthesized, 152,363 placed | runs/place_third.rst, 160be74 |
-| SLVT share | at most 35 % | 22.8 % of placed cells | `flow/count_slvt.tcl`, 160be74 |
-| Aspect ratio, utilization | 1.3, 46 % | 1.301, 48.5 % (core 200.88 x 261.36 um) | runs/place_third.rst, 160be74 |
-| Setup at SS, placed | within 5 % of 0.833 ns | WNS +2.7 ps, no violating endpoint | runs/place_third.rst, 160be74 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors) | sign-off run function_h, 45d1f00 on c7a4fd7 |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off run function_h, 45d1f00 on c7a4fd7 |
+| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state`, runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| Cells | about 51,000 placed (size limit 153,000 synthesized) | 151,788 synthesized (151,520 as the size check counts), 176,068 placed logic cells | runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| SLVT share | at most 35 % | 21.5 % of placed logic cells, final database | `flow/count_slvt.tcl`, runs/route_third.rst, 5a7d143 |
+| Aspect ratio, utilization | 1.3, 46 % | 1.301, 47.4 % (core 200.88 x 261.36 um, fixed at RTL freeze) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| Setup at SS, placed | within 5 % of 0.833 ns | WNS -218.2 ps after legalization repair (lane-3 option scanner) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
 | Static IR drop | at most 2.4 % at workload power | 1.72 % VDD, 1.88 % VSS (estimate, 84.6 mW) | runs/place_third.rst, 160be74 |
-| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the synthesis netlist | bench `test=mbist`, `make gate_bench`, 8d5be0a |
-| Scan | 12 chains within 2 % | 12 chains of 2,409 or 2,410 flops, two lockup latches in the last chain | runs/route_second.rst, 224c960 on c7a4fd7 |
-| Scan shift simulation | every chain flushes | passed on the stitched netlist of the earlier RTL | `make scan_shift`, runs/back_first.rst |
-| Hold after the clock tree | met at SS and FF | +10.2 ps SS, +7.3 ps FF, 198 hold buffers (placement parasitics) | runs/route_second.rst, 224c960 on c7a4fd7 |
-| Setup after the clock tree | met at SS | -5.6 ps in a lane's option scanner (placement parasitics) | runs/route_second.rst, 224c960 on c7a4fd7 |
+| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist | bench `test=mbist`, `make gate_bench`, runs/route_third.rst |
+| Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops, two lockup latches in the last chain | runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| Scan shift simulation | every chain flushes | passed on the final netlist (29,487 flops, 7,454 shift cycles) | `make scan_shift`, runs/route_third.rst |
+| Hold after the clock tree | met at SS and FF | +11.5 ps SS, +9.3 ps FF, 5,989 hold buffers (placement parasitics) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| Setup after the clock tree | met at SS | -184.8 ps in the lane-3 option scanner (placement parasitics) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
 | Hold on global-route parasitics | met at SS and FF | -0.9 ps FF, +14.1 ps SS before repair, clock nets routed first | runs/clock_groute.rst, 31cbba8 on 160be74 |
-| Port registers | within 30 ps of the mean arrival | `s_axis` -23.5/+14.1 ps, `m_axis` -19.8/+10.0 ps at SS | runs/route_second.rst, 224c960 on c7a4fd7 |
-| Clock-pin slew | at most 60 ps at TT | 48.2 ps | runs/route_second.rst, 224c960 on c7a4fd7 |
-| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 11 passes; sign-off DRC and LVS pass; setup -97.9 ps and hold -9.1 ps on extracted parasitics (flow ECO reports) | runs/route_second.rst, 9249bf1 on c7a4fd7 |
+| Port registers | within 30 ps of the mean arrival | `s_axis` -17.7/+20.1 ps, `m_axis` -26.1/+4.8 ps at SS; `scan_in` +61.9 ps | runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| Clock-pin slew | at most 60 ps at TT | 76.2 ps at a lane-3 scanner register (after the tree) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 10 passes; sign-off routing, DRC and LVS pass; setup -194.4 ps and hold -10.0 ps on extracted parasitics (flow ECO reports) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
 
 ## Open items
 
-- Setup after the clock tree. On the spread placement the worst path misses
-  by 5.6 ps on placement parasitics (runs/route_second.rst). The macro
-  clocks are 31 to 66 ps early at FF against the 40 ps planned.
-- Global-route timing. On the spread placement a lane's option-scanner path
-  misses setup by 19.7 ps on global-route parasitics; its capturing register
-  is clocked 105 ps before the launching one. The repair stage's incremental
-  routes see only the nets that it changed, so its overflow check counts
-  those nets alone.
-- Physical checks. With the wire patches kept, sign-off's DRC (on 114 of
-  the 567 windows that it draws) and LVS pass on the final layout of the
-  frozen RTL (run phys_g2). Its routing check
-  was run only on the earlier database without patches (run phys_g) and has
-  not been run again. The hand-off views were written from that earlier
-  database and must be written again.
-- Timing on extracted parasitics. The routed frozen RTL misses setup by
-  97.9 ps at SS (TNS -9.7 ns), on the select nets from
-  `u_egress_window.bank_select` across the wider gather band to
-  `u_gather.gather_data`, and hold by 9.1 ps (runs/route_second.rst).
-- ECO stage. `flow/eco.tcl` stops in its setup repair with RSZ-0074 on the
-  routed database of the frozen RTL, although every net is routed globally
-  first: the router's tree for a two-pin net that already has detailed wires
-  reaches one pin. No repair has run on extracted parasitics, and the final
-  database is the routed one unchanged (ECO_REPAIR=none).
-- RTL comparison. Yosys merges flip-flops with equal inputs and ties off
-  flip-flops that settle to a constant, so 438 registers of the RTL have no
-  partner in the netlist and sign-off's rtl check fails on every register
-  they feed. A synthesis with each opt step at `-keepdc`, tried outside the
-  flow, kept all but 18 unobservable policy bits (151,415 cells); it needs a
-  full rebuild and has not been signed off.
-- Size. The block synthesizes to 2.9 times the planned 51,000 cells, within
-  the size limit. The units that an area reduction would target are listed in
-  specification section 11.1.
+- Placement of the parse lanes. On the netlist that keeps every register,
+  the option scanners of lanes 0, 2 and 3 are spread over most of the core
+  height (runs/route_third.rst). Setup misses by 218.2 ps at legal
+  placement, 184.8 ps after the clock tree and repair, 127.3 ps on
+  global-route parasitics and 194.4 ps on extracted parasitics (TNS -3.01
+  ns after the ECO), all in the scanners of lanes 2 and 3, and the worst
+  clock-pin slew after the tree is 76.2 ps at TT at a lane-3 scanner
+  register, over the 60 ps limit. A timing-driven global placement stopped
+  with a floating-point exception (run place_td). Why the spread differs
+  from the earlier netlist's placement (runs/route_second.rst, setup -5.6
+  ps after the tree) is not known.
+- Hold. On extracted parasitics hold misses by 10.0 ps at FF (TNS -0.28 ns)
+  on scan shift paths that the functional constraints leave free; the
+  repair after the tree added 5,989 hold buffers, against 198 on the
+  earlier netlist. The `scan_in` port registers arrive up to 61.9 ps after
+  the mean at SS.
+- ECO stage. The resizer's `repair_timing` cannot run on the routed
+  database: it stops with RSZ-0074 with global routes loaded or routed
+  again, and crashed with extracted parasitics alone (seen on the kit's
+  small example design). The stage swaps threshold-voltage flavors only,
+  which changes no wire; it cannot add hold buffers or resize. Within the
+  swapping session the slack read after `replace_cell` is not reliable, so
+  its pass decisions may be poor; its figures come from a new session.
+- Global-route repair. Its incremental routes see only the nets that it
+  changed, so its overflow check counts those nets alone. The band
+  blockage of the placement uses fixed coordinates.
+- Size. The block synthesizes to 3.0 times the planned 51,000 cells
+  (151,788), within the size limit. The units that an area reduction would
+  target are listed in specification section 11.1.
 - Four mutants survive the bench: the egress look-ahead bit
   `look_position[4]` stuck at 0, the ingress cut-path length compare, the BIST
   read enable stuck at 1 during writes, and the walker's over-limit compare
@@ -135,22 +144,16 @@ run and the commit that made it.
   packet's forced PROTOCOL pass, the BIST's extra reads are overwritten before
   use, the walker's is only a one-chunk delay of the same pass reason). These
   are arguments, not proofs: sign-off's own proofs stayed undecided.
+- RTL comparison. Sign-off's rtl check passes, but compares only with
+  scan_en at 0 and not the scan outputs, and 119 of 90,960 compare points
+  rest on 20,000 random cycles rather than a proof.
 - Idle cycles. At most one idle cycle between two beats of a packet is legal;
   two or more in a row end the packet as a protocol error (specification
   section 2.2). An upstream source that bunches its idle cycles is not served.
 - The map queue is shown free of overflow for bursts of early starts (bench
   run burst), not proved for every mix of traffic.
-- The workload VCD annotates only registers, ports and macro pins (5 % of
-  pins); sign-off's power check needs the workload on the final netlist.
-- Sign-off of the first pass. `signoff run signoff/vireo_ehn.toml` ran in
-  full on the first-pass layout (RTL of 160be74, run signoff_first). It
-  passed lock, design, bench, coverage, mutants, gatesim, size, equiv,
-  structure, placement, grid, macros, power, ir, parasitics and corners, and
-  failed slack, electrical, drc, lvs, rtl and crossings. On the global-route
-  database of the frozen RTL (run groute_checks) crossings now passes, since
-  no chain ends on a ring-clock flop, and rtl still fails: 5,684 register
-  next states and 1,302 macro inputs are not matched, with 438 RTL
-  registers unpaired. Each miss stands in `signoff/pending`.
+- DRC runs on 114 of the die's 567 windows, which sign-off draws at random;
+  the other windows were not checked.
 
 ## Tools
 
