@@ -195,6 +195,6 @@ and scan checks on the final netlist. It takes hours and runs outside CI.
 | `flow/` | synthesis to GDS: one script a stage, make rules, and the flow's checks |
 | `signoff/` | sign-off configuration, locked limits and open rows |
 | `doc/` | specification, interface and design-review documents |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and `signoff.csv`, the main figures that `signoff run --record` writes |
 
 Build outputs go to `build/`, which is not committed.
