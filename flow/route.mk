@@ -75,11 +75,34 @@ $(FLOW_BUILD)/eco.odb: flow/eco_route.tcl flow/common.tcl flow/rc_estimate.tcl $
 	ECO_STEP=report $(OPENROAD) -log $(LOG)/eco_route_report.log flow/eco_route.tcl > /dev/null
 	grep -E "^eco_route:" $(LOG)/eco_route_report.log
 else
-$(FLOW_BUILD)/eco.odb: flow/eco.tcl flow/eco_vt.tcl flow/common.tcl $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
-	/usr/bin/time -f "eco %e s" $(OPENROAD) -log $(LOG)/eco.log flow/eco.tcl > /dev/null
-	grep -E "^eco:" $(LOG)/eco.log
-	ECO_STEP=report $(OPENROAD) -log $(LOG)/eco_report.log flow/eco.tcl > /dev/null
-	grep -E "^eco:" $(LOG)/eco_report.log
+# One corner a session, as sign-off times the block: candidates at the
+# slow corner, the hold guard at the fast corner, the swaps, then the
+# timing before and after at each corner (two sessions side by side). Two
+# rounds: the second starts from the first's result (eco_1.odb), since a
+# swap's gain is an estimate.
+ECO_RUN = $(OPENROAD) -log $(LOG)/$(1)_$(2).log flow/eco.tcl > /dev/null
+
+define eco_round
+	ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=report ECO_CORNER=slow ECO_DB=route $(call ECO_RUN,$(1),before_slow) & pid=$$!; \
+	  ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=setup $(call ECO_RUN,$(1),setup); status=$$?; \
+	  wait $$pid && exit $$status
+	ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=report ECO_CORNER=fast ECO_DB=route $(call ECO_RUN,$(1),before_fast) & pid=$$!; \
+	  ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=hold $(call ECO_RUN,$(1),hold); status=$$?; \
+	  wait $$pid && exit $$status
+	ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=swap $(call ECO_RUN,$(1),swap)
+	ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=report ECO_CORNER=slow $(call ECO_RUN,$(1),after_slow) & pid=$$!; \
+	  ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=report ECO_CORNER=fast $(call ECO_RUN,$(1),after_fast); status=$$?; \
+	  wait $$pid && exit $$status
+	grep -h -E "^eco:" $(LOG)/$(1)_setup.log $(LOG)/$(1)_hold.log $(LOG)/$(1)_swap.log \
+	  $(LOG)/$(1)_before_slow.log $(LOG)/$(1)_before_fast.log $(LOG)/$(1)_after_slow.log $(LOG)/$(1)_after_fast.log \
+	  | grep -v "^eco: port branch"
+endef
+
+$(FLOW_BUILD)/eco_1.odb: flow/eco.tcl flow/eco_vt.tcl flow/common.tcl $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
+	$(call eco_round,eco_1,route.odb)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_1.odb
+	$(call eco_round,eco,eco_1.odb)
 endif
 
 # Final database, DEF and netlist

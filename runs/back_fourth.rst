@@ -141,8 +141,11 @@ Hold WNS after the ECO              -10.0 ps            +0.3 ps
 Detailed-route passes               10                  9
 ==================================  ==================  ==================
 
-The one endpoint left is ``u_gather.gather_data[69]`` from
-``u_egress_window.bank_select[42]``. The global-route estimate with the
+The one endpoint left is ``u_mbist.mismatch[6]`` from
+``u_mbist.expect_code[2]`` (the launch clock 92 ps later than the
+capture clock); ``u_gather.gather_data[69]`` from
+``u_egress_window.bank_select[42]`` is next at +0.01 ps. The global-route
+estimate with the
 measured wire RC read -34.1 ps, so it was 20 ps pessimistic on this route.
 Not yet run on this layout: sign-off, the hand-off views, the netlist
 simulations and the clock report on the routed tree.

@@ -102,8 +102,8 @@ reason = "the core reset pin, asserted asynchronously and released through ehn_r
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
-from   = ["ring_rst_n", "rst_n"]
-reason = "in test mode the reset synchronizers are bypassed so that the tester controls every reset directly; the tester holds both pins static through capture"
+from   = ["ring_rst_n"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester controls every reset directly; the tester holds ring_rst_n static through capture. rst_n is held at 1 by case analysis in the capture SDC (specification 8.3), so it starts no crossing there"
 
 [[crossing]]
 scheme = "qualified"
