@@ -63,7 +63,7 @@ SCAN_CHAINS  ?= $(FLOW_BUILD)/reports/scan_chains.json
 SCAN_CASE    := tests/cases/scan_pair.v --top scan_pair --expect-chains 2 \
                 --source rtl/ehn_tap.sv --source rtl/ehn_sync.sv
 
-.PHONY: four_state gate_bench scan_shift scan_case tap_mbist
+.PHONY: four_state gate_bench scan_shift scan_shift_qdelay scan_case tap_mbist
 
 four_state: $(SIM_NETLIST)
 	$(PYTHON) sim/four_state.py $(SIM_NETLIST)
@@ -73,6 +73,14 @@ gate_bench: $(SIM_NETLIST)
 
 scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) sim/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+# The same shift with 100 ps on every flip-flop and latch output. The kit's
+# models have no delay, and on the routed netlist a register clocked through
+# more tree buffers than the one before it on its chain can take that
+# register's new value in the same time step; this run separates such races
+# from a wrong chain. scan_shift itself stays as it is.
+scan_shift_qdelay: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) sim/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --q-delay-ns 0.1 --work build/sim/scan_shift_qdelay
 
 # The small two-chain case passes, and the same case with two cells listed
 # out of order must fail.

@@ -107,14 +107,20 @@ proc ps {seconds} {
   return [expr {1e12 * $seconds}]
 }
 
+# The parasitics are read before the SDC: the port budgets take their
+# reference register from the mean clock arrival when the SDC is read, and
+# read ahead of the parasitics the SDC took another register than sign-off
+# (u_scanner.jump_exit[181], 21.7 ps earlier than sign-off's), so the ECO
+# read setup +6.0 ps where sign-off read -16.0 ps on scan_in[3] (run
+# signoff_k).
 proc load_timing {db} {
   global build sdc_func platform
   read_db $db
+  source $platform/setRC.tcl
+  read_spef $build/route.spef
   set ::clock_tree_built 1
   read_sdc $sdc_func
-  source $platform/setRC.tcl
   set_propagated_clock [all_clocks]
-  read_spef $build/route.spef
 }
 
 proc timing_reports {tag corner} {

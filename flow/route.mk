@@ -219,6 +219,7 @@ signoff: $(FLOW_BUILD)/final.gds handoff
 	grep -E "^(PASS|FAIL|SIGNOFF)" build/signoff/full.log; \
 	$(MAKE) -k four_state gate_bench tap_mbist SIM_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) scan_shift_qdelay SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) -k check_floorplan slvt check_scan || status=1; \
 	$(MAKE) -k clock_report_tree clock_report_route || status=1; \
 	exit $$status

@@ -186,15 +186,29 @@ def check_models(masters, files):
         raise NetlistError("no model for cells: " + " ".join(missing[:20]))
 
 
-def icarus_models(work_dir, masters):
+def icarus_models(work_dir, masters, q_delay_ns=0.0):
     """The kit's Verilog models, with run-time copies for the other flavors.
 
     The kit ships models of the RVT cells only. The LVT and SLVT cells have
     the same functions, so their models are the RVT text under their names.
+
+    The kit's models have no delay. With q_delay_ns above 0, run-time copies
+    give the output of every flip-flop and latch that delay, so that a
+    register clocked through more buffers of the tree than its neighbour
+    does not take the neighbour's new value in the same time step.
     """
     work_dir = Path(work_dir)
     work_dir.mkdir(parents=True, exist_ok=True)
     kit_files = [CELL_DIR / name for name in KIT_MODELS]
+    if q_delay_ns > 0:
+        delayed = []
+        for path in kit_files:
+            target = work_dir / f"q_delay_{path.name}"
+            text = path.read_text()
+            target.write_text(text.replace("buf (QN, int_fwire_IQN);", f"buf #{q_delay_ns} (QN, int_fwire_IQN);")
+                                  .replace("buf (Q, int_fwire_IQ);", f"buf #{q_delay_ns} (Q, int_fwire_IQ);"))
+            delayed.append(target)
+        kit_files = delayed
     files = list(kit_files)
     for flavor in ("L", "SL"):
         target = work_dir / f"asap7_cells_{flavor}.v"

@@ -268,6 +268,8 @@ def main():
     parser.add_argument("--source", action="append", default=[], help="more Verilog for the netlist")
     parser.add_argument("--work", default=str(nl.ROOT / "build/sim/scan_shift"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--q-delay-ns", type=float, default=0.0,
+                        help="delay of every flip-flop and latch output in the cell models (default none)")
     args = parser.parse_args()
 
     netlist_path = Path(args.netlist).resolve()
@@ -329,7 +331,7 @@ def main():
     for source in sources:
         extra |= nl.module_names(source)
     try:
-        models = nl.icarus_models(work / "cells", masters - extra)
+        models = nl.icarus_models(work / "cells", masters - extra, args.q_delay_ns)
     except nl.NetlistError as error:
         fail(str(error))
     started = time.time()
