@@ -616,11 +616,12 @@ new packet must also start at least two cycles after the previous start.
 8.2  Open items
 ---------------
 
-The block is not signed off. The full sign-off of the final database in every
-mode at every corner (run signoff_h) failed slack, electrical and clocks, and
-these stand in ``signoff/pending`` with their figures. The run was not
-repeated with the pending rows as committed. The open items are listed below
-with the figure and the run that measured each.
+The block is not signed off. The last full sign-off of the final database
+in every mode at every corner (run signoff_k) left slack and electrical
+open, and these stand in ``signoff/pending`` with their figures; its clocks
+check failed only on a pending row that had nothing left to cover, which
+is now removed. The open items are listed below with the figure and the run
+that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -630,54 +631,43 @@ with the figure and the run that measured each.
      - Figure
      - Run
    * - Setup
-     - -194.4 ps at SS in func and bist (75 endpoints, TNS -3.05 ns) and in
-       capture (401 endpoints, TNS -11.46 ns), worst in the lane-3 option
-       scanner
-     - signoff_h
-   * - ``scan_out[7]``
-     - output setup -69.0 ps in capture
-     - signoff_h
+     - -16.0 ps at SS in func, capture and bist on 2 of 60,283 endpoints,
+       ``scan_in[3]`` and ``scan_in[1]`` into the first flops of their
+       chains; a further ECO round passed every slack item (+4.7 ps), not
+       yet part of a full sign-off
+     - signoff_k, slack_l
    * - Hold
-     - -10.0 ps at FF in every mode (91 endpoints, TNS -0.28 ns), on scan
-       shift paths
-     - signoff_h
+     - met in every mode and corner, by 0.47 ps at FF: no margin is left
+       for a top level whose flat timing reads hold inside the block worse
+     - signoff_k
    * - Data-pin slew
-     - over 320 ps on 1,240 pins at SS (worst 478 ps), on 38 pins at TT and
-       39 at FF, in every mode
-     - signoff_h
-   * - Clock-pin slew
-     - 72.3 ps at TT on 2 of 29,540 pins, against 60 ps
-     - signoff_h
+     - the scan-enable nets reach 333.7 ps at SS and 340.3 ps at FF against
+       320 ps (2 pins at SS, 1 at TT, 23 at FF); ``scan_en`` is held
+       constant in every functional mode, so the slew bears on shift only
+     - signoff_k
+   * - Port buffers
+     - the 12 ``scan_out`` ports are driven by their output gates with no
+       buffer between
+     - signoff_k
    * - Port-register skew
-     - 60.5 ps from the mean at SS at one of 1,324 port registers, against
-       41.65 ps
-     - signoff_h
-   * - Parse-lane placement
-     - option scanners of lanes 0, 2 and 3 spread over most of the core
-       height. Setup -218.2 ps at legal placement and -184.8 ps after the
-       clock tree, clock-pin slew 76.2 ps at TT after the tree
-     - back_192h
-   * -
-     - setup -127.3 ps on global-route parasitics
-     - groute_192h
-   * -
-     - setup -194.4 ps on extracted parasitics (TNS -3.01 ns after the ECO)
-     - eco_192h
-   * -
-     - timing-driven global placement stopped with a floating-point
-       exception
-     - place_td
-   * - Hold repair
-     - 5,989 hold buffers after the tree, against 198 on the earlier netlist
-     - back_192h, back_192g
-   * - ``scan_in`` port registers
-     - up to 61.9 ps after the mean arrival at SS
-     - back_192h (README)
+     - 34.3 ps from the mean at SS (16.3 ps at FF), within sign-off's
+       41.65 ps and over the specification's 30 ps
+     - signoff_k
+   * - Clock budget
+     - ``clk`` registers: skew 96.8 ps at SS and 58.9 ps at FF, insertion
+       delay up to 590.6 ps at SS and 376.0 ps at FF, macros 19.4 to 121.0
+       ps early at SS, against specification section 11.2.1
+     - eco_192k (``make clock_report_route``)
+   * - Scan shift simulation
+     - with the kit's zero-delay models chains 8 to 11 shift wrong on the
+       final netlist; with 100 ps on every register output every
+       chain flushes
+     - eco_192k
    * - ECO stage
-     - ``repair_timing`` stops with RSZ-0074 on the routed database, so the
-       stage only swaps threshold-voltage flavors (1,078 cells). The slack
-       read after ``replace_cell`` in the swapping session is not reliable.
-     - eco_192h
+     - swaps threshold-voltage flavors and moves clock branches by flavor
+       swaps; a routed ECO that adds cells (``ECO_REPAIR=route``) has run
+       only on the kit's example design
+     - eco_192k
    * - Global-route repair
      - its overflow check counts only the nets that it changed. No figure
        measured.
@@ -687,11 +677,12 @@ with the figure and the run that measured each.
        size limit
      - synth_192h
    * - Mutants
-     - four survive the bench: ``look_position[4]`` stuck at 0 in the egress,
-       the ingress cut-path length compare, the BIST read enable stuck at 1
-       during writes, and the walker's over-limit compare with no chunk
-       decoded. Argued to change no output, not proved.
-     - function_h
+     - four survive the bench: ``look_position[4]`` stuck at 0 in the egress
+       is proved equivalent; the ingress cut-path length compare and the
+       walker's over-limit compare with no chunk decoded are settled by
+       proofs under stated conditions (``make mutant_proofs``); the BIST read
+       enable stuck at 1 has no proof and no test
+     - function_h, signoff_k
    * - RTL comparison
      - passes, but only with ``scan_en`` at 0 and without the scan outputs,
        and 119 of 90,960 compare points rest on 20,000 random cycles

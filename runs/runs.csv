@@ -44,3 +44,7 @@ groute_192j,2026-12-24,0d2c1b5 on c7a4fd7,192,global route and its repair (15 ps
 clock_tree_j,2026-12-24,cfc7776 on c7a4fd7,192,clock report after the tree of back_192j (clk registers: skew 79.1 ps SS / 60.5 ps FF; insertion 535.4 to 614.4 ps SS; macros up to 110.3 ps early SS; ring_clk skew 26.0 ps SS; budget met for clk skew at SS only),,,,,,,52501,,back_fourth.rst
 route_192j,2026-12-24,6ae7f1f on c7a4fd7,192,detailed route (9 passes 118037 to 0; 4042 s at 12 threads),,,,,0,0,52501,,back_fourth.rst
 eco_192j,2026-12-24,6ae7f1f on c7a4fd7,192,extraction and threshold-voltage ECO then finish and GDS,,-13.6,-0.014,0.3,0,0,52501,,back_fourth.rst
+signoff_j,2026-12-24,32a61fb on c7a4fd7,192,full sign-off of eco_192j (6262 s at 8 cores; open slack clocks electrical; crossings and record failed),151520,-16.1,-0.029,0.47,,0,52502,,signoff_fourth.rst
+eco_192k,2026-12-24,697bbe9 on c7a4fd7,192,per-corner ECO in two rounds (154 and 27 flavor swaps) then finish and GDS; flow reports,,3.5,0,0.3,,0,52502,,signoff_fourth.rst
+signoff_k,2026-12-24,697bbe9 on c7a4fd7,192,full sign-off of eco_192k with --record (8294 s at 12 cores; open slack electrical; clocks failed on its stale pending row),151520,-16.0,-0.016,0.47,,0,52502,1.69,signoff_fourth.rst
+eco_192l,2026-12-24,697bbe9 with the parasitics read before the SDC,192,third ECO round trial (6 swaps) and sign-off slack check alone (run slack_l: setup +4.7 ps),,4.7,0,0.47,,,52502,,signoff_fourth.rst

@@ -14,7 +14,8 @@ scripts.
 ![Routed block](doc/layout.png)
 
 The picture shows the routed block of run route_192j (runs/back_fourth.rst,
-commit 6ae7f1f on c7a4fd7): signal routing on M4 (blue), M5 (green), M6
+commit 6ae7f1f on c7a4fd7; the ECO of run eco_192k swaps flavors only, so
+the wires are those of the database that run signoff_k judged): signal routing on M4 (blue), M5 (green), M6
 (orange) and M7 (red), shaded by wire density, the power grid on M5 to M7 in
 grey and the M8 and M9 straps as a faint grid, and the ten delay-line macros
 and the die outlined in black. It is drawn from the GDS by `make
@@ -23,68 +24,56 @@ back_192j, by unit, is in doc/placement.png (`make picture`).
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the
-testbench are complete, and the bench, coverage and mutant runs pass on the
-RTL. Every stage from synthesis to GDS, the hand-off views and `make signoff`
-are written.
+The block is **not signed off**. The last full sign-off, run signoff_k
+(`signoff run signoff/vireo_ehn.toml -j 12 --record`, flow of commit
+697bbe9 on the frozen RTL of c7a4fd7, route of run route_192j with the
+two-round ECO of run eco_192k; runs/signoff_fourth.rst), gives SIGNOFF FAIL:
+slack and electrical are open and stand in `signoff/pending` with their
+figures, and clocks failed only because its pending row had nothing left
+to cover (the row is now removed):
 
-The layout is being closed on the frozen RTL (runs/back_fourth.rst,
-runs/lane_placement.rst, runs/rc_estimate.rst). Each parse lane is now
-seeded into its own stripe of the west half, the core reset synchronizer is
-held at the core's centre through global placement, every stage before
-detailed routing uses wire RC measured on the block's own extraction, and
-the scan chains run in columns that start and end beside their pins. On run
-back_192j (commit 27d49c0 and earlier) setup at legal placement is met
-(+0.4 ps at SS, against -218.2 ps on back_192h), and after the clock tree
-and its repair setup misses by 36.3 ps (TNS -0.20 ns) in the gather's
-selects and the `s_axis_tkeep` inputs, hold is +15.1 ps at SS and +9.1 ps
-at FF with 9 hold buffers (5,989 on back_192h), and the worst clock-pin
-slew is 40.8 ps at TT. On global-route parasitics, after
-the stage's repair, setup misses by 34.1 ps (TNS -1.16 ns, against -127.3
-ps and -1.19 ns on back_192h), hold is +13.0 ps, and no route is over
-capacity. The route of run route_192j (9 passes, no
-violation) reads setup -13.6 ps at SS on one endpoint (TNS -0.014 ns) and
-hold +0.3 ps after the threshold-voltage ECO, on extracted parasitics in the
-flow (run eco_192j). Sign-off has not yet run on this layout.
+- slack: setup misses by 16.0 ps at SS on 2 of 60,283 endpoints, the
+  `scan_in[3]` and `scan_in[1]` inputs to the first flops of their chains
+  (the second by 0.1 ps); hold is met in every mode and corner.
+- electrical: the scan-enable nets reach 333.7 ps of slew at SS and
+  340.3 ps at FF (limit 320 ps; 2, 1 and 23 pins at SS, TT and FF), and the
+  12 `scan_out` ports have no port buffer.
+- clocks: every item passes, with the port registers of `clk` within 34.3 ps
+  of the mean at SS (16.3 ps at FF; sign-off's limit 41.65 ps, the
+  specification's 30 ps) and the clock-pin slew at 39.7 ps at TT.
 
-The figures below this paragraph, and the last full sign-off, come from the
-earlier layout of runs/route_third.rst. The first full pass (RTL of 160be74) was routed with three
-detailed-route passes, leaving 89,367 router violations, and taken to GDS,
-hand-off views and the full sign-off run (runs/route_first.rst).
+Lock, size, design, structure, bench, coverage, mutants, placement, grid,
+equiv, lvs, macros, gatesim, drc, rtl, crossings, power (170.6 mW at TT on
+the workload), ir (1.55 % VDD, 1.69 % VSS),
+parasitics, corners, sdc, routing and record pass; rebuilt, frozen,
+antenna, levels and faults have nothing to judge. On the same database the
+project's own checks pass: the four-state reset check, the netlist bench
+(8 runs), the TAP and MBIST runs, the scan shift simulation through all
+12 chains, and the scan-chain check of the hand-off; the floorplan check
+passes on its listed row (utilization 51.3 percent at legal placement) and
+the clock report misses the budget of specification section 11.2.1
+(`clk` skew 96.8 ps at SS and 58.9 ps at FF, insertion up to 590.6 ps
+at SS).
 
-The detailed router could not clear that pass because the gather and egress
-window logic packed the band between the macros and the east edge
-(runs/gather_band.rst). Global placement now estimates congestion with the
-global router and holds that band to 40 percent density while it places.
-The frozen RTL was routed with it (runs/route_second.rst, commit 2f81b2c):
-no router violation after 11 passes, and sign-off's DRC and LVS pass on its
-GDS (run phys_g2), with setup -97.9 ps and hold -9.1 ps on extracted
-parasitics.
+The scan_in misses come from the ECO stage: it read the SDC ahead of the
+parasitics, so the port budgets took another reference register than
+sign-off's, and the stage read those paths at +6.0 ps. `flow/eco.tcl` now
+reads the parasitics first; a third round on the signoff_k database with
+that order (run eco_192l, runs/signoff_fourth.rst) passed every slack item in a run of the slack check alone (setup +4.7
+ps, hold +0.47 ps; run slack_l). The
+two-round stage of the committed flow has not been run again from the
+route with that order.
 
-The frozen RTL was then built again from synthesis with every optimization
-at `-keepdc`, so that the netlist keeps each register of the RTL
-(runs/route_third.rst, commit 45d1f00 and later). Sign-off's rtl check now
-passes (run rtl_legal). The detailed route ended after 10 passes with no
-violation and no net without wires (5,003 s at 12 threads), the ECO stage
-swapped 1,078 cells between threshold-voltage flavors, and the final
-database was streamed to GDS and written as hand-off views. On extracted
-parasitics setup misses by 194.4 ps at SS (TNS -3.01 ns), in the option
-scanners of lanes 2 and 3, whose registers the placement spreads over most
-of the core height, and hold misses by 10.0 ps at FF on scan shift paths.
+Release 1.0 is not cut: the block is not signed off, and `make signoff` has
+not run from a clean checkout of one commit.
 
-The full sign-off run on this layout (run signoff_h, sign-off files of
-commit ba5bd77, RTL of c7a4fd7, every mode at every corner, 7,064 s) passed
-lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, grid, macros, placement, power (168.5 mW), ir, drc,
-lvs, parasitics, corners, sdc, constrained, exceptions and goals;
-rebuilt, frozen, antenna, levels and faults had nothing to judge. It misses
-slack (setup -194.4 ps at SS, hold -10.0 ps at FF), electrical (data-pin
-slew up to 478 ps at SS on 1,240 pins) and clocks (clock-pin slew 72.3 ps
-at TT on 2 pins, one port register 60.5 ps from the mean at SS); each
-stands in `signoff/pending` with its figures. The routing check passed
-every layout item, and it and the record check failed only on their pending
-rows, which had nothing left to cover and were removed; the run wrote `runs/signoff.csv`. With the rows as
-committed the verdict is SIGNOFF OPEN, not PASS.
+The history of the layout is in runs/: the first pass to GDS
+(runs/route_first.rst), the gather band (runs/gather_band.rst,
+runs/route_second.rst), the netlist that keeps every register
+(runs/route_third.rst, sign-off run signoff_h: setup -194.4 ps, hold -10.0
+ps, 1,240 slew misses), and the present layout with seeded parse lanes,
+the centred core reset synchronizer, measured wire RC and scan columns
+(runs/back_fourth.rst, runs/lane_placement.rst, runs/rc_estimate.rst).
 
 **RTL freeze** is declared at commit c7a4fd7. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed from that
@@ -111,61 +100,85 @@ run and the commit that made it.
 | Bench runs | all pass | 12 of 12 | `.ci/run` on a clean checkout, 7e354bd |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, two settled by proofs under stated conditions, one open) | sign-off run function_h, 45d1f00 on c7a4fd7; `make mutant_proofs`, c18e821 |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off run function_h, 45d1f00 on c7a4fd7 |
-| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state`, runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state`, final netlist of run eco_192k, 697bbe9 on c7a4fd7 |
 | Cells | 140,000 synthesized as planned (size limit 210,000) | 151,788 synthesized (151,520 as the size check counts), 176,068 placed logic cells | runs/route_third.rst, 45d1f00 on c7a4fd7 |
-| SLVT share | at most 35 % | 21.5 % of placed logic cells, final database | `flow/count_slvt.tcl`, runs/route_third.rst, 5a7d143 |
+| SLVT share | at most 35 % | 21.2 % of the logic cells of the final database (ECO stage count); 21.5 % at legal placement | run eco_192k and `flow/count_slvt.tcl`, 697bbe9 on c7a4fd7 |
 | Aspect ratio, utilization | 1.3, 46 % | 1.301, 47.4 % (core 200.88 x 261.36 um, fixed at RTL freeze) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
 | Setup at SS, placed | within 5 % of 0.833 ns | +0.4 ps after legalization repair, measured wire RC (-218.2 ps on back_192h) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Static IR drop | at most 2.4 % at workload power | 1.72 % VDD, 1.88 % VSS (estimate, 84.6 mW) | runs/place_third.rst, 160be74 |
-| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist; through the TAP done within 1,777 to 2,161 cycles, and a planted stuck bit names its macro alone | bench `test=mbist`, `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), final netlist of runs/route_third.rst |
+| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist; through the TAP done within 1,777 to 2,161 cycles, and a planted stuck bit names its macro alone | bench `test=mbist`, `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), final netlist of run eco_192k, 697bbe9 on c7a4fd7 |
 | Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops, two lockup latches in the last chain | runs/route_third.rst, 45d1f00 on c7a4fd7 |
-| Scan shift simulation | every chain flushes | passed on the final netlist (29,487 flops, 7,454 shift cycles) | `make scan_shift`, runs/route_third.rst |
+| Scan shift simulation | every chain flushes | zero-delay models: chains 8 to 11 wrong on the final netlist (races on the clock tree, see Open items); with 100 ps on every register output: every chain flushes (12 chains, 29,487 flops, 7,454 shift cycles) | `make scan_shift`, `make scan_shift_qdelay`, final netlist of run eco_192k |
 | Hold after the clock tree | met at SS and FF | +15.1 ps SS, +9.1 ps FF, 9 hold buffers (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Setup after the clock tree | met at SS | -36.3 ps (TNS -0.20 ns), gather selects and `s_axis_tkeep` inputs (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Hold on global-route parasitics | met at SS and FF | -0.9 ps FF, +14.1 ps SS before repair, clock nets routed first | runs/clock_groute.rst, 31cbba8 on 160be74 |
-| Port registers | within 30 ps of the mean arrival | `s_axis` -18.9/+25.6 ps, `m_axis` -14.3/+16.6 ps, `scan_in` -21.3/+6.8 ps at SS after the tree; `scan_out` registers not reported | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
-| Clock-pin slew | at most 60 ps at TT | 40.8 ps at a lane-0 scanner register (after the tree) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
-| Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF (specification 11.2.1) | skew 79.1 ps SS, 60.5 ps FF; insertion up to 614.4 ps SS, 401.5 ps FF | `make clock_report_tree`, run back_192j, d52cfdb on c7a4fd7 |
-| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 10 passes; sign-off routing, DRC and LVS pass; setup -194.4 ps and hold -10.0 ps on extracted parasitics (flow ECO reports) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | 34.3 ps at SS, 17.2 ps at TT, 16.3 ps at FF (49.8 ps at SS before the ECO moved 26 late branches) | sign-off run signoff_k, 697bbe9 on c7a4fd7 |
+| Clock-pin slew | at most 60 ps at TT | 39.7 ps at a lane-1 scanner register | sign-off run signoff_k, 697bbe9 on c7a4fd7 |
+| Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF; macros 50 to 100 ps SS, 30 to 50 ps FF early (specification 11.2.1) | routed: skew 96.8 ps SS, 58.9 ps FF; insertion up to 590.6 ps SS, 376.0 ps FF; macros 19.4 to 121.0 ps SS, 31.7 to 68.2 ps FF early | `make clock_report_route`, final database of run eco_192k, 697bbe9 on c7a4fd7 |
+| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes; sign-off routing, DRC and LVS pass; setup -16.0 ps at SS on 2 `scan_in` endpoints, hold met (+0.47 ps at FF) | runs route_192j and signoff_k, runs/signoff_fourth.rst, 697bbe9 on c7a4fd7 |
 
 ## Open items
 
-- Setup. On the layout of runs/route_third.rst setup missed by 194.4 ps on
-  extracted parasitics, in the lane scanners; on the route of run
-  route_192j the flow reads -13.6 ps at one gather endpoint. The seeded lanes and the
-  centred reset synchronizer of run back_192j leave -36.3 ps after the
-  tree's repair and -34.1 ps on global-route parasitics (TNS -1.16 ns), in
-  the egress history's slot enables, the ingress beat index into the lanes'
-  chunk data, the gather's selects and the `s_axis_tkeep` inputs.
-- Hold. On the extracted parasitics of runs/route_third.rst hold missed by
-  10.0 ps at FF (TNS -0.28 ns) on scan shift paths between clock leaves.
-  The global-route estimate reads hold 23 ps better than extraction there
-  (runs/rc_estimate.rst), but a margin of that size asks for a buffer on
-  nearly every shift path, so the repair keeps 15 ps and the gap is open.
-- Clock tree. The budget of specification section 11.2.1 is missed: on
-  back_192j the `clk` register insertion delay reaches 614.4 ps at SS
-  (budget 450), the skew is 60.5 ps at FF (budget 50), and the macros are
-  up to 110.3 ps early at SS (100). Seven delay buffers at the root, which
-  the tree builder adds to match the gated trees, set the insertion delay.
+- Setup. Run signoff_k misses by 16.0 ps at SS on the `scan_in[3]` and
+  `scan_in[1]` paths into the first flops of their chains, which carry two
+  hold buffers and a delay cell as port buffer. The ECO read them at +6.0
+  ps because it read the SDC ahead of the parasitics and took another
+  reference register for the port budgets (runs/signoff_fourth.rst); the
+  order is fixed in `flow/eco.tcl`, and the two-round stage has not yet run
+  again from the route with it. A third round with the parasitics
+  read first passed every slack item (setup +4.7 ps, run slack_l, slack
+  check alone).
+- Slew. The scan-enable nets of 62 to 69 loads behind their BUFx24 drivers
+  reach 333.7 ps at SS and 340.3 ps at FF (limit 320 ps) at their far
+  pins, the worst the SE pin of the ingress beat clock gate. The slew is
+  set by the wire: a faster driver flavor lowered it by 3 to 11 ps. The
+  nets need more buffers before routing, or a routed ECO that adds them.
+- Port buffers. The 12 `scan_out` ports are driven by their output gates
+  with no buffer: the gates are constant under the func SDC's case analysis
+  on the test-mode flop, and `buffer_ports` (`flow/legalize.tcl`) skips a
+  constant net. The case analysis must be lifted around `buffer_ports`, as
+  it is for `scan_en`, which needs a new layout from legal placement.
+- Port registers. Within sign-off's 41.65 ps at every corner after the
+  ECO moved 26 late branches (34.3 ps at SS, from 49.8 ps), but over the
+  30 ps that specification section 8.3 sets.
+- Clock tree. The budget of specification section 11.2.1 is missed:
+  on the routed database of eco_192k the `clk` registers
+  skew by 96.8 ps at SS (budget 83) and 58.9 ps at FF (50), their
+  insertion delay reaches 590.6 ps at SS (450) and 376.0 ps at FF (280),
+  and the macros are 19.4 to 121.0 ps early at SS (50 to 100). Seven delay buffers at the root, which the tree
+  builder adds to match the gated trees, set the insertion delay.
+- Scan shift simulation. On the final netlist of eco_192k chains 8 to 11
+  shift wrong in the zero-delay Icarus simulation (`make scan_shift`, 1,225
+  to 1,252 of 4,997 output bits each; their output fits chains 1 to 6 flops
+  shorter), while the chain check of the hand-off finds the netlist's
+  chains equal to the described ones and sign-off's hold is met on every
+  shift path. With 100 ps on every flip-flop and latch output in
+  the models (`make scan_shift_qdelay`) all 12 chains flush, so the
+  zero-delay run fails on races between tree branches in the simulator, not
+  on the chains. `make scan_shift` is kept as it is and stays a listed miss.
+- Hold margin. Hold is met at sign-off, by 0.47 ps at FF; the block keeps
+  almost no margin for a top level whose flat timing reads hold inside the
+  block worse than the block's own views do. No flat timing with a top was
+  run.
 - Lane stripes. A lane padded for placement needs more than its stripe at
   the placement density, so lanes overlap their neighbours' stripes
   (design review F4), and the ring-domain reset synchronizer at the south
   edge lengthens the last chain (F6).
-- ECO stage. The default stage swaps threshold-voltage flavors only, which
-  changes no wire. `ECO_REPAIR=route` runs the resizer on the routed
-  database and routes the changed nets again (`flow/eco_route.tcl`,
-  runs/eco_recipe.rst). The resizer's RSZ-0074 and its crash came from
-  `repair_timing` switching to the detailed-routing parasitics, which the
-  script works around through OpenROAD internals. It has run only on the
-  kit's gcd example, and would cost this block about two hours at 12
-  threads. Within the swapping session of the default stage the slack read
-  after `replace_cell` is not reliable, so its figures come from a new
-  session.
+- Utilization. At legal placement the core is 51.3 percent full, over the
+  window of 45 to 51 percent (listed under `check_floorplan` in
+  `signoff/pending`), from the electrical repair on the measured wire RC
+  and delay cells as port buffers.
+- Routed ECO with new cells. The ECO stage swaps threshold-voltage flavors
+  only, which changes no wire. `ECO_REPAIR=route` runs the resizer on the
+  routed database and routes the changed nets again (`flow/eco_route.tcl`,
+  runs/eco_recipe.rst); it has run only on the kit's gcd example, and
+  would cost this block about two hours at 12 threads.
 - Capture. The capture SDC holds `rst_n` at 1, so the reset bypass is not
   timed at speed; patterns that assert a reset pin must capture at the
-  shift rate (specification section 8.3). `scan_out[7]` missed its capture
-  output budget by 69.0 ps on the route of runs/route_third.rst; the chains
-  now end beside their pins, which has not yet been measured.
+  shift rate (specification section 8.3). In signoff_k capture misses only
+  the two `scan_in` paths that func misses.
+- Release. Release 1.0 is not cut: the block is not signed off, and
+  `make signoff` has not run from a clean checkout of one commit.
 - Global-route repair. Its incremental routes see only the nets that it
   changed, so its overflow check counts those nets alone.
 - Size. The block synthesizes to 151,788 cells, 8 percent over the plan of
