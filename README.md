@@ -45,11 +45,15 @@ to cover (the row is now removed):
 Lock, size, design, structure, bench, coverage, mutants, placement, grid,
 equiv, lvs, macros, gatesim, drc, rtl, crossings, power (170.6 mW at TT on
 the workload), ir (1.55 % VDD, 1.69 % VSS),
-parasitics, corners, sdc, routing and record pass; rebuilt, frozen,
-antenna, levels and faults have nothing to judge. On the same database the
-project's own checks pass: the four-state reset check, the netlist bench
-(8 runs), the TAP and MBIST runs, the scan shift simulation through all
-12 chains, and the scan-chain check of the hand-off; the floorplan check
+parasitics, corners, exceptions, constrained, sdc, routing and goals
+pass; rebuilt, frozen, antenna, levels and faults have nothing to judge,
+and record wrote the run's figures to `runs/signoff.csv` instead of
+comparing them. On the same database the project's own checks pass: the
+four-state reset check, the netlist bench (8 runs), the TAP and MBIST runs,
+the scan-chain check of the hand-off, and the scan shift simulation with
+100 ps on every register output (`make scan_shift_qdelay`, all 12 chains).
+The zero-delay shift simulation (`make scan_shift`) fails on chains 8 to
+11 by races between tree branches in the simulator (see Open items); the floorplan check
 passes on its listed row (utilization 51.3 percent at legal placement) and
 the clock report misses the budget of specification section 11.2.1
 (`clk` skew 96.8 ps at SS and 58.9 ps at FF, insertion up to 590.6 ps
@@ -230,7 +234,8 @@ cells out of order), and the scan-chain check on the stitched database.
 
 `make signoff` continues from the placement to GDS and the hand-off views,
 runs the full `signoff run signoff/vireo_ehn.toml`, and then the four-state
-check, the netlist bench, the TAP and MBIST runs, the scan shift simulation,
+check, the netlist bench, the TAP and MBIST runs, the scan shift simulation
+with the kit's zero-delay models and with 100 ps on register outputs,
 the floorplan, SLVT and scan checks, and the clock insertion and skew
 reports after the tree and on the routed database (`make clock_report_tree
 clock_report_route`, against the budget of specification section 11.2.1).
