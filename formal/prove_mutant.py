@@ -94,6 +94,10 @@ RULES = {
         "change": "byte_count[5] never changes the cut-path end_short compare under the stream rules",
         "scope":  "proof_cut_rule",
     },
+    "bist_read": {
+        "change": "bist_ren held at 1 changes only macro read registers that nothing samples before the next read",
+        "scope":  "proof_bist_rule",
+    },
     # Broken rules, for the check that a fault is found
     "bad_walk_no_chunk": {
         "change": "the same rule without the cut-packet term",
@@ -108,6 +112,13 @@ RULES = {
         "find":   "  assign keep = s_axis_tlast ? 64'((65'd1 << (7'(last_bytes) + 7'd1)) - 65'd1) : '1;\n",
         "put":    "  assign keep = 64'((65'd1 << (7'(last_bytes) + 7'd1)) - 65'd1);\n",
         "scope":  "proof_cut_rule",
+    },
+    "bad_bist_read": {
+        "change": "the same rule with the ingress left open during a BIST run",
+        "file":   "rtl/ehn_core_regs.sv",
+        "find":   "  assign ingress_enable = core_rst_n & policy_loaded & ~mbist_active;\n",
+        "put":    "  assign ingress_enable = core_rst_n & policy_loaded;\n",
+        "scope":  "proof_bist_rule",
     },
 }
 

@@ -408,3 +408,286 @@ module proof_cut_rule #(
   assign fault      = u_ingress.cut_seen && ((count < 10'd40) != (count_held < 10'd40));
 
 endmodule
+
+// Rule for the BIST read enable held at 1. A macro then also reads in every
+// cycle in which BIST select is set and the RTL issues no read. Only its read
+// register changes, because the write port does not use the read enable.
+// stale marks a macro whose read register may differ from the RTL's since
+// such a cycle, until a read on both. The read data is sampled only by the
+// BIST compare, the rotation register and the rewriter's tkeep and tuser,
+// each qualified as below, and fault is 1 in a cycle in which a stale macro
+// is sampled. The core reset, the BIST start, the lane and table busy flags,
+// the ring side of the core registers and the map from the order checker are
+// free inputs. Scan enable is held low, as in every mode but shift
+// (specification section 9.2).
+module proof_bist_rule #(
+  parameter  int WINDOW_BYTES = 192,
+  localparam int LANES        = ehn_pkg::lanes_for(WINDOW_BYTES),
+  localparam int LANE_W       = $clog2(LANES),
+  localparam int MACROS       = 10
+) (
+  input  logic              clk,
+  input  logic              core_rst_n,
+  input  logic              ring_rst_core_n,
+  input  logic [511:0]      s_axis_tdata,
+  input  logic [63:0]       s_axis_tkeep,
+  input  logic [63:0]       s_axis_tuser,
+  input  logic              s_axis_tlast,
+  input  logic              s_axis_tvalid,
+  input  logic              policy_req,
+  input  logic [11:0]       policy_xfer,
+  input  logic              snap_req,
+  input  logic [LANES-1:0]  lane_busy,
+  input  logic              table_busy,
+  input  logic              map_valid,
+  input  ehn_pkg::map_t     map,
+  input  logic              mbist_start,
+
+  output logic              fault
+);
+
+  // Scan enable held low
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
+  // Ingress and its enable
+  logic              mbist_active;
+  logic              ingress_enable;
+  logic [11:0]       policy;
+  logic              ingress_busy;
+  logic              parse_busy;
+  logic              dl_wen;
+  logic [511:0]      dl_wdata;
+  logic [63:0]       dl_wkeep;
+  logic [63:0]       dl_wuser;
+  logic              ctl_valid;
+  logic              ctl_first;
+  logic              ctl_last;
+  logic [6:0]        ctl_keep_bytes;
+  logic              ctl_proto_err;
+
+  ehn_core_regs u_core_regs (
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .ring_rst_core_n   (ring_rst_core_n),
+    .policy_req        (policy_req),
+    .policy_xfer       (policy_xfer),
+    .snap_req          (snap_req),
+    .cnt_inc_packets   (1'b0),
+    .cnt_inc_modified  (1'b0),
+    .cnt_inc_passed    (1'b0),
+    .cnt_inc_removed   (4'd0),
+    .cnt_inc_proto_err (1'b0),
+    .mbist_active      (mbist_active),
+    .policy            (policy),
+    .ingress_enable    (ingress_enable)
+  );
+
+  ehn_ingress #(
+    .WINDOW_BYTES (WINDOW_BYTES),
+    .LANES        (LANES),
+    .LANE_W       (LANE_W)
+  ) u_ingress (
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .ingress_enable (ingress_enable),
+    .policy         (policy),
+    .lane_busy      (lane_busy),
+    .dl_wen         (dl_wen),
+    .dl_wdata       (dl_wdata),
+    .dl_wkeep       (dl_wkeep),
+    .dl_wuser       (dl_wuser),
+    .ctl_valid      (ctl_valid),
+    .ctl_first      (ctl_first),
+    .ctl_last       (ctl_last),
+    .ctl_keep_bytes (ctl_keep_bytes),
+    .ctl_proto_err  (ctl_proto_err),
+    .ingress_busy   (ingress_busy)
+  );
+
+  // Order checker busy terms other than the ingress
+  assign parse_busy = ingress_busy | table_busy | map_valid;
+
+  // Self-test and delay line
+  logic                    bist_sel;
+  logic                    bist_wen;
+  logic [5:0]              bist_waddr;
+  logic [63:0]             bist_wdata;
+  logic [63:0]             bist_wmask;
+  logic                    bist_ren;
+  logic [5:0]              bist_raddr;
+  logic [MACROS-1:0][63:0] rdata;
+  logic                    egress_busy;
+
+  ehn_mbist #(
+    .MACROS (MACROS)
+  ) u_mbist (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .start        (mbist_start),
+    .parse_busy   (parse_busy),
+    .egress_busy  (egress_busy),
+    .mbist_active (mbist_active),
+    .bist_sel     (bist_sel),
+    .bist_wen     (bist_wen),
+    .bist_waddr   (bist_waddr),
+    .bist_wdata   (bist_wdata),
+    .bist_wmask   (bist_wmask),
+    .bist_ren     (bist_ren),
+    .bist_raddr   (bist_raddr),
+    .rdata        (rdata)
+  );
+
+  logic       read_start;
+  logic       read_valid;
+  logic       read_first;
+  logic       read_last;
+  logic [6:0] read_keep_bytes;
+  logic       read_proto_err;
+  logic       read_busy;
+  logic       sideband_ren;
+
+  ehn_delay_line #(
+    .WINDOW_BYTES (WINDOW_BYTES)
+  ) u_delay_line (
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .dl_wen          (dl_wen),
+    .dl_wdata        (dl_wdata),
+    .dl_wkeep        (dl_wkeep),
+    .dl_wuser        (dl_wuser),
+    .ctl_valid       (ctl_valid),
+    .ctl_first       (ctl_first),
+    .ctl_last        (ctl_last),
+    .ctl_keep_bytes  (ctl_keep_bytes),
+    .ctl_proto_err   (ctl_proto_err),
+    .sideband_ren    (sideband_ren),
+    .read_start      (read_start),
+    .read_valid      (read_valid),
+    .read_first      (read_first),
+    .read_last       (read_last),
+    .read_keep_bytes (read_keep_bytes),
+    .read_proto_err  (read_proto_err),
+    .read_busy       (read_busy),
+    .rdata           (rdata),
+    .bist_sel        ({MACROS{bist_sel}}),
+    .bist_wen        ({MACROS{bist_wen}}),
+    .bist_waddr      ({MACROS{bist_waddr}}),
+    .bist_wdata      ({MACROS{bist_wdata}}),
+    .bist_wmask      ({MACROS{bist_wmask}}),
+    .bist_ren        ({MACROS{bist_ren}}),
+    .bist_raddr      ({MACROS{bist_raddr}})
+  );
+
+  // Egress window and rewriter
+  logic            beat_valid;
+  logic            beat_last;
+  logic [5:0]      beat_last_byte;
+  logic            beat_proto_err;
+  logic            beat_pass;
+  logic [3:0]      beat_reason;
+  logic            beat_modified;
+  logic            beat_fixed_write;
+  logic [7:0]      beat_fixed_nh;
+  logic            beat_plen_write;
+  logic [15:0]     beat_plen;
+  logic [7:0]      beat_nh_write;
+  logic [7:0][7:0] beat_nh;
+  logic            window_busy;
+
+  ehn_egress_window #(
+    .WINDOW_BYTES (WINDOW_BYTES)
+  ) u_egress_window (
+    .clk              (clk),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .map_valid        (map_valid),
+    .map              (map),
+    .read_start       (read_start),
+    .read_valid       (read_valid),
+    .read_first       (read_first),
+    .read_last        (read_last),
+    .read_keep_bytes  (read_keep_bytes),
+    .read_proto_err   (read_proto_err),
+    .read_busy        (read_busy),
+    .read_words       (rdata[7:0]),
+    .beat_valid       (beat_valid),
+    .beat_last        (beat_last),
+    .beat_last_byte   (beat_last_byte),
+    .beat_proto_err   (beat_proto_err),
+    .beat_pass        (beat_pass),
+    .beat_reason      (beat_reason),
+    .beat_modified    (beat_modified),
+    .beat_fixed_write (beat_fixed_write),
+    .beat_fixed_nh    (beat_fixed_nh),
+    .beat_plen_write  (beat_plen_write),
+    .beat_plen        (beat_plen),
+    .beat_nh_write    (beat_nh_write),
+    .beat_nh          (beat_nh),
+    .sideband_ren     (sideband_ren),
+    .window_busy      (window_busy)
+  );
+
+  ehn_rewriter u_rewriter (
+    .clk              (clk),
+    .core_rst_n       (core_rst_n),
+    .gather_data      ('0),
+    .keep_rdata       (rdata[8]),
+    .user_rdata       (rdata[9]),
+    .beat_valid       (beat_valid),
+    .beat_last        (beat_last),
+    .beat_last_byte   (beat_last_byte),
+    .beat_proto_err   (beat_proto_err),
+    .beat_pass        (beat_pass),
+    .beat_reason      (beat_reason),
+    .beat_modified    (beat_modified),
+    .beat_fixed_write (beat_fixed_write),
+    .beat_fixed_nh    (beat_fixed_nh),
+    .beat_plen_write  (beat_plen_write),
+    .beat_plen        (beat_plen),
+    .beat_nh_write    (beat_nh_write),
+    .beat_nh          (beat_nh),
+    .window_busy      (window_busy),
+    .egress_busy      (egress_busy)
+  );
+
+  // Read registers that may differ under the mutant
+  // The read register has no reset, so neither has stale.
+  logic [MACROS-1:0] quiet;
+  logic [MACROS-1:0] read_edge;
+  logic [MACROS-1:0] stale;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_stale
+    assign quiet[m]     = u_delay_line.g_macro[m].u_ram.bist_sel && !u_delay_line.g_macro[m].u_ram.bist_ren;
+    assign read_edge[m] = u_delay_line.g_macro[m].u_ram.macro_ren;
+
+    always_ff @(posedge clk) begin
+      if (quiet[m]) begin
+        stale[m] <= 1'b1;
+      end else if (read_edge[m]) begin
+        stale[m] <= 1'b0;
+      end
+    end
+  end
+
+  // Samples of the read data
+  logic compare_sample;
+  logic rotate_sample;
+  logic sideband_sample;
+
+  assign compare_sample  = u_mbist.expect_valid[1];
+  assign rotate_sample   = u_egress_window.u_rotate_gate.enable | u_egress_window.u_rotate_gate.scan_en;
+  assign sideband_sample = u_rewriter.emit;
+
+  assign fault = (compare_sample && (|stale)) ||
+                 (rotate_sample && (|stale[7:0])) ||
+                 (sideband_sample && (|stale[9:8]));
+
+endmodule
