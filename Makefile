@@ -98,6 +98,26 @@ tap_mbist: $(SIM_NETLIST)
 	! $(PYTHON) sim/tap_mbist.py $(SIM_NETLIST) --work $(TAP_MBIST_WORK) --reuse --runs mbist_expect_miss
 	grep -q "^ERROR .*MBIST_STATUS 0001000000011: .*fail macros 0000100000" $(TAP_MBIST_WORK)/mbist_expect_miss_start_1.log
 
+# The same runs on the RTL. A copy of the RTL with the BIST read enable held
+# at 1 must then fail its BIST runs, with a non-zero count of cycles in which
+# a macro reads and writes one address.
+TAP_MBIST_RTL_WORK  := build/sim/tap_mbist_rtl
+TAP_MBIST_READ_WORK := build/sim/tap_mbist_read_held
+
+.PHONY: tap_mbist_rtl tap_mbist_read_held
+
+tap_mbist_rtl:
+	$(PYTHON) sim/tap_mbist.py --rtl rtl --work $(TAP_MBIST_RTL_WORK)
+
+tap_mbist_read_held:
+	rm -rf $(TAP_MBIST_READ_WORK)/rtl
+	mkdir -p $(TAP_MBIST_READ_WORK)
+	cp -r rtl $(TAP_MBIST_READ_WORK)/rtl
+	patch -d $(TAP_MBIST_READ_WORK)/rtl -p2 < tests/cases/bist_read_held.patch
+	$(PYTHON) sim/tap_mbist.py --rtl $(TAP_MBIST_READ_WORK)/rtl --work $(TAP_MBIST_READ_WORK)/sim --runs mbist_pass > $(TAP_MBIST_READ_WORK)/tap_mbist.out; \
+	  status=$$?; cat $(TAP_MBIST_READ_WORK)/tap_mbist.out; test $$status -eq 1
+	grep -q "^FAIL same address: [1-9][0-9]* read-and-write cycles on one address in 3 BIST runs" $(TAP_MBIST_READ_WORK)/tap_mbist.out
+
 # ---------------------------------------------------------------------------
 # Mutant proofs
 # ---------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# tap_mbist.py    TAP and memory BIST runs on a netlist
+# tap_mbist.py    TAP and memory BIST runs on a netlist or the RTL
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -103,12 +103,26 @@ def judge(run, output, code):
         macro_lines = [line for line in lines if line.startswith("MACRO ") and "writes" in line]
         if len(macro_lines) != MACROS:
             problems.append(f"{len(macro_lines)} macro operation lines, expected {MACROS}")
+        same_address = figures.get("mbist_same_address_cycles")
+        verdicts = [line for line in lines if line.startswith("SAME_ADDRESS ")]
+        if same_address is None:
+            problems.append("no FIGURE mbist_same_address_cycles")
+        elif int(same_address) != 0 or verdicts != ["SAME_ADDRESS PASS: 0 read-and-write cycles "
+                                                    f"on one address over {MACROS} macros"]:
+            problems.append(f"{same_address} cycles in which a macro read and wrote one address")
     return problems
 
 
+def same_address_count(output):
+    """The monitor's count from one BIST run, or None where it made none."""
+    match = re.search(r"^FIGURE mbist_same_address_cycles (\d+)$", output, re.M)
+    return None if match is None else int(match.group(1))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="TAP and memory BIST runs on a netlist")
+    parser = argparse.ArgumentParser(description="TAP and memory BIST runs on a netlist or the RTL")
     parser.add_argument("netlist", nargs="?", default=str(nl.ROOT / "build/flow/final.v"))
+    parser.add_argument("--rtl", help="folder of RTL files to simulate in place of the netlist")
     parser.add_argument("--runs", nargs="+", default=DEFAULT_RUNS, choices=sorted(RUNS))
     parser.add_argument("--starts", nargs="+", default=["1", "2", "ones"],
                         help="flop and memory starts: random seeds, or ones")
@@ -117,24 +131,48 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each run")
     args = parser.parse_args()
 
-    netlist_path = Path(args.netlist).resolve()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    if not netlist_path.is_file():
-        fail(f"no netlist {netlist_path}")
-
     design = json.loads((nl.ROOT / "design.json").read_text())
     period_ns = design["clocks"][0]["period_ns"]
 
-    try:
-        ports, instances = nl.read_netlist(netlist_path, design["top"])
-        models = nl.liberty_models(work / "cells", set(instances.values()))
-    except nl.NetlistError as error:
-        fail(str(error))
-    macros = sorted(name for name, master in instances.items() if master == "fakeregfile_64x64")
-    if macros != sorted(macro_instance(index) for index in range(MACROS)):
-        fail(f"netlist macro instances are not {macro_instance('N')} for N 0 to {MACROS - 1}: {macros}")
-    print(f"netlist {args.netlist}: {len(instances)} instances, {len(macros)} macros")
+    # Design sources: the RTL files of the design, read from the given
+    # folder, or a netlist with the kit's cell models
+    if args.rtl:
+        rtl = Path(args.rtl).resolve()
+        design_name = f"RTL {args.rtl}"
+        sources = []
+        for name in design["files"]:
+            path = rtl / Path(name).name if name.startswith("rtl/") else nl.ROOT / name
+            if not path.is_file():
+                fail(f"no RTL file {path}")
+            sources.append(str(path))
+
+        # The kit cells that the RTL instantiates by name
+        cells = set()
+        for path in sources:
+            cells |= set(re.findall(r"^\s*([A-Za-z0-9]+_ASAP7_75t_[A-Z]+)\s", Path(path).read_text(), re.M))
+        try:
+            models = nl.liberty_models(work / "cells", cells)
+        except nl.NetlistError as error:
+            fail(str(error))
+        sources += [str(model) for model in models if str(model) not in sources]
+        print(f"RTL {args.rtl}: {len(design['files'])} files, {len(cells)} kit cells")
+    else:
+        netlist_path = Path(args.netlist).resolve()
+        design_name = args.netlist
+        if not netlist_path.is_file():
+            fail(f"no netlist {netlist_path}")
+        try:
+            ports, instances = nl.read_netlist(netlist_path, design["top"])
+            models = nl.liberty_models(work / "cells", set(instances.values()))
+        except nl.NetlistError as error:
+            fail(str(error))
+        macros = sorted(name for name, master in instances.items() if master == "fakeregfile_64x64")
+        if macros != sorted(macro_instance(index) for index in range(MACROS)):
+            fail(f"netlist macro instances are not {macro_instance('N')} for N 0 to {MACROS - 1}: {macros}")
+        sources = [str(netlist_path)] + [str(model) for model in models]
+        print(f"netlist {args.netlist}: {len(instances)} instances, {len(macros)} macros")
 
     # Build
     started = time.time()
@@ -148,7 +186,7 @@ def main():
         "-CFLAGS", "-O0",
     ]
     build_command += [str(nl.ROOT / path) for path in BENCH_FILES]
-    build_command += [str(netlist_path)] + [str(model) for model in models]
+    build_command += sources
     if args.reuse and binary.is_file() and (work / "build.cmd").is_file() \
             and (work / "build.cmd").read_text() == shlex.join(build_command) + "\n":
         print(f"reusing {binary}")
@@ -164,6 +202,9 @@ def main():
     # Runs
     failures = 0
     total = 0
+    same_address_total = 0
+    same_address_runs = 0
+    same_address_missing = 0
     for run in args.runs:
         for start in args.starts:
             if start == "ones":
@@ -185,8 +226,16 @@ def main():
                 code = -1
             (work / f"{name}.log").write_text(output)
 
+            if RUNS[run][0] == "mbist":
+                count = same_address_count(output)
+                if count is None:
+                    same_address_missing += 1
+                else:
+                    same_address_total += count
+                    same_address_runs += 1
+
             for line in output.splitlines():
-                if line.startswith(("MACRO FAULT", "IDCODE", "BYPASS", "STATUS", "CHECK")) \
+                if line.startswith(("MACRO FAULT", "IDCODE", "BYPASS", "STATUS", "CHECK", "SAME_ADDRESS")) \
                         or re.match(r"^FIGURE mbist_(done_after|operation|first)", line):
                     print(f"  {name}: {line}")
             problems = judge(run, output, code)
@@ -197,9 +246,21 @@ def main():
             failures += bool(problems)
             total += 1
 
+    # Same-address monitor over every BIST run
+    bist_runs = same_address_runs + same_address_missing
+    if bist_runs:
+        if same_address_missing:
+            print(f"FAIL same address: no count from {same_address_missing} of {bist_runs} BIST runs, "
+                  f"{same_address_total} cycles in the others")
+        elif same_address_total:
+            print(f"FAIL same address: {same_address_total} read-and-write cycles on one address "
+                  f"in {bist_runs} BIST runs")
+        else:
+            print(f"PASS same address: 0 read-and-write cycles on one address in {bist_runs} BIST runs")
+
     if failures:
-        fail(f"{failures} of {total} runs failed on {args.netlist}")
-    print(f"PASS tap_mbist: {total} runs on {args.netlist}")
+        fail(f"{failures} of {total} runs failed on {design_name}")
+    print(f"PASS tap_mbist: {total} runs on {design_name}")
 
 
 if __name__ == "__main__":

@@ -111,6 +111,8 @@ module tap_mbist_tb;
   int     reads           [MACROS];
   longint first_operation [MACROS];
   longint last_operation  [MACROS];
+  int     same_address    [MACROS];
+  int     monitor_bound   [MACROS] = '{default: 0};
 
   function automatic bit [31:0] random32();
     random_state = random_state ^ (random_state << 13);
@@ -244,6 +246,10 @@ module tap_mbist_tb;
   // =========================================================================
 
   task automatic power_on();
+    // RTL assertions stay off until every reset has been held low. The core
+    // reset passes a three-stage synchronizer, so from a random start the
+    // logic runs unreset for the first clock edges.
+    $assertoff;
     rst_n         = 1'b0;
     ring_rst_n    = 1'b0;
     trst_n        = 1'b0;
@@ -261,6 +267,7 @@ module tap_mbist_tb;
 
     // Every reset held past its minimum length
     #(RESET_NS);
+    $asserton;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
@@ -371,6 +378,8 @@ module tap_mbist_tb;
     longint     span;
     bit         running_seen;
     int         polls;
+    int         bound;
+    int         same_address_total;
 
     expect_fail = (expect_macro >= 0) ? 10'(1 << expect_macro) : 10'd0;
 
@@ -386,6 +395,7 @@ module tap_mbist_tb;
       reads[m]           = 0;
       first_operation[m] = -1;
       last_operation[m]  = -1;
+      same_address[m]    = 0;
     end
     counting = 1'b1;
     tap_instruction(IR_MBIST_CTRL);
@@ -429,10 +439,15 @@ module tap_mbist_tb;
                      done_cycle - start_cycle, MBIST_LIMIT));
 
     // Operations at every macro's pins
+    bound              = 0;
+    same_address_total = 0;
     for (int m = 0; m < MACROS; m++) begin
       span = last_operation[m] - first_operation[m] + 1;
-      $display("MACRO %0d: %0d writes, %0d reads, cycles %0d to %0d after the start (%0d)", m,
-               writes[m], reads[m], first_operation[m] - start_cycle, last_operation[m] - start_cycle, span);
+      $display("MACRO %0d: %0d writes, %0d reads, cycles %0d to %0d after the start (%0d), %0d same-address cycles",
+               m, writes[m], reads[m], first_operation[m] - start_cycle, last_operation[m] - start_cycle, span,
+               same_address[m]);
+      bound              += (monitor_bound[m] == 1);
+      same_address_total += same_address[m];
       if (writes[m] != MBIST_WRITES || reads[m] != MBIST_READS)
         fail($sformatf("macro %0d: %0d writes and %0d reads, expected %0d and %0d", m,
                        writes[m], reads[m], MBIST_WRITES, MBIST_READS));
@@ -441,6 +456,21 @@ module tap_mbist_tb;
                        MBIST_WRITES + MBIST_READS));
     end
     $display("FIGURE mbist_operation_cycles %0d", last_operation[0] - first_operation[0] + 1);
+
+    // No macro may read and write one address on one edge during the run
+    if (bound != MACROS) begin
+      fail($sformatf("same-address check not made: monitor bound once at %0d of %0d macros", bound, MACROS));
+      $display("SAME_ADDRESS NOT CHECKED: macro pins found at %0d of %0d macros", bound, MACROS);
+    end else begin
+      $display("FIGURE mbist_same_address_cycles %0d", same_address_total);
+      if (same_address_total != 0) begin
+        fail($sformatf("%0d cycles in which a macro read and wrote one address", same_address_total));
+        $display("SAME_ADDRESS FAIL: %0d read-and-write cycles on one address over %0d macros",
+                 same_address_total, MACROS);
+      end else begin
+        $display("SAME_ADDRESS PASS: 0 read-and-write cycles on one address over %0d macros", MACROS);
+      end
+    end
     $display("FIGURE mbist_first_write_to_done_max %0d", done_cycle - first_operation[0]);
 
     // Full status
