@@ -113,7 +113,9 @@ tap_mbist_read_held:
 	rm -rf $(TAP_MBIST_READ_WORK)/rtl
 	mkdir -p $(TAP_MBIST_READ_WORK)
 	cp -r rtl $(TAP_MBIST_READ_WORK)/rtl
-	patch -d $(TAP_MBIST_READ_WORK)/rtl -p2 < tests/cases/bist_read_held.patch
+	sed -i -e "s/^      bist_ren <= 1'b0;$$/      bist_ren <= 1'b1;/" \
+	  -e "s/^      bist_ren <= issue & op_read;$$/      bist_ren <= 1'b1;/" $(TAP_MBIST_READ_WORK)/rtl/ehn_mbist.sv
+	test $$(grep -c "^      bist_ren <= 1'b1;$$" $(TAP_MBIST_READ_WORK)/rtl/ehn_mbist.sv) -eq 2
 	$(PYTHON) sim/tap_mbist.py --rtl $(TAP_MBIST_READ_WORK)/rtl --work $(TAP_MBIST_READ_WORK)/sim --runs mbist_pass > $(TAP_MBIST_READ_WORK)/tap_mbist.out; \
 	  status=$$?; cat $(TAP_MBIST_READ_WORK)/tap_mbist.out; test $$status -eq 1
 	grep -q "^FAIL same address: [1-9][0-9]* read-and-write cycles on one address in 3 BIST runs" $(TAP_MBIST_READ_WORK)/tap_mbist.out
