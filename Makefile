@@ -51,7 +51,7 @@ function:
 early: $(FLOW_BUILD)/legal.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/legal.odb --out build/signoff/early
 
-ci: model function legalize check_floorplan slvt early four_state scan_case check_scan
+ci: model function legalize check_floorplan slvt early four_state scan_case check_scan tap_mbist_rtl tap_mbist_read_held
 
 # ---------------------------------------------------------------------------
 # Netlist simulations
