@@ -102,7 +102,7 @@ run and the commit that made it.
 | Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, 160be74 |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
 | Bench runs | all pass | 12 of 12 | `.ci/run` on a clean checkout, 7e354bd |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, two settled by proofs under stated conditions, one open) | sign-off run function_h, 45d1f00 on c7a4fd7; `make mutant_proofs`, c18e821 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, three settled by proofs under stated conditions, of which the BIST read enable is also caught by the TAP and MBIST bench) | sign-off run function_h, 45d1f00 on c7a4fd7; `make mutant_proofs`, 42b0139; `make tap_mbist_read_held`, 755410f |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off run function_h, 45d1f00 on c7a4fd7 |
 | Four-state reset check | no unknown control output | passed on the final netlist | `make four_state`, final netlist of run eco_192k, 697bbe9 on c7a4fd7 |
 | Cells | 140,000 synthesized as planned (size limit 210,000) | 151,788 synthesized (151,520 as the size check counts), 176,068 placed logic cells | runs/route_third.rst, 45d1f00 on c7a4fd7 |
@@ -197,9 +197,17 @@ run and the commit that made it.
   reason rests on reading the RTL, since the direct proof stayed undecided
   after 2,672 s. The ingress cut-path compare is proved unreachable under
   the stream rules of specification section 2.1 (`tkeep` all ones without
-  `tlast`). The BIST read enable stuck at 1 (in every cycle, not only during
-  writes) has no proof and no test. Sign-off still counts all four as
-  survivors, within its limit.
+  `tlast`). The BIST read enable stuck at 1 (in every cycle, not only on
+  reads) is caught by the project's TAP and MBIST bench on the RTL, whose
+  read count and whose new check of specification section 8.2 (no macro
+  reads and writes one address in a cycle) both fail on it (`make
+  tap_mbist_read_held`, 30,720 such cycles in 3 BIST runs); the rule
+  `bist_read` of `make mutant_proofs` proves, with `scan_en` at 0 and from
+  the zero state, that no read register it leaves stale is sampled by the
+  BIST compare, the rotation register or the rewriter before the macro reads
+  again; that nothing else reads those registers rests on reading the RTL.
+  Sign-off's own bench does not
+  see it, so sign-off still counts all four as survivors, within its limit.
 - RTL comparison. Sign-off's rtl check passes, but compares only with
   scan_en at 0 and not the scan outputs, and 119 of 90,960 compare points
   rest on 20,000 random cycles rather than a proof.
