@@ -72,6 +72,21 @@ proc shift_loads {net inverted} {
   return $loads
 }
 
+# The output port behind a net, through buffers
+proc output_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [output_port [[$inst findITerm Y] getNet]]
+    }
+  }
+  return ""
+}
+
 # Names as the netlist and the test tools give them, without the escapes
 # that the database keeps in front of brackets
 proc plain {name} {
@@ -137,12 +152,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
   }
 
-  # The scan-out gate is an AND with test mode, so it does not invert
-  set gate_output [[$inst findITerm Y] getNet]
-  set ends_on ""
-  foreach bterm [$gate_output getBTerms] {
-    set ends_on [$bterm getName]
-  }
+  # The scan-out gate is an AND with test mode, so it does not invert; its
+  # port buffer follows it
+  set ends_on [output_port [[$inst findITerm Y] getNet]]
   if {$ends_on ne $scan_out} {
     error "scan_chains: chain $index ends on [$inst getName] driving '$ends_on', not $scan_out"
   }
