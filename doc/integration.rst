@@ -616,12 +616,12 @@ new packet must also start at least two cycles after the previous start.
 8.2  Open items
 ---------------
 
-The block is not signed off. The last full sign-off of the final database
-in every mode at every corner (run signoff_k) left slack and electrical
-open, and these stand in ``signoff/pending`` with their figures; its clocks
-check failed only on a pending row that had nothing left to cover, which
-is now removed. The open items are listed below with the figure and the run
-that measured each.
+The block is not signed off. The final database of the present layout
+(run eco_192n) passes every item of sign-off's slack and electrical checks
+and its other physical checks (run signoff_n); the clocks, sdc,
+constrained, exceptions and routing checks have not yet run on it, and no
+full sign-off has. The open items are listed below with the figure and the
+run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -630,44 +630,34 @@ that measured each.
    * - Item
      - Figure
      - Run
-   * - Setup
-     - -16.0 ps at SS in func, capture and bist on 2 of 60,283 endpoints,
-       ``scan_in[3]`` and ``scan_in[1]`` into the first flops of their
-       chains; a further ECO round passed every slack item (+4.7 ps), not
-       yet part of a full sign-off
-     - signoff_k, slack_l
+   * - Sign-off checks not run
+     - clocks, sdc, constrained, exceptions and routing on the present
+       layout; they passed on the earlier layout route_192j
+     - signoff_n, signoff_k
    * - Hold
-     - met in every mode and corner, by 0.47 ps at FF: no margin is left
+     - met in every mode and corner, by 3.8 ps at FF: little margin is left
        for a top level whose flat timing reads hold inside the block worse
-     - signoff_k
-   * - Data-pin slew
-     - the scan-enable nets reach 333.7 ps at SS and 340.3 ps at FF against
-       320 ps (2 pins at SS, 1 at TT, 23 at FF); ``scan_en`` is held
-       constant in every functional mode, so the slew bears on shift only
-     - signoff_k
-   * - Port buffers
-     - the 12 ``scan_out`` ports are driven by their output gates with no
-       buffer between
-     - signoff_k
+     - signoff_n
    * - Port-register skew
-     - 34.3 ps from the mean at SS (16.3 ps at FF), within sign-off's
-       41.65 ps and over the specification's 30 ps
-     - signoff_k
+     - 34.3 ps from the mean at SS on route_192j, within sign-off's
+       41.65 ps and over the specification's 30 ps; not yet measured by
+       sign-off on the present layout
+     - signoff_k, eco_192n
    * - Clock budget
-     - ``clk`` registers: skew 96.8 ps at SS and 58.9 ps at FF, insertion
-       delay up to 590.6 ps at SS and 376.0 ps at FF, macros 19.4 to 121.0
+     - ``clk`` registers: skew 96.4 ps at SS and 56.6 ps at FF, insertion
+       delay up to 590.2 ps at SS and 372.8 ps at FF, macros 26.6 to 128.4
        ps early at SS, against specification section 11.2.1
-     - eco_192k (``make clock_report_route``)
+     - eco_192n (``make clock_report_route``)
    * - Scan shift simulation
-     - with the kit's zero-delay models chains 8 to 11 shift wrong on the
-       final netlist; with 100 ps on every register output every
+     - with the kit's zero-delay models 4 of the 12 chains shift wrong on
+       the final netlist; with 100 ps on every register output every
        chain flushes
-     - eco_192k
+     - eco_192n
    * - ECO stage
      - swaps threshold-voltage flavors and moves clock branches by flavor
        swaps; a routed ECO that adds cells (``ECO_REPAIR=route``) has run
        only on the kit's example design
-     - eco_192k
+     - eco_192n
    * - Global-route repair
      - its overflow check counts only the nets that it changed. No figure
        measured.

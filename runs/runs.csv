@@ -48,3 +48,8 @@ signoff_j,2026-12-24,32a61fb on c7a4fd7,192,full sign-off of eco_192j (6262 s at
 eco_192k,2026-12-24,697bbe9 on c7a4fd7,192,per-corner ECO in two rounds (154 and 27 flavor swaps) then finish and GDS; flow reports,,3.5,0,0.3,,0,52502,,signoff_fourth.rst
 signoff_k,2026-12-24,697bbe9 on c7a4fd7,192,full sign-off of eco_192k with --record (8294 s at 12 cores; open slack electrical; clocks failed on its stale pending row),151520,-16.0,-0.016,0.47,,0,52502,1.69,signoff_fourth.rst
 eco_192l,2026-12-24,697bbe9 with the parasitics read before the SDC,192,third ECO round trial (6 swaps) and sign-off slack check alone (run slack_l: setup +4.7 ps),,4.7,0,0.47,,,52502,,signoff_fourth.rst
+eco_192m,2026-12-24,5a66a50 on c7a4fd7,192,two-round ECO on route_192j with the parasitics read first (158 and 27 flavor swaps) then finish and GDS; sign-off slack check alone (run slack_m: every item passes),,4.7,0,0.47,,,52502,,signoff_fifth.rst
+groute_192n,2026-12-24,d887043 on c7a4fd7,192,global-route repair from groute_clock of back_192j with scan_out port buffers and 135 scan-enable nets split,,-34.2,-0.70,13.0,0,,52502,,signoff_fifth.rst
+route_192n,2026-12-24,d887043 on c7a4fd7,192,detailed route (9 passes 118890 to 0; 4958 s at 12 threads),,,,,,0,52502,,signoff_fifth.rst
+eco_192n,2026-12-24,d887043 on c7a4fd7,192,two-round ECO (90 and 14 flavor swaps; no slew pin over 320 ps) then finish and GDS,,4.3,0,3.7,,0,52502,,signoff_fifth.rst
+signoff_n,2026-12-24,1121df5 on c7a4fd7,192,sign-off of eco_192n on the physical checks (18 of the checks; 2885 s at 9 cores; slack and electrical pass every item; clocks sdc constrained exceptions routing not finished),151522,5.3,0,3.8,,0,52502,1.69,signoff_fifth.rst

@@ -13,9 +13,9 @@ scripts.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run route_192j (runs/back_fourth.rst,
-commit 6ae7f1f on c7a4fd7; the ECO of run eco_192k swaps flavors only, so
-the wires are those of the database that run signoff_k judged): signal routing on M4 (blue), M5 (green), M6
+The picture shows the routed block of run route_192n (runs/signoff_fifth.rst,
+commit d887043 on c7a4fd7; the ECO of run eco_192n swaps flavors only, so
+the wires are those of the database that run signoff_n judged): signal routing on M4 (blue), M5 (green), M6
 (orange) and M7 (red), shaded by wire density, the power grid on M5 to M7 in
 grey and the M8 and M9 straps as a faint grid, and the ten delay-line macros
 and the die outlined in black. It is drawn from the GDS by `make
@@ -24,49 +24,44 @@ back_192j, by unit, is in doc/placement.png (`make picture`).
 
 ## Status
 
-The block is **not signed off**. The last full sign-off, run signoff_k
-(`signoff run signoff/vireo_ehn.toml -j 12 --record`, flow of commit
-697bbe9 on the frozen RTL of c7a4fd7, route of run route_192j with the
-two-round ECO of run eco_192k; runs/signoff_fourth.rst), gives SIGNOFF FAIL:
-slack and electrical are open and stand in `signoff/pending` with their
-figures, and clocks failed only because its pending row had nothing left
-to cover (the row is now removed):
+The block is **not signed off**. The present layout, run route_192n with
+the two-round ECO of run eco_192n (flow of commit d887043 on the frozen RTL
+of c7a4fd7; runs/signoff_fifth.rst), was judged by sign-off on its
+physical checks (run signoff_n, `signoff run signoff/vireo_ehn.toml -j 9
+--only lock,size,structure,placement,grid,macros,equiv,gatesim,drc,crossings,power,lvs,parasitics,electrical,slack,corners,ir,goals`):
 
-- slack: setup misses by 16.0 ps at SS on 2 of 60,283 endpoints, the
-  `scan_in[3]` and `scan_in[1]` inputs to the first flops of their chains
-  (the second by 0.1 ps); hold is met in every mode and corner.
-- electrical: the scan-enable nets reach 333.7 ps of slew at SS and
-  340.3 ps at FF (limit 320 ps; 2, 1 and 23 pins at SS, TT and FF), and the
-  12 `scan_out` ports have no port buffer.
-- clocks: every item passes, with the port registers of `clk` within 34.3 ps
-  of the mean at SS (16.3 ps at FF; sign-off's limit 41.65 ps, the
-  specification's 30 ps) and the clock-pin slew at 39.7 ps at TT.
+- slack: every item passes in every mode and corner, setup +5.3 ps at SS
+  and hold +3.8 ps at FF.
+- electrical: every item passes, the worst data-pin slew 314.8 ps at SS
+  (limit 320 ps), and every port has a buffer. The global-route repair now
+  buffers the 12 `scan_out` ports and splits the scan-enable nets whose
+  extraction runs up to 130 ps over the estimate.
+- lock, size, structure, placement, grid, macros, equiv, gatesim, drc,
+  lvs, crossings, power (170.5 mW at TT on the workload), ir (1.55 % VDD,
+  1.69 % VSS), parasitics and corners pass.
 
-Lock, size, design, structure, bench, coverage, mutants, placement, grid,
-equiv, lvs, macros, gatesim, drc, rtl, crossings, power (170.6 mW at TT on
-the workload), ir (1.55 % VDD, 1.69 % VSS),
-parasitics, corners, exceptions, constrained, sdc, routing and goals
-pass; rebuilt, frozen, antenna, levels and faults have nothing to judge,
-and record wrote the run's figures to `runs/signoff.csv` instead of
-comparing them. On the same database the project's own checks pass: the
-four-state reset check, the netlist bench (8 runs), the TAP and MBIST runs,
-the scan-chain check of the hand-off, and the scan shift simulation with
-100 ps on every register output (`make scan_shift_qdelay`, all 12 chains).
-The zero-delay shift simulation (`make scan_shift`) fails on chains 8 to
-11 by races between tree branches in the simulator (see Open items); the floorplan check
-passes on its listed row (utilization 51.3 percent at legal placement) and
-the clock report misses the budget of specification section 11.2.1
-(`clk` skew 96.8 ps at SS and 58.9 ps at FF, insertion up to 590.6 ps
-at SS).
+The run's verdict is SIGNOFF FAIL only because the slack and electrical
+rows of `signoff/pending` then covered nothing (both rows are now removed)
+and because the goal on the bench's throughput has no figure when the bench
+check does not run. Not yet run on this layout: clocks, sdc, constrained,
+exceptions and routing (a run of these five, rest_n, had not finished when
+this was written) and the checks on the RTL alone (design, bench, coverage,
+mutants, rtl), which passed in signoff_k on the same RTL and netlist. The
+last full sign-off, run signoff_k on the earlier layout route_192j
+(runs/signoff_fourth.rst), passed clocks, sdc, constrained, exceptions and
+routing there.
 
-The scan_in misses come from the ECO stage: it read the SDC ahead of the
-parasitics, so the port budgets took another reference register than
-sign-off's, and the stage read those paths at +6.0 ps. `flow/eco.tcl` now
-reads the parasitics first; a third round on the signoff_k database with
-that order (run eco_192l, runs/signoff_fourth.rst) passed every slack item in a run of the slack check alone (setup +4.7
-ps, hold +0.47 ps; run slack_l). The
-two-round stage of the committed flow has not been run again from the
-route with that order.
+On the final netlist of eco_192n the project's own checks pass: the
+four-state reset check, the netlist bench (8 runs), the TAP and MBIST runs
+(15 runs, no macro reading and writing one address), the scan-chain check
+of the hand-off, and the scan shift simulation with 100 ps on every
+register output (`make scan_shift_qdelay`, all 12 chains). The zero-delay
+shift simulation (`make scan_shift`) fails on 4 of the 12 chains by races
+between tree branches in the simulator (see Open items); the floorplan
+check passes on its listed row (utilization 51.3 percent at legal
+placement), and the clock report misses the budget of specification section
+11.2.1 (`clk` skew 96.4 ps at SS and 56.6 ps at FF, insertion up to 590.2
+ps at SS).
 
 Release 1.0 is not cut: the block is not signed off, and `make signoff` has
 not run from a clean checkout of one commit.
@@ -75,9 +70,13 @@ The history of the layout is in runs/: the first pass to GDS
 (runs/route_first.rst), the gather band (runs/gather_band.rst,
 runs/route_second.rst), the netlist that keeps every register
 (runs/route_third.rst, sign-off run signoff_h: setup -194.4 ps, hold -10.0
-ps, 1,240 slew misses), and the present layout with seeded parse lanes,
-the centred core reset synchronizer, measured wire RC and scan columns
-(runs/back_fourth.rst, runs/lane_placement.rst, runs/rc_estimate.rst).
+ps, 1,240 slew misses), the layout with seeded parse lanes, the centred
+core reset synchronizer, measured wire RC and scan columns
+(runs/back_fourth.rst, runs/lane_placement.rst, runs/rc_estimate.rst) and
+its per-corner ECO (runs/signoff_fourth.rst, sign-off run signoff_k:
+setup -16.0 ps, slew and port-buffer misses), and the present layout, the
+same placement and tree with scan_out port buffers and split scan-enable
+nets from the global-route repair on (runs/signoff_fifth.rst).
 
 **RTL freeze** is declared at commit c7a4fd7. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed from that
@@ -104,64 +103,54 @@ run and the commit that made it.
 | Bench runs | all pass | 12 of 12 | `.ci/run` on a clean checkout, 7e354bd |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, three settled by proofs under stated conditions, of which the BIST read enable is also caught by the TAP and MBIST bench) | sign-off run function_h, 45d1f00 on c7a4fd7; `make mutant_proofs`, 42b0139; `make tap_mbist_read_held`, 755410f |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off run function_h, 45d1f00 on c7a4fd7 |
-| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state`, final netlist of run eco_192k, 697bbe9 on c7a4fd7 |
+| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state`, final netlist of run eco_192n, d887043 on c7a4fd7 |
 | Cells | 140,000 synthesized as planned (size limit 210,000) | 151,788 synthesized (151,520 as the size check counts), 176,068 placed logic cells | runs/route_third.rst, 45d1f00 on c7a4fd7 |
-| SLVT share | at most 35 % | 21.2 % of the logic cells of the final database (ECO stage count); 21.5 % at legal placement | run eco_192k and `flow/count_slvt.tcl`, 697bbe9 on c7a4fd7 |
+| SLVT share | at most 35 % | 21.2 % of the logic cells of the final database (ECO stage count); 21.5 % at legal placement | run eco_192n and `flow/count_slvt.tcl`, d887043 on c7a4fd7 |
 | Aspect ratio, utilization | 1.3, 46 % | 1.301, 47.4 % (core 200.88 x 261.36 um, fixed at RTL freeze) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
 | Setup at SS, placed | within 5 % of 0.833 ns | +0.4 ps after legalization repair, measured wire RC (-218.2 ps on back_192h) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Static IR drop | at most 2.4 % at workload power | 1.72 % VDD, 1.88 % VSS (estimate, 84.6 mW) | runs/place_third.rst, 160be74 |
-| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist; through the TAP done within 1,777 to 2,161 cycles, and a planted stuck bit names its macro alone | bench `test=mbist`, `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), final netlist of run eco_192k, 697bbe9 on c7a4fd7 |
+| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist; through the TAP done within 1,777 to 2,161 cycles, and a planted stuck bit names its macro alone | bench `test=mbist`, `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), final netlist of run eco_192n, d887043 on c7a4fd7 |
 | Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops, two lockup latches in the last chain | runs/route_third.rst, 45d1f00 on c7a4fd7 |
-| Scan shift simulation | every chain flushes | zero-delay models: chains 8 to 11 wrong on the final netlist (races on the clock tree, see Open items); with 100 ps on every register output: every chain flushes (12 chains, 29,487 flops, 7,454 shift cycles) | `make scan_shift`, `make scan_shift_qdelay`, final netlist of run eco_192k |
+| Scan shift simulation | every chain flushes | zero-delay models: 4 of 12 chains wrong on the final netlist (races on the clock tree, see Open items); with 100 ps on every register output: every chain flushes (12 chains, 29,487 flops, 7,454 shift cycles) | `make scan_shift`, `make scan_shift_qdelay`, final netlist of run eco_192n |
 | Hold after the clock tree | met at SS and FF | +15.1 ps SS, +9.1 ps FF, 9 hold buffers (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Setup after the clock tree | met at SS | -36.3 ps (TNS -0.20 ns), gather selects and `s_axis_tkeep` inputs (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Hold on global-route parasitics | met at SS and FF | -0.9 ps FF, +14.1 ps SS before repair, clock nets routed first | runs/clock_groute.rst, 31cbba8 on 160be74 |
-| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | 34.3 ps at SS, 17.2 ps at TT, 16.3 ps at FF (49.8 ps at SS before the ECO moved 26 late branches) | sign-off run signoff_k, 697bbe9 on c7a4fd7 |
-| Clock-pin slew | at most 60 ps at TT | 39.7 ps at a lane-1 scanner register | sign-off run signoff_k, 697bbe9 on c7a4fd7 |
-| Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF; macros 50 to 100 ps SS, 30 to 50 ps FF early (specification 11.2.1) | routed: skew 96.8 ps SS, 58.9 ps FF; insertion up to 590.6 ps SS, 376.0 ps FF; macros 19.4 to 121.0 ps SS, 31.7 to 68.2 ps FF early | `make clock_report_route`, final database of run eco_192k, 697bbe9 on c7a4fd7 |
-| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes; sign-off routing, DRC and LVS pass; setup -16.0 ps at SS on 2 `scan_in` endpoints, hold met (+0.47 ps at FF) | runs route_192j and signoff_k, runs/signoff_fourth.rst, 697bbe9 on c7a4fd7 |
+| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | route_192j: 34.3 ps at SS, 17.2 ps at TT, 16.3 ps at FF (sign-off run signoff_k); route_192n: not yet measured by sign-off, 34.1 ps in the ECO stage before its second round moved 14 more branches | signoff_k, 697bbe9; eco_192n, d887043; both on c7a4fd7 |
+| Clock-pin slew | at most 60 ps at TT | 39.7 ps at a lane-1 scanner register on route_192j; not yet measured on route_192n | sign-off run signoff_k, 697bbe9 on c7a4fd7 |
+| Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF; macros 50 to 100 ps SS, 30 to 50 ps FF early (specification 11.2.1) | routed: skew 96.4 ps SS, 56.6 ps FF; insertion up to 590.2 ps SS, 372.8 ps FF; macros 26.6 to 128.4 ps SS, 33.2 to 69.8 ps FF early | `make clock_report_route`, final database of run eco_192n, d887043 on c7a4fd7 |
+| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes; sign-off DRC and LVS pass; setup +5.3 ps at SS and hold +3.8 ps at FF in every mode; sign-off's routing check not yet run on this layout (passed on route_192j in signoff_k) | runs route_192n and signoff_n, runs/signoff_fifth.rst, d887043 on c7a4fd7 |
 
 ## Open items
 
-- Setup. Run signoff_k misses by 16.0 ps at SS on the `scan_in[3]` and
-  `scan_in[1]` paths into the first flops of their chains, which carry two
-  hold buffers and a delay cell as port buffer. The ECO read them at +6.0
-  ps because it read the SDC ahead of the parasitics and took another
-  reference register for the port budgets (runs/signoff_fourth.rst); the
-  order is fixed in `flow/eco.tcl`, and the two-round stage has not yet run
-  again from the route with it. A third round with the parasitics
-  read first passed every slack item (setup +4.7 ps, run slack_l, slack
-  check alone).
-- Slew. The scan-enable nets of 62 to 69 loads behind their BUFx24 drivers
-  reach 333.7 ps at SS and 340.3 ps at FF (limit 320 ps) at their far
-  pins, the worst the SE pin of the ingress beat clock gate. The slew is
-  set by the wire: a faster driver flavor lowered it by 3 to 11 ps. The
-  nets need more buffers before routing, or a routed ECO that adds them.
-- Port buffers. The 12 `scan_out` ports are driven by their output gates
-  with no buffer: the gates are constant under the func SDC's case analysis
-  on the test-mode flop, and `buffer_ports` (`flow/legalize.tcl`) skips a
-  constant net. The case analysis must be lifted around `buffer_ports`, as
-  it is for `scan_en`, which needs a new layout from legal placement.
-- Port registers. Within sign-off's 41.65 ps at every corner after the
-  ECO moved 26 late branches (34.3 ps at SS, from 49.8 ps), but over the
-  30 ps that specification section 8.3 sets.
+- Sign-off run. No full sign-off has run on the layout of route_192n: the
+  clocks, sdc, constrained, exceptions and routing checks are still to run
+  on it, with the checks on the RTL alone, from one `make signoff`.
+- Scan-enable margin. The global-route repair splits scan-enable nets from
+  a margin of 130 ps measured on the extraction of route_192j, where the
+  wire resistance of these nets, not their capacitance, exceeds the
+  estimate. The cause is not traced (runs/signoff_fifth.rst).
+- Port registers. On route_192j within sign-off's 41.65 ps at every
+  corner after the ECO moved 26 late branches (34.3 ps at SS, from 49.8
+  ps), but over the 30 ps that specification section 8.3 sets; on
+  route_192n the ECO stage read 34.1 ps before its second round, and
+  sign-off has not measured it.
 - Clock tree. The budget of specification section 11.2.1 is missed:
-  on the routed database of eco_192k the `clk` registers
-  skew by 96.8 ps at SS (budget 83) and 58.9 ps at FF (50), their
-  insertion delay reaches 590.6 ps at SS (450) and 376.0 ps at FF (280),
-  and the macros are 19.4 to 121.0 ps early at SS (50 to 100). Seven delay buffers at the root, which the tree
+  on the routed database of eco_192n the `clk` registers
+  skew by 96.4 ps at SS (budget 83) and 56.6 ps at FF (50), their
+  insertion delay reaches 590.2 ps at SS (450) and 372.8 ps at FF (280),
+  and the macros are 26.6 to 128.4 ps early at SS (50 to 100). Seven delay buffers at the root, which the tree
   builder adds to match the gated trees, set the insertion delay.
-- Scan shift simulation. On the final netlist of eco_192k chains 8 to 11
-  shift wrong in the zero-delay Icarus simulation (`make scan_shift`, 1,225
-  to 1,252 of 4,997 output bits each; their output fits chains 1 to 6 flops
-  shorter), while the chain check of the hand-off finds the netlist's
+- Scan shift simulation. On the final netlist of eco_192n 4 of the 12
+  chains shift wrong in the zero-delay Icarus simulation (`make scan_shift`;
+  on eco_192k chains 8 to 11, 1,225 to 1,252 of 4,997 output bits each,
+  their output fitting chains 1 to 6 flops shorter), while the chain check of the hand-off finds the netlist's
   chains equal to the described ones and sign-off's hold is met on every
   shift path. With 100 ps on every flip-flop and latch output in
   the models (`make scan_shift_qdelay`) all 12 chains flush, so the
   zero-delay run fails on races between tree branches in the simulator, not
   on the chains. `make scan_shift` is kept as it is and stays a listed miss.
-- Hold margin. Hold is met at sign-off, by 0.47 ps at FF; the block keeps
-  almost no margin for a top level whose flat timing reads hold inside the
+- Hold margin. Hold is met at sign-off, by 3.8 ps at FF (run signoff_n);
+  the block keeps little margin for a top level whose flat timing reads hold inside the
   block worse than the block's own views do. No flat timing with a top was
   run.
 - Lane stripes. A lane padded for placement needs more than its stripe at
@@ -176,11 +165,12 @@ run and the commit that made it.
   only, which changes no wire. `ECO_REPAIR=route` runs the resizer on the
   routed database and routes the changed nets again (`flow/eco_route.tcl`,
   runs/eco_recipe.rst); it has run only on the kit's gcd example, and
-  would cost this block about two hours at 12 threads.
+  would cost this block about two hours at 12 threads. The slew and port
+  misses were fixed before routing instead (runs/signoff_fifth.rst).
 - Capture. The capture SDC holds `rst_n` at 1, so the reset bypass is not
   timed at speed; patterns that assert a reset pin must capture at the
-  shift rate (specification section 8.3). In signoff_k capture misses only
-  the two `scan_in` paths that func misses.
+  shift rate (specification section 8.3). In signoff_n capture passes with
+  func.
 - Release. Release 1.0 is not cut: the block is not signed off, and
   `make signoff` has not run from a clean checkout of one commit.
 - Global-route repair. Its incremental routes see only the nets that it
