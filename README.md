@@ -228,7 +228,9 @@ on an unmatched constraint, an unconstrained endpoint, an illegal macro or an
 unconnected supply), the floorplan and SLVT checks, `signoff run --early` on
 the placed database, the four-state reset check on the synthesis netlist, the
 shift simulation of a small two-chain case (which must pass, and fail with two
-cells out of order), and the scan-chain check on the stitched database.
+cells out of order), the scan-chain check on the stitched database, and
+the TAP and MBIST runs on the RTL, then on a copy of the RTL whose BIST read
+enable is held at 1, which must fail.
 
 `make signoff` continues from the placement to GDS and the hand-off views,
 runs the full `signoff run signoff/vireo_ehn.toml`, and then the four-state
