@@ -154,9 +154,8 @@ lock,size,structure,placement,grid,macros,equiv,gatesim,drc,crossings,power,lvs,
 on the final database of eco_192n (flow of commit 1121df5 on the frozen
 RTL of c7a4fd7), 2,885 s. The checks on the RTL alone (design, bench,
 coverage, mutants, rtl) were left out, as the RTL and netlist are those of
-signoff_k. A second run with ``-j 2 --only
-clocks,sdc,constrained,exceptions,routing`` (run rest_n) started beside it;
-see section 7.
+signoff_k. The other five checks ran in runs of their own, which did not
+finish (section 7).
 
 ==========================  ==========================================================
 Check                       Result (signoff_n)
@@ -210,9 +209,12 @@ Run                             Result
 ====================
 
 The clocks, sdc, constrained, exceptions and routing checks of sign-off
-have not finished on this layout: run rest_n had not ended when this
-record was written (in signoff_k they ended 6,925 to 8,294 s into a full
-run at 12 cores). The port-register skew and the clock-pin slew of this
+have not run to the end on this layout. Run rest_n (``-j 2``) was stopped
+after 50 minutes, and run rest_o (``-j 12``, the same checks) after 34
+minutes, when the session's time ran out: sign-off ran two timing sessions
+at a time, and 10 of the 12 mode and corner sessions had finished, with
+no check decided (in signoff_k these checks ended 6,925 to 8,294 s into a
+full run at 12 cores). The port-register skew and the clock-pin slew of this
 layout are therefore not yet measured by sign-off; the ECO's own figure
 for the port registers was 34.1 ps from the mean before its second round
 moved 14 more branches. No full ``make signoff`` has run on this layout,

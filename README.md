@@ -44,8 +44,8 @@ The run's verdict is SIGNOFF FAIL only because the slack and electrical
 rows of `signoff/pending` then covered nothing (both rows are now removed)
 and because the goal on the bench's throughput has no figure when the bench
 check does not run. Not yet run on this layout: clocks, sdc, constrained,
-exceptions and routing (a run of these five, rest_n, had not finished when
-this was written) and the checks on the RTL alone (design, bench, coverage,
+exceptions and routing (two runs of these five were stopped unfinished
+when the session's time ran out) and the checks on the RTL alone (design, bench, coverage,
 mutants, rtl), which passed in signoff_k on the same RTL and netlist. The
 last full sign-off, run signoff_k on the earlier layout route_192j
 (runs/signoff_fourth.rst), passed clocks, sdc, constrained, exceptions and
