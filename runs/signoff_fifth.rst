@@ -2,9 +2,9 @@
 .. signoff_fifth.rst    Port buffers and scan-enable split at global route
 .. ---------------------------------------------------------------------------
 
-=================================================
+==================================================
 Port buffers and scan-enable split at global route
-=================================================
+==================================================
 
 Run signoff_k left two classes open on the route of route_192j: slack on
 two ``scan_in`` paths, which the ECO stage misread because it took the SDC
@@ -55,8 +55,8 @@ Extraction less estimate, range      -20 to +130 ps
 Nets over 300 ps on extraction       9, each over 193 ps estimated
 ``net10898`` (61 loads)              218.1 ps estimated, 337.4 ps
                                      extracted
-``net10620`` (68 loads, clock-gate   313.8 ps estimated, 347.4 ps
-SE)                                  extracted
+``net10620`` (68 loads)              313.8 ps estimated, 347.4 ps
+                                     extracted
 ===================================  ==============================
 
 The path delays of the estimate are within 26 ps of extraction on average
@@ -107,18 +107,18 @@ makes the buffers inside the repair's own incremental session.
 The stage ran on ``groute_clock.odb`` of back_192j (copied with its
 upstream databases, so nothing before it was rebuilt), 8 threads, 878 s:
 
-======================================  ==================  ==================
-Item (global-route estimate)            back_192j           back_192n
-======================================  ==================  ==================
-Slew repair                             344 violations      345 violations
-Scan-enable nets split                  --                  135 (4,613 loads)
-Port buffers added                      --                  12
-Setup WNS / TNS at SS                   -34.1 ps / -1.16 ns  -34.2 ps / -0.70 ns
-Hold WNS                                +13.0 ps            +13.0 ps
-Hold buffers                            1,062               972
-Overflow                                0                   0
-Slew violators, func / test cases off   --                  0 / 0
-======================================  ==================  ==================
+======================================  ====================  ====================
+Item (global-route estimate)            back_192j             back_192n
+======================================  ====================  ====================
+Slew repair                             344 violations        345 violations
+Scan-enable nets split                  --                    135 (4,613 loads)
+Port buffers added                      --                    12
+Setup WNS / TNS at SS                   -34.1 ps / -1.16 ns   -34.2 ps / -0.70 ns
+Hold WNS                                +13.0 ps              +13.0 ps
+Hold buffers                            1,062                 972
+Overflow                                0                     0
+Slew violators, func / test cases off   --                    0 / 0
+======================================  ====================  ====================
 
 4. Detailed route and ECO (runs route_192n, eco_192n)
 =====================================================
@@ -130,19 +130,19 @@ Slew violators, func / test cases off   --                  0 / 0
 this time). Extraction took 136 s. The two-round ECO (4 threads, commit
 d887043), timed in sessions of one corner each on the extraction:
 
-======================================  ==================  ==================
-Item (extracted, SS setup, FF hold)     eco_192m            eco_192n
-======================================  ==================  ==================
-Setup WNS / TNS before the ECO          -16.7 ps / -0.13 ns  -14.3 ps / -0.07 ns
-Hold WNS before the ECO                 +0.3 ps             +3.7 ps
-Slew pins over 320 ps, SS / FF          5 / 36              0 / 0
-Flavor swaps, first / second round      158 / 27            90 / 14
-Port branches moved, first / second     26 / 23             21 / 14
-Port registers, farthest from the mean  49.8, then 38.5 ps  41.3, then 34.1 ps
-Setup WNS after the ECO                 +3.5 ps             +4.3 ps
-Hold WNS after the ECO                  +0.3 ps             +3.7 ps
-SLVT share                              21.2 %              21.2 %
-======================================  ==================  ==================
+======================================  ====================  ====================
+Item (extracted, SS setup, FF hold)     eco_192m              eco_192n
+======================================  ====================  ====================
+Setup WNS / TNS before the ECO          -16.7 ps / -0.13 ns   -14.3 ps / -0.07 ns
+Hold WNS before the ECO                 +0.3 ps               +3.7 ps
+Slew pins over 320 ps, SS / FF          5 / 36                0 / 0
+Flavor swaps, first / second round      158 / 27              90 / 14
+Port branches moved, first / second     26 / 23               21 / 14
+Port registers, farthest from the mean  49.8, then 38.5 ps    41.3, then 34.1 ps
+Setup WNS after the ECO                 +3.5 ps               +4.3 ps
+Hold WNS after the ECO                  +0.3 ps               +3.7 ps
+SLVT share                              21.2 %                21.2 %
+======================================  ====================  ====================
 
 Finish (65 s) and GDS followed with the flow's own settings.
 
