@@ -11,6 +11,43 @@ export RTL_FILES       ?= rtl/ehn_pkg.sv $(filter-out rtl/ehn_pkg.sv,$(sort $(wi
 
 PYTHON ?= python3
 
+# ---------------------------------------------------------------------------
+# Threads
+# ---------------------------------------------------------------------------
+
+# Placement, the tree and routing can give another result at another thread
+# count, so those stages run at the counts that built the present layout.
+PLACE_THREADS  ?= 8
+TREE_THREADS   ?= 8
+GROUTE_THREADS ?= 8
+ROUTE_THREADS  ?= 12
+
+openroad_at = openroad -no_init -no_splash -threads $(1) -exit
+
+# ---------------------------------------------------------------------------
+# Content stamps of the committed inputs
+# ---------------------------------------------------------------------------
+
+# A stage depends on the stamps of the committed files that it reads, not on
+# the files, so that a fresh checkout of the same content (new file dates)
+# does not rebuild a kept build folder. A stamp holds the file's SHA-256 and
+# is rewritten, with a new date, only when the content changes. A new stamp
+# takes the file's own date, so that outputs already built from that file
+# stay current.
+STAMPS := $(FLOW_BUILD)/stamps
+src     = $(addprefix $(STAMPS)/,$(1))
+
+$(STAMPS)/%: %
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum < $< | cut -d ' ' -f 1); \
+	if [ ! -f $@ ]; then echo $$sum > $@; touch -r $< $@; \
+	elif [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; echo "stamp: $< changed"; fi
+
+.PRECIOUS: $(STAMPS)/%
+
+# Constraints that the flow stages read
+FUNC_SDC := constraints/vireo_ehn_func.sdc constraints/vireo_ehn_common.sdc
+
 .PHONY: synth scan floorplan pdn place legalize ir check_floorplan slvt clean_flow \
         model vectors function early ci
 

@@ -9,8 +9,7 @@ check_scan: $(FLOW_BUILD)/reports/check_scan.txt
 cts:        $(FLOW_BUILD)/cts.odb
 repair:     $(FLOW_BUILD)/repair.odb
 
-TREE_THREADS  ?= 8
-OPENROAD_TREE := openroad -no_init -no_splash -threads $(TREE_THREADS) -exit
+OPENROAD_TREE := $(call openroad_at,$(TREE_THREADS))
 
 # Run-time copies of the fast Liberty for the two-corner stages. The kit
 # ships the SIMPLE RVT FF view twice, as 211120 and 250407, with the same
@@ -27,19 +26,20 @@ TYPICAL_LIB_COPIES := $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),\
                         $(FLOW_BUILD)/lib/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 # Scan chains
-$(FLOW_BUILD)/stitch.odb: flow/scan_stitch.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
+$(FLOW_BUILD)/stitch.odb: $(call src,flow/scan_stitch.tcl flow/common.tcl) $(FLOW_BUILD)/legal.odb
 	/usr/bin/time -f "stitch %e s" $(OPENROAD) -log $(LOG)/stitch.log flow/scan_stitch.tcl > /dev/null
 	grep -E "^scan_stitch:" $(LOG)/stitch.log
 
 # Chain targets, ahead of the clock tree
-$(FLOW_BUILD)/reports/check_scan.txt: flow/check_scan.tcl $(FLOW_BUILD)/stitch.odb
+$(FLOW_BUILD)/reports/check_scan.txt: $(call src,flow/check_scan.tcl) $(FLOW_BUILD)/stitch.odb
 	$(OPENROAD) -log $(LOG)/check_scan.log flow/check_scan.tcl > /dev/null || \
 	  (grep -E "^(PASS|FAIL|check_scan)" $(LOG)/check_scan.log; exit 1)
 	grep -E "^(PASS|FAIL|check_scan)" $(LOG)/check_scan.log > $@
 	cat $@
 
 # Clock trees, and the chains again once put in order of clock leaf
-$(FLOW_BUILD)/cts.odb: flow/cts.tcl flow/common.tcl flow/rc_estimate.tcl flow/check_scan.tcl $(FLOW_BUILD)/reports/check_scan.txt $(FAST_LIB_COPIES)
+$(FLOW_BUILD)/cts.odb: $(call src,flow/cts.tcl flow/common.tcl flow/rc_estimate.tcl flow/check_scan.tcl $(FUNC_SDC)) \
+                       $(FLOW_BUILD)/reports/check_scan.txt $(FAST_LIB_COPIES)
 	/usr/bin/time -f "cts %e s" $(OPENROAD_TREE) -log $(LOG)/cts.log flow/cts.tcl > /dev/null
 	grep -E "^cts:" $(LOG)/cts.log
 	CHECK_DB=$@ $(OPENROAD) -log $(LOG)/check_scan_cts.log flow/check_scan.tcl > /dev/null || \
@@ -48,7 +48,8 @@ $(FLOW_BUILD)/cts.odb: flow/cts.tcl flow/common.tcl flow/rc_estimate.tcl flow/ch
 	cat $(FLOW_BUILD)/reports/check_scan_cts.txt
 
 # Setup and hold repair at both corners
-$(FLOW_BUILD)/repair.odb: flow/repair.tcl flow/common.tcl flow/rc_estimate.tcl $(FLOW_BUILD)/cts.odb $(FAST_LIB_COPIES) $(TYPICAL_LIB_COPIES)
+$(FLOW_BUILD)/repair.odb: $(call src,flow/repair.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) \
+                          $(FLOW_BUILD)/cts.odb $(FAST_LIB_COPIES) $(TYPICAL_LIB_COPIES)
 	/usr/bin/time -f "repair %e s" $(OPENROAD_TREE) -log $(LOG)/repair.log flow/repair.tcl > /dev/null
 	$(PYTHON) flow/check_log.py $(LOG)/repair.log $(FLOW_BUILD)/reports/repair_check_setup.txt
 	CLOCK_SLEW=1 $(OPENROAD) -log $(LOG)/clock_slew.log flow/repair.tcl > /dev/null

@@ -28,21 +28,23 @@ endef
 GROUTE_REPAIR ?= timing
 export GROUTE_REPAIR
 
-$(FLOW_BUILD)/groute_raw.odb: flow/groute.tcl flow/common.tcl flow/rc_estimate.tcl $(FLOW_BUILD)/repair.odb
-	/usr/bin/time -f "groute %e s" $(OPENROAD) -log $(LOG)/groute.log flow/groute.tcl > /dev/null
+$(FLOW_BUILD)/groute_raw.odb: $(call src,flow/groute.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) $(FLOW_BUILD)/repair.odb
+	/usr/bin/time -f "groute %e s" $(call openroad_at,$(GROUTE_THREADS)) -log $(LOG)/groute.log flow/groute.tcl > /dev/null
 	$(call check_overflow,$(LOG)/groute.log)
 
 # The clock tree nets are routed again alone, and every other net around
 # them, in two sessions (flow/clock_groute.tcl).
-$(FLOW_BUILD)/groute_clock.odb: flow/clock_groute.tcl flow/common.tcl flow/rc_estimate.tcl $(FLOW_BUILD)/groute_raw.odb
+$(FLOW_BUILD)/groute_clock.odb: $(call src,flow/clock_groute.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) \
+                                $(FLOW_BUILD)/groute_raw.odb
 	CLOCK_GROUTE_STEP=trees /usr/bin/time -f "clock_groute trees %e s" \
-	  $(OPENROAD) -log $(LOG)/clock_groute_trees.log flow/clock_groute.tcl > /dev/null
+	  $(call openroad_at,$(GROUTE_THREADS)) -log $(LOG)/clock_groute_trees.log flow/clock_groute.tcl > /dev/null
 	CLOCK_GROUTE_STEP=signals /usr/bin/time -f "clock_groute signals %e s" \
-	  $(OPENROAD) -log $(LOG)/clock_groute_signals.log flow/clock_groute.tcl > /dev/null
+	  $(call openroad_at,$(GROUTE_THREADS)) -log $(LOG)/clock_groute_signals.log flow/clock_groute.tcl > /dev/null
 	$(call check_overflow,$(LOG)/clock_groute_signals.log)
 
-$(FLOW_BUILD)/groute.odb: flow/groute_repair.tcl flow/common.tcl flow/rc_estimate.tcl $(FLOW_BUILD)/groute_clock.odb
-	/usr/bin/time -f "groute_repair %e s" $(OPENROAD) -log $(LOG)/groute_repair.log flow/groute_repair.tcl > /dev/null
+$(FLOW_BUILD)/groute.odb: $(call src,flow/groute_repair.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) \
+                          $(FLOW_BUILD)/groute_clock.odb
+	/usr/bin/time -f "groute_repair %e s" $(call openroad_at,$(GROUTE_THREADS)) -log $(LOG)/groute_repair.log flow/groute_repair.tcl > /dev/null
 	$(PYTHON) flow/check_log.py $(LOG)/groute_repair.log $(FLOW_BUILD)/reports/groute_check_setup.txt
 	$(call check_overflow,$(LOG)/groute_repair.log)
 
@@ -50,12 +52,12 @@ $(FLOW_BUILD)/groute.odb: flow/groute_repair.tcl flow/common.tcl flow/rc_estimat
 DROUTE_END_ITER ?= 64
 export DROUTE_END_ITER
 
-$(FLOW_BUILD)/route.odb: flow/droute.tcl flow/common.tcl $(FLOW_BUILD)/groute.odb
-	/usr/bin/time -f "droute %e s" $(OPENROAD) -log $(LOG)/droute.log flow/droute.tcl > /dev/null
+$(FLOW_BUILD)/route.odb: $(call src,flow/droute.tcl flow/common.tcl) $(FLOW_BUILD)/groute.odb
+	/usr/bin/time -f "droute %e s" $(call openroad_at,$(ROUTE_THREADS)) -log $(LOG)/droute.log flow/droute.tcl > /dev/null
 	grep -E "^droute:" $(LOG)/droute.log
 
 # Parasitics of the routed database, in a session that writes no database
-$(FLOW_BUILD)/route.spef: flow/extract.tcl flow/common.tcl $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/route.spef: $(call src,flow/extract.tcl flow/common.tcl) $(FLOW_BUILD)/route.odb
 	/usr/bin/time -f "extract %e s" $(OPENROAD) -log $(LOG)/extract.log flow/extract.tcl > /dev/null
 	grep -E "^extract:" $(LOG)/extract.log
 
@@ -67,7 +69,8 @@ export ECO_REPAIR
 # changed nets again (flow/eco_route.tcl, runs/eco_recipe.rst). It has run
 # on the kit's gcd only, and costs this block about two hours at 12 threads.
 ifeq ($(ECO_REPAIR),route)
-$(FLOW_BUILD)/eco.odb: flow/eco_route.tcl flow/common.tcl flow/rc_estimate.tcl $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
+$(FLOW_BUILD)/eco.odb: $(call src,flow/eco_route.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) \
+                       $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
 	/usr/bin/time -f "eco_route %e s" $(OPENROAD) -log $(LOG)/eco_route.log flow/eco_route.tcl > /dev/null
 	grep -E "^eco_route:" $(LOG)/eco_route.log
 	grep -q "^eco_route: 0 router violations, 0 signal nets without wires" $(LOG)/eco_route.log
@@ -98,7 +101,8 @@ define eco_round
 	  | grep -v "^eco: port branch"
 endef
 
-$(FLOW_BUILD)/eco_1.odb: flow/eco.tcl flow/eco_vt.tcl flow/common.tcl $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
+$(FLOW_BUILD)/eco_1.odb: $(call src,flow/eco.tcl flow/eco_vt.tcl flow/common.tcl $(FUNC_SDC)) \
+                         $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
 	$(call eco_round,eco_1,route.odb)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_1.odb
@@ -106,7 +110,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_1.odb
 endif
 
 # Final database, DEF and netlist
-$(FLOW_BUILD)/final.odb: flow/finish.tcl flow/common.tcl $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/final.odb: $(call src,flow/finish.tcl flow/common.tcl) $(FLOW_BUILD)/eco.odb
 	/usr/bin/time -f "finish %e s" $(OPENROAD) -log $(LOG)/finish.log flow/finish.tcl > /dev/null
 
 $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
@@ -133,7 +137,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 # Layout picture of the routed block for the README, drawn from the GDS
 ROUTE_PICTURE ?= doc/layout.png
 
-route_picture: flow/route_picture.py $(FLOW_BUILD)/final.gds
+route_picture: $(call src,flow/route_picture.py) $(FLOW_BUILD)/final.gds
 	@mkdir -p $(dir $(ROUTE_PICTURE))
 	/usr/bin/time -f "route_picture %e s %M kB" $(KLAYOUT_PYTHON) flow/route_picture.py \
 	  $(FLOW_BUILD)/final.gds $(ROUTE_PICTURE) --tech $(FLOW_BUILD)/klayout.lyt --lef $(CELL_LEFS)
@@ -147,7 +151,7 @@ HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 HANDOFF_LOG ?= $(LOG)
 export HANDOFF_DIR
 
-SDC_SOURCES     := constraints/vireo_ehn_common.sdc /opt/signoff/sdc.tcl
+SDC_SOURCES     := $(call src,constraints/vireo_ehn_common.sdc) /opt/signoff/sdc.tcl
 HANDOFF_CORNERS := typical fast
 HANDOFF_MODES   := shift capture bist
 HANDOFF_VIEWS   := $(foreach corner,slow $(HANDOFF_CORNERS),$(HANDOFF_DIR)/vireo_ehn_$(corner).lib) \
@@ -160,26 +164,26 @@ HANDOFF_VIEWS   := $(foreach corner,slow $(HANDOFF_CORNERS),$(HANDOFF_DIR)/vireo
 # The slow functional session extracts the parasitics and writes the SPEF,
 # the abstract and the functional SDC with its timing model. The other
 # corners and modes read that SPEF, each in a session of its own.
-$(HANDOFF_DIR)/vireo_ehn_slow.lib: flow/handoff.tcl flow/common.tcl constraints/vireo_ehn_func.sdc $(SDC_SOURCES) \
+$(HANDOFF_DIR)/vireo_ehn_slow.lib: $(call src,flow/handoff.tcl flow/common.tcl constraints/vireo_ehn_func.sdc) $(SDC_SOURCES) \
                                    $(FLOW_BUILD)/final.odb
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG)
 	HANDOFF_CORNER=slow /usr/bin/time -f "handoff slow %e s" \
 	  $(OPENROAD) -log $(HANDOFF_LOG)/handoff_slow.log flow/handoff.tcl > /dev/null
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vireo_ehn_$(corner).lib): $(HANDOFF_DIR)/vireo_ehn_%.lib: \
-    flow/handoff.tcl flow/common.tcl constraints/vireo_ehn_func.sdc $(SDC_SOURCES) \
+    $(call src,flow/handoff.tcl flow/common.tcl constraints/vireo_ehn_func.sdc) $(SDC_SOURCES) \
     $(HANDOFF_DIR)/vireo_ehn_slow.lib $(FAST_LIB_COPIES) $(TYPICAL_LIB_COPIES)
 	HANDOFF_CORNER=$* /usr/bin/time -f "handoff $* %e s" \
 	  $(OPENROAD) -log $(HANDOFF_LOG)/handoff_$*.log flow/handoff.tcl > /dev/null
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/vireo_ehn_$(mode).sdc): $(HANDOFF_DIR)/vireo_ehn_%.sdc: \
-    flow/handoff.tcl flow/common.tcl constraints/vireo_ehn_%.sdc $(SDC_SOURCES) $(HANDOFF_DIR)/vireo_ehn_slow.lib
+    $(call src,flow/handoff.tcl flow/common.tcl constraints/vireo_ehn_%.sdc) $(SDC_SOURCES) $(HANDOFF_DIR)/vireo_ehn_slow.lib
 	HANDOFF_CORNER=slow HANDOFF_MODE=$* /usr/bin/time -f "handoff $* %e s" \
 	  $(OPENROAD) -log $(HANDOFF_LOG)/handoff_$*.log flow/handoff.tcl > /dev/null
 
 # Scan chains traced from the final database, held to the chains that the
 # shift simulation reads and to the final netlist
-$(HANDOFF_DIR)/vireo_ehn_scan_chains.txt: flow/scan_chains.tcl flow/check_scan_chains.py $(FLOW_BUILD)/final.odb \
+$(HANDOFF_DIR)/vireo_ehn_scan_chains.txt: $(call src,flow/scan_chains.tcl flow/check_scan_chains.py) $(FLOW_BUILD)/final.odb \
                                           $(FLOW_BUILD)/final.v $(FLOW_BUILD)/reports/scan_chains.json
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG)
 	$(OPENROAD) -log $(HANDOFF_LOG)/handoff_scan.log flow/scan_chains.tcl > /dev/null

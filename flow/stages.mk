@@ -22,46 +22,46 @@ $(FLOW_BUILD)/lib/%.lib: $(PLATFORM_LIB)/%.lib
 	cp $< $@
 
 # Synthesis
-$(FLOW_BUILD)/synth.v: flow/synth.tcl $(RTL_FILES) $(LIB_COPIES)
+$(FLOW_BUILD)/synth.v: $(call src,flow/synth.tcl $(RTL_FILES)) $(LIB_COPIES)
 	@mkdir -p $(LOG)
 	/usr/bin/time -f "synth %e s" yosys -c flow/synth.tcl -l $(LOG)/synth.log > /dev/null
 	$(PYTHON) flow/count_cells.py $(FLOW_BUILD)/reports/synth_stat.txt > $(FLOW_BUILD)/reports/cells_by_unit.txt
 	cat $(FLOW_BUILD)/reports/cells_by_unit.txt
 
 # Scan flop swap
-$(FLOW_BUILD)/scan.odb: flow/scan_swap.tcl flow/common.tcl $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/scan.odb: $(call src,flow/scan_swap.tcl flow/common.tcl) $(FLOW_BUILD)/synth.v
 	/usr/bin/time -f "scan %e s" $(OPENROAD) -log $(LOG)/scan.log flow/scan_swap.tcl > /dev/null
 
 # Floorplan, pins and macros
-$(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl flow/common.tcl $(FLOW_BUILD)/scan.odb
+$(FLOW_BUILD)/floorplan.odb: $(call src,flow/floorplan.tcl flow/common.tcl) $(FLOW_BUILD)/scan.odb
 	/usr/bin/time -f "floorplan %e s" $(OPENROAD) -log $(LOG)/floorplan.log flow/floorplan.tcl > /dev/null
 
 # Power grid
-$(FLOW_BUILD)/pdn.odb: flow/pdn.tcl flow/common.tcl $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/pdn.odb: $(call src,flow/pdn.tcl flow/common.tcl) $(FLOW_BUILD)/floorplan.odb
 	/usr/bin/time -f "pdn %e s" $(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl > /dev/null
 
 # Global placement
-$(FLOW_BUILD)/place.odb: flow/place.tcl flow/common.tcl $(FLOW_BUILD)/pdn.odb
-	/usr/bin/time -f "place %e s" $(OPENROAD) -log $(LOG)/place.log flow/place.tcl > /dev/null
+$(FLOW_BUILD)/place.odb: $(call src,flow/place.tcl flow/common.tcl $(FUNC_SDC)) $(FLOW_BUILD)/pdn.odb
+	/usr/bin/time -f "place %e s" $(call openroad_at,$(PLACE_THREADS)) -log $(LOG)/place.log flow/place.tcl > /dev/null
 
 # Estimated wire density of the global placement
-$(FLOW_BUILD)/reports/place_wire_density.txt: flow/wire_density.tcl flow/common.tcl $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/reports/place_wire_density.txt: $(call src,flow/wire_density.tcl flow/common.tcl) $(FLOW_BUILD)/place.odb
 	DENSITY_DB=$(FLOW_BUILD)/place.odb DENSITY_OUT=$@ $(OPENROAD) -log $(LOG)/wire_density.log flow/wire_density.tcl > /dev/null
 	cat $@
 
 # Legalized placement
-$(FLOW_BUILD)/legal.odb: flow/legalize.tcl flow/common.tcl flow/rc_estimate.tcl $(FLOW_BUILD)/place.odb
-	/usr/bin/time -f "legalize %e s" $(OPENROAD) -log $(LOG)/legalize.log flow/legalize.tcl > /dev/null
+$(FLOW_BUILD)/legal.odb: $(call src,flow/legalize.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) $(FLOW_BUILD)/place.odb
+	/usr/bin/time -f "legalize %e s" $(call openroad_at,$(PLACE_THREADS)) -log $(LOG)/legalize.log flow/legalize.tcl > /dev/null
 	$(PYTHON) flow/check_log.py $(LOG)/legalize.log $(FLOW_BUILD)/reports/legal_check_setup.txt
 
 # Workload activity from the RTL bench, named by the netlist's registers
-$(FLOW_BUILD)/workload.vcd: flow/activity.py design.json $(RTL_FILES) tb/vireo_ehn_tb.sv \
-                            models/fakeregfile_64x64.sv $(wildcard tests/cases/workload.*) $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/workload.vcd: $(call src,flow/activity.py design.json $(RTL_FILES) tb/vireo_ehn_tb.sv \
+                              models/fakeregfile_64x64.sv $(wildcard tests/cases/workload.*)) $(FLOW_BUILD)/synth.v
 	/usr/bin/time -f "activity %e s" $(PYTHON) flow/activity.py > $(LOG)/activity.log
 	cat $(LOG)/activity.log
 
 # Static IR estimate at the first placement
-$(FLOW_BUILD)/reports/ir.txt: flow/ir.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb $(FLOW_BUILD)/workload.vcd
+$(FLOW_BUILD)/reports/ir.txt: $(call src,flow/ir.tcl flow/common.tcl $(FUNC_SDC)) $(FLOW_BUILD)/legal.odb $(FLOW_BUILD)/workload.vcd
 	/usr/bin/time -f "ir %e s" $(OPENROAD) -log $(LOG)/ir.log flow/ir.tcl > /dev/null
 	grep -E "^ir:|Net |Supply voltage|Worstcase voltage|Average|Worstcase IR|Percentage drop|Total power" $(LOG)/ir.log > $@
 	cat $@
@@ -70,7 +70,7 @@ $(FLOW_BUILD)/reports/ir.txt: flow/ir.tcl flow/common.tcl $(FLOW_BUILD)/legal.od
 
 # Floorplan targets. A miss passes only while signoff/pending lists it under
 # the key check_floorplan, with its figure, as sign-off treats its own rows.
-$(FLOW_BUILD)/reports/check_floorplan.txt: flow/check_floorplan.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
+$(FLOW_BUILD)/reports/check_floorplan.txt: $(call src,flow/check_floorplan.tcl flow/common.tcl) $(FLOW_BUILD)/legal.odb
 	$(OPENROAD) -log $(LOG)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || \
 	  (grep -E "^(PASS|FAIL|check_floorplan)" $(LOG)/check_floorplan.log; \
 	   grep -q "^check_floorplan " signoff/pending || exit 1; \
@@ -79,13 +79,13 @@ $(FLOW_BUILD)/reports/check_floorplan.txt: flow/check_floorplan.tcl flow/common.
 	cat $@
 
 # SLVT share of the placed cells
-$(FLOW_BUILD)/reports/slvt.txt: flow/count_slvt.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
+$(FLOW_BUILD)/reports/slvt.txt: $(call src,flow/count_slvt.tcl flow/common.tcl) $(FLOW_BUILD)/legal.odb
 	$(OPENROAD) -log $(LOG)/count_slvt.log flow/count_slvt.tcl > /dev/null
 
 # Layout picture of the legal placement, committed as doc/placement.png
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(FLOW_BUILD)/picture_boxes.txt: flow/picture.tcl flow/common.tcl $(FLOW_BUILD)/legal.odb
+$(FLOW_BUILD)/picture_boxes.txt: $(call src,flow/picture.tcl flow/common.tcl) $(FLOW_BUILD)/legal.odb
 	$(OPENROAD) -log $(LOG)/picture.log flow/picture.tcl > /dev/null
 
 picture: $(FLOW_BUILD)/picture_boxes.txt

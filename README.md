@@ -241,6 +241,14 @@ reports after the tree and on the routed database (`make clock_report_tree
 clock_report_route`, against the budget of specification section 11.2.1).
 It takes hours and runs outside CI.
 
+Each stage of the flow depends on content stamps of the committed files that
+it reads (`build/flow/stamps`), so a new checkout of the same content keeps a
+built folder and continues where it stopped, and a changed file rebuilds the
+stages after it. Placement, the clock tree, global routing and detailed
+routing run at fixed thread counts (`PLACE_THREADS`, `TREE_THREADS`,
+`GROUTE_THREADS` at 8, `ROUTE_THREADS` at 12), the counts that built the
+present layout, because another count can give another result.
+
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/flow/handoff`
