@@ -616,12 +616,11 @@ new packet must also start at least two cycles after the previous start.
 8.2  Open items
 ---------------
 
-The block is not signed off. The final database of the present layout
-(run eco_192n) passes every item of sign-off's slack and electrical checks
-and its other physical checks (run signoff_n); the clocks, sdc,
-constrained, exceptions and routing checks have not yet run on it, and no
-full sign-off has. The open items are listed below with the figure and the
-run that measured each.
+The final database of the present layout (run eco_192n) passes the full
+sign-off, every check that applies (run signoff_o, SIGNOFF PASS). The block
+is not yet signed off, because ``make signoff`` has not run to the end from
+a clean checkout and some of the project's own checks miss. The open items
+are listed below with the figure and the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -630,19 +629,22 @@ run that measured each.
    * - Item
      - Figure
      - Run
-   * - Sign-off checks not run
-     - clocks, sdc, constrained, exceptions and routing on the present
-       layout; they passed on the earlier layout route_192j
-     - signoff_n, signoff_k
+   * - Clean-checkout build
+     - rebuilt up to global routing, equal to the present layout stage for
+       stage; detailed route, ECO, views and sign-off not finished
+     - release_a
+   * - Utilization
+     - 51.3 percent of the core at legal placement, over the floorplan
+       check's window of 45 to 51 percent
+     - back_192j, legal_m0
    * - Hold
      - met in every mode and corner, by 3.8 ps at FF: little margin is left
        for a top level whose flat timing reads hold inside the block worse
-     - signoff_n
+     - signoff_o
    * - Port-register skew
-     - 34.3 ps from the mean at SS on route_192j, within sign-off's
-       41.65 ps and over the specification's 30 ps; not yet measured by
-       sign-off on the present layout
-     - signoff_k, eco_192n
+     - 32.9 ps from the mean at SS, within sign-off's 41.65 ps and over the
+       specification's 30 ps
+     - signoff_o
    * - Clock budget
      - ``clk`` registers: skew 96.4 ps at SS and 56.6 ps at FF, insertion
        delay up to 590.2 ps at SS and 372.8 ps at FF, macros 26.6 to 128.4
@@ -676,15 +678,15 @@ run that measured each.
      - function_h, signoff_k
    * - RTL comparison
      - passes, but only with ``scan_en`` at 0 and without the scan outputs,
-       and 119 of 90,960 compare points rest on 20,000 random cycles
-     - rtl_legal
+       and 118 of 90,961 compare points rest on 20,000 random cycles
+     - signoff_o
    * - Map queue
      - free of overflow for a burst of 300 early starts, not proved for every
        mix of traffic
      - bench run burst
    * - DRC coverage
      - 114 of the die's 567 windows checked, the others not
-     - signoff_h
+     - signoff_o
    * - Idle cycles
      - two idle cycles inside a packet end it (section 8.1)
      - design rule

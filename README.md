@@ -15,7 +15,7 @@ scripts.
 
 The picture shows the routed block of run route_192n (runs/signoff_fifth.rst,
 commit d887043 on c7a4fd7; the ECO of run eco_192n swaps flavors only, so
-the wires are those of the database that run signoff_n judged): signal routing on M4 (blue), M5 (green), M6
+the wires are those of the database that runs signoff_n and signoff_o judged): signal routing on M4 (blue), M5 (green), M6
 (orange) and M7 (red), shaded by wire density, the power grid on M5 to M7 in
 grey and the M8 and M9 straps as a faint grid, and the ten delay-line macros
 and the die outlined in black. It is drawn from the GDS by `make
@@ -24,47 +24,48 @@ back_192j, by unit, is in doc/placement.png (`make picture`).
 
 ## Status
 
-The block is **not signed off**. The present layout, run route_192n with
-the two-round ECO of run eco_192n (flow of commit d887043 on the frozen RTL
-of c7a4fd7; runs/signoff_fifth.rst), was judged by sign-off on its
-physical checks (run signoff_n, `signoff run signoff/vireo_ehn.toml -j 9
---only lock,size,structure,placement,grid,macros,equiv,gatesim,drc,crossings,power,lvs,parasitics,electrical,slack,corners,ir,goals`):
+Sign-off passes on the present layout: run signoff_o, the full `signoff run
+signoff/vireo_ehn.toml -j 12 --record` on the final database of run route_192n
+with the two-round ECO of run eco_192n (flow of commit d887043 on the frozen
+RTL of c7a4fd7, run from commit 219e9b2; runs/signoff_sixth.rst), ended with
+**SIGNOFF PASS**, every check that applies passing:
 
-- slack: every item passes in every mode and corner, setup +5.3 ps at SS
-  and hold +3.8 ps at FF.
-- electrical: every item passes, the worst data-pin slew 314.8 ps at SS
-  (limit 320 ps), and every port has a buffer. The global-route repair now
-  buffers the 12 `scan_out` ports and splits the scan-enable nets whose
-  extraction runs up to 130 ps over the estimate.
-- lock, size, structure, placement, grid, macros, equiv, gatesim, drc,
-  lvs, crossings, power (170.5 mW at TT on the workload), ir (1.55 % VDD,
-  1.69 % VSS), parasitics and corners pass.
+- slack: setup +5.3 ps at SS and hold +3.8 ps at FF in every mode.
+- electrical: worst data-pin slew 314.8 ps at SS (limit 320 ps), every
+  port buffered.
+- clocks: port registers of `clk` within 32.9 ps of the mean at SS
+  (sign-off limit 41.65 ps), clock-pin slew 42.8 ps at TT (limit 60 ps).
+- routing, drc, lvs, sdc, constrained, exceptions, crossings, equiv, rtl,
+  gatesim, bench, coverage, mutants, power (170.5 mW at TT on the
+  workload), ir (1.55 % VDD, 1.69 % VSS) and the rest.
 
-The run's verdict is SIGNOFF FAIL only because the slack and electrical
-rows of `signoff/pending` then covered nothing (both rows are now removed)
-and because the goal on the bench's throughput has no figure when the bench
-check does not run. Not yet run on this layout: clocks, sdc, constrained,
-exceptions and routing (two runs of these five were stopped unfinished
-when the session's time ran out) and the checks on the RTL alone (design, bench, coverage,
-mutants, rtl), which passed in signoff_k on the same RTL and netlist. The
-last full sign-off, run signoff_k on the earlier layout route_192j
-(runs/signoff_fourth.rst), passed clocks, sdc, constrained, exceptions and
-routing there.
+The block is **not yet signed off** as the project defines it, which needs
+that verdict from one `make signoff` from a clean checkout together with
+the project's own scripts passing. Open are:
 
-On the final netlist of eco_192n the project's own checks pass: the
-four-state reset check, the netlist bench (8 runs), the TAP and MBIST runs
-(15 runs, no macro reading and writing one address), the scan-chain check
-of the hand-off, and the scan shift simulation with 100 ps on every
-register output (`make scan_shift_qdelay`, all 12 chains). The zero-delay
-shift simulation (`make scan_shift`) fails on 4 of the 12 chains by races
-between tree branches in the simulator (see Open items); the floorplan
-check passes on its listed row (utilization 51.3 percent at legal
-placement), and the clock report misses the budget of specification section
-11.2.1 (`clk` skew 96.4 ps at SS and 56.6 ps at FF, insertion up to 590.2
-ps at SS).
+- `make signoff` from a clean checkout. A clean clone of commit 219e9b2
+  rebuilt the flow up to global routing, stage for stage equal to the
+  present layout (run release_a, runs/signoff_sixth.rst); its detailed
+  route and the rest have not finished.
+- Floorplan check: utilization 51.3 percent at legal placement, over the
+  window of 45 to 51 percent (listed under `check_floorplan` in
+  `signoff/pending`).
+- Zero-delay scan shift simulation: 4 of the 12 chains shift wrong by races
+  between tree branches in the simulator; with 100 ps on register outputs
+  every chain flushes.
+- Clock budget of specification section 11.2.1: `clk` skew 96.4 ps at SS
+  and 56.6 ps at FF, insertion up to 590.2 ps at SS
+  (`make clock_report_route`).
+- Port registers: 32.9 ps from the mean at SS, within sign-off's limit but
+  over the 30 ps of specification section 8.3.
 
-Release 1.0 is not cut: the block is not signed off, and `make signoff` has
-not run from a clean checkout of one commit.
+On the final netlist of eco_192n the four-state reset check, the netlist
+bench (8 runs), the TAP and MBIST runs (15 runs, no macro reading and
+writing one address), the scan-chain check of the hand-off and the scan
+shift simulation with 100 ps on every register output pass.
+
+Release 1.0 is not cut: `make signoff` has not run to the end from a clean
+checkout of one commit.
 
 The history of the layout is in runs/: the first pass to GDS
 (runs/route_first.rst), the gather band (runs/gather_band.rst,
@@ -76,7 +77,8 @@ core reset synchronizer, measured wire RC and scan columns
 its per-corner ECO (runs/signoff_fourth.rst, sign-off run signoff_k:
 setup -16.0 ps, slew and port-buffer misses), and the present layout, the
 same placement and tree with scan_out port buffers and split scan-enable
-nets from the global-route repair on (runs/signoff_fifth.rst).
+nets from the global-route repair on (runs/signoff_fifth.rst), and its full
+sign-off with the clean-checkout build (runs/signoff_sixth.rst).
 
 **RTL freeze** is declared at commit c7a4fd7. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed from that
@@ -115,25 +117,29 @@ run and the commit that made it.
 | Hold after the clock tree | met at SS and FF | +15.1 ps SS, +9.1 ps FF, 9 hold buffers (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Setup after the clock tree | met at SS | -36.3 ps (TNS -0.20 ns), gather selects and `s_axis_tkeep` inputs (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Hold on global-route parasitics | met at SS and FF | -0.9 ps FF, +14.1 ps SS before repair, clock nets routed first | runs/clock_groute.rst, 31cbba8 on 160be74 |
-| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | route_192j: 34.3 ps at SS, 17.2 ps at TT, 16.3 ps at FF (sign-off run signoff_k); route_192n: not yet measured by sign-off, 34.1 ps in the ECO stage before its second round moved 14 more branches | signoff_k, 697bbe9; eco_192n, d887043; both on c7a4fd7 |
-| Clock-pin slew | at most 60 ps at TT | 39.7 ps at a lane-1 scanner register on route_192j; not yet measured on route_192n | sign-off run signoff_k, 697bbe9 on c7a4fd7 |
+| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | 32.9 ps at SS, 18.0 ps at TT, 15.2 ps at FF (within sign-off's limit, over the specification's 30 ps at SS) | sign-off run signoff_o, layout of eco_192n, d887043 on c7a4fd7 |
+| Clock-pin slew | at most 60 ps at TT | 42.8 ps at a lane-0 scanner register | sign-off run signoff_o, d887043 on c7a4fd7 |
 | Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF; macros 50 to 100 ps SS, 30 to 50 ps FF early (specification 11.2.1) | routed: skew 96.4 ps SS, 56.6 ps FF; insertion up to 590.2 ps SS, 372.8 ps FF; macros 26.6 to 128.4 ps SS, 33.2 to 69.8 ps FF early | `make clock_report_route`, final database of run eco_192n, d887043 on c7a4fd7 |
-| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes; sign-off DRC and LVS pass; setup +5.3 ps at SS and hold +3.8 ps at FF in every mode; sign-off's routing check not yet run on this layout (passed on route_192j in signoff_k) | runs route_192n and signoff_n, runs/signoff_fifth.rst, d887043 on c7a4fd7 |
+| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes; sign-off routing (0 opens, 0 shorts, 0 violations), DRC and LVS pass; setup +5.3 ps at SS and hold +3.8 ps at FF in every mode; SIGNOFF PASS | runs route_192n and signoff_o, runs/signoff_sixth.rst, d887043 on c7a4fd7 |
 
 ## Open items
 
-- Sign-off run. No full sign-off has run on the layout of route_192n: the
-  clocks, sdc, constrained, exceptions and routing checks are still to run
-  on it, with the checks on the RTL alone, from one `make signoff`.
+- Clean-checkout build. `make signoff` from a clean checkout has rebuilt
+  the flow up to global routing (run release_a, runs/signoff_sixth.rst);
+  the detailed route, ECO, hand-off views, sign-off and the netlist checks
+  of that build have not finished.
+- Macro clock buffer names. `flow/cts.tcl` numbers the ten macro clock
+  buffers (`clkbuf_macro_0` to `clkbuf_macro_9`) in the order of their
+  macros' database handles, which follow memory addresses, so two builds
+  give the same buffers at the same places under other indexes. Left as
+  it is until the layout is built again.
 - Scan-enable margin. The global-route repair splits scan-enable nets from
   a margin of 130 ps measured on the extraction of route_192j, where the
   wire resistance of these nets, not their capacitance, exceeds the
   estimate. The cause is not traced (runs/signoff_fifth.rst).
-- Port registers. On route_192j within sign-off's 41.65 ps at every
-  corner after the ECO moved 26 late branches (34.3 ps at SS, from 49.8
-  ps), but over the 30 ps that specification section 8.3 sets; on
-  route_192n the ECO stage read 34.1 ps before its second round, and
-  sign-off has not measured it.
+- Port registers. Within sign-off's 41.65 ps at every corner (32.9 ps at
+  SS, run signoff_o), but over the 30 ps that specification section 8.3
+  sets.
 - Clock tree. The budget of specification section 11.2.1 is missed:
   on the routed database of eco_192n the `clk` registers
   skew by 96.4 ps at SS (budget 83) and 56.6 ps at FF (50), their
@@ -149,7 +155,7 @@ run and the commit that made it.
   the models (`make scan_shift_qdelay`) all 12 chains flush, so the
   zero-delay run fails on races between tree branches in the simulator, not
   on the chains. `make scan_shift` is kept as it is and stays a listed miss.
-- Hold margin. Hold is met at sign-off, by 3.8 ps at FF (run signoff_n);
+- Hold margin. Hold is met at sign-off, by 3.8 ps at FF (run signoff_o);
   the block keeps little margin for a top level whose flat timing reads hold inside the
   block worse than the block's own views do. No flat timing with a top was
   run.
@@ -159,8 +165,12 @@ run and the commit that made it.
   edge lengthens the last chain (F6).
 - Utilization. At legal placement the core is 51.3 percent full, over the
   window of 45 to 51 percent (listed under `check_floorplan` in
-  `signoff/pending`), from the electrical repair on the measured wire RC
-  and delay cells as port buffers.
+  `signoff/pending`), from the electrical repair on the measured wire RC:
+  9,523 buffers, mostly BUFx6f and larger, besides the 1,398 port buffers.
+  Without the repair's 10 percent slew and capacitance margins the trial
+  legal_m0 reached 51.0 percent (runs/signoff_sixth.rst); it was not taken,
+  since the margins stand for a measured gap between estimate and
+  extraction.
 - Routed ECO with new cells. The ECO stage swaps threshold-voltage flavors
   only, which changes no wire. `ECO_REPAIR=route` runs the resizer on the
   routed database and routes the changed nets again (`flow/eco_route.tcl`,
@@ -171,8 +181,8 @@ run and the commit that made it.
   timed at speed; patterns that assert a reset pin must capture at the
   shift rate (specification section 8.3). In signoff_n capture passes with
   func.
-- Release. Release 1.0 is not cut: the block is not signed off, and
-  `make signoff` has not run from a clean checkout of one commit.
+- Release. Release 1.0 is not cut: `make signoff` has not run to the end
+  from a clean checkout of one commit.
 - Global-route repair. Its incremental routes see only the nets that it
   changed, so its overflow check counts those nets alone.
 - Size. The block synthesizes to 151,788 cells, 8 percent over the plan of
@@ -199,15 +209,15 @@ run and the commit that made it.
   Sign-off's own bench does not
   see it, so sign-off still counts all four as survivors, within its limit.
 - RTL comparison. Sign-off's rtl check passes, but compares only with
-  scan_en at 0 and not the scan outputs, and 119 of 90,960 compare points
-  rest on 20,000 random cycles rather than a proof.
+  scan_en at 0 and not the scan outputs, and 118 of 90,961 compare points
+  rest on 20,000 random cycles rather than a proof (run signoff_o).
 - Idle cycles. At most one idle cycle between two beats of a packet is legal;
   two or more in a row end the packet as a protocol error (specification
   section 2.2). An upstream source that bunches its idle cycles is not served.
 - The map queue is shown free of overflow for bursts of early starts (bench
   run burst), not proved for every mix of traffic.
 - DRC runs on 114 of the die's 567 windows, which sign-off draws at random;
-  the other windows were not checked.
+  the other windows were not checked (run signoff_o).
 
 ## Tools
 
