@@ -173,7 +173,13 @@ mutant_proofs:
 	$(PYTHON) formal/prove_mutant.py walk_no_chunk --work $(MUTANT_WORK)
 	$(PYTHON) formal/prove_mutant.py cut_short --work $(MUTANT_WORK)
 	$(PYTHON) formal/prove_mutant.py bist_read --work $(MUTANT_WORK)
+	$(PYTHON) formal/prove_mutant.py walk_shadow --work $(MUTANT_WORK)
+	$(PYTHON) formal/prove_mutant.py walk_reason --work $(MUTANT_WORK)
+	$(PYTHON) formal/prove_mutant.py walk_checker --work $(MUTANT_WORK)
 	$(PYTHON) formal/prove_mutant.py bad_emit --work $(MUTANT_WORK); test $$? -eq 1
 	$(PYTHON) formal/prove_mutant.py bad_walk_no_chunk --work $(MUTANT_WORK); test $$? -eq 1
 	$(PYTHON) formal/prove_mutant.py bad_cut_short --work $(MUTANT_WORK); test $$? -eq 1
+	$(PYTHON) formal/prove_mutant.py bad_walk_shadow --work $(MUTANT_WORK); test $$? -eq 1
+	$(PYTHON) formal/prove_mutant.py bad_walk_reason --work $(MUTANT_WORK); test $$? -eq 1
+	$(PYTHON) formal/prove_mutant.py bad_walk_checker --work $(MUTANT_WORK); test $$? -eq 1
 	$(PYTHON) formal/prove_mutant.py bad_bist_read --work $(MUTANT_WORK); test $$? -eq 1

@@ -98,6 +98,20 @@ RULES = {
         "change": "bist_ren held at 1 changes only macro read registers that nothing samples before the next read",
         "scope":  "proof_bist_rule",
     },
+    "walk_shadow": {
+        "change": "the position_over walker differs from the RTL walker only in done and reason of a cut packet, and gives the same lane result done",
+        "shadow": "position_over",
+        "scope":  "proof_walk_shadow",
+    },
+    "walk_reason": {
+        "change": "while lane 0 holds a cut packet its reason reaches only PROTOCOL entries of the result table",
+        "scope":  "proof_walk_reason",
+        "engine": "pdr",
+    },
+    "walk_checker": {
+        "change": "an entry reason on PROTOCOL entries and in cycles without an entry changes no order checker output",
+        "scope":  "proof_walk_checker",
+    },
     # Broken rules, for the check that a fault is found
     "bad_walk_no_chunk": {
         "change": "the same rule without the cut-packet term",
@@ -113,6 +127,29 @@ RULES = {
         "put":    "  assign keep = 64'((65'd1 << (7'(last_bytes) + 7'd1)) - 65'd1);\n",
         "scope":  "proof_cut_rule",
     },
+    "bad_walk_shadow": {
+        "change": "the same rule without the cut-packet term",
+        "shadow": "position_over",
+        "file":   "formal/scopes.sv",
+        "find":   "                 (!cut_held && stop_differs) ||\n",
+        "put":    "                 stop_differs ||\n",
+        "scope":  "proof_walk_shadow",
+    },
+    "bad_walk_reason": {
+        "change": "the same rule with the cut mark of a queue entry ignored",
+        "file":   "rtl/ehn_result_table.sv",
+        "find":   "    entry_protocol <= queue_pass[head] || queue_cut[head];\n",
+        "put":    "    entry_protocol <= queue_pass[head];\n",
+        "scope":  "proof_walk_reason",
+        "engine": "pdr",
+    },
+    "bad_walk_checker": {
+        "change": "the same rule with the free reason on entries that are not PROTOCOL",
+        "file":   "formal/scopes.sv",
+        "find":   "  assign reason_in[1] = (entry_valid && !entry_protocol) ? entry_reason : other_reason;\n",
+        "put":    "  assign reason_in[1] = entry_protocol ? entry_reason : other_reason;\n",
+        "scope":  "proof_walk_checker",
+    },
     "bad_bist_read": {
         "change": "the same rule with the ingress left open during a BIST run",
         "file":   "rtl/ehn_core_regs.sv",
@@ -127,14 +164,32 @@ RULES = {
 # ---------------------------------------------------------------------------
 
 
-def mutate(name, spec, work):
+def edit(name, spec):
     text = (ROOT / spec["file"]).read_text()
     count = text.count(spec["find"])
     if count != 1:
         sys.exit(f"ERROR {name}: edit matches {count} times in {spec['file']}")
-    text = text.replace(spec["find"], spec["put"])
+    return text.replace(spec["find"], spec["put"])
+
+
+def mutate(name, spec, work):
     target = work / Path(spec["file"]).name
-    target.write_text(text)
+    target.write_text(edit(name, spec))
+    return target
+
+
+# A shadow is a mutant's module under the name MODULE_MUTANT, so that a
+# rule scope can hold it beside the RTL module.
+def shadow(name, work):
+    spec = MUTANTS[name]
+    module = Path(spec["file"]).stem
+    text = edit(name, spec)
+    header = f"module {module}\n"
+    count = text.count(header)
+    if count != 1:
+        sys.exit(f"ERROR {name}: module header matches {count} times in {spec['file']}")
+    target = work / f"{module}_{name}.sv"
+    target.write_text(text.replace(header, f"module {module}_{name}\n"))
     return target
 
 
@@ -153,9 +208,10 @@ def read_commands(top, files):
     ]
 
 
-def write_script(spec, mutated, work, rule=False):
+def write_script(spec, mutated, work, rule=False, shadows=()):
     gold_files = [ROOT / path for path in RTL_FILES]
     gate_files = [mutated if path == spec.get("file") else ROOT / path for path in RTL_FILES]
+    gate_files += list(shadows)
     top = spec["scope"]
     lines = []
     if rule:
@@ -182,6 +238,9 @@ def write_script(spec, mutated, work, rule=False):
         "opt -fast",
         "techmap",
         "opt -fast",
+        # A select past the last lane (result table) leaves x bits after
+        # techmap. They become free values, which can only add differences.
+        "setundef -anyseq",
         "aigmap",
         "opt_clean",
         "stat",
@@ -199,6 +258,10 @@ def write_script(spec, mutated, work, rule=False):
 
 ABC_SCRIPT = ("read_aiger {aig}; strash; print_stats; &get -n; &scl; &lcorr; &scorr -C 1000;"
               " &put; print_stats; dprove -v -F 8 -T {pdr}; write_cex -a {cex}")
+
+# A rule whose fault is inductive on the flops as written goes straight to
+# PDR, because the retiming inside dprove moves the flops and loses that.
+PDR_SCRIPT = "read_aiger {aig}; strash; print_stats; pdr -v -T {pdr}; write_cex -a {cex}"
 
 
 def run(command, log, seconds):
@@ -276,7 +339,8 @@ def main():
     work.mkdir(parents=True)
 
     mutated = mutate(args.mutant, spec, work) if "file" in spec else None
-    script = write_script(spec, mutated, work, rule)
+    shadows = [shadow(spec["shadow"], work)] if "shadow" in spec else []
+    script = write_script(spec, mutated, work, rule, shadows)
     print(f"{'RULE' if rule else 'MUTANT'} {args.mutant}: {spec['change']}, scope {spec['scope']}")
 
     code = run(["yosys", "-q", "-l", str(work / "miter.log"), "-s", str(script)],
@@ -285,8 +349,8 @@ def main():
         print(f"UNDECIDED {args.mutant}: miter build failed, see {work / 'miter.log'}")
         return 2
 
-    abc = ABC_SCRIPT.format(aig=work / "miter.aig", pdr=max(60, args.seconds // 2),
-                           cex=work / "cex.aiw")
+    engine = PDR_SCRIPT if spec.get("engine") == "pdr" else ABC_SCRIPT
+    abc = engine.format(aig=work / "miter.aig", pdr=max(60, args.seconds // 2), cex=work / "cex.aiw")
     log = work / "abc.log"
     code = run(["yosys-abc", "-c", abc], log, args.seconds)
     text = log.read_text()
@@ -297,13 +361,13 @@ def main():
     if code is None:
         print(f"UNDECIDED {args.mutant}: time limit of {args.seconds} s")
         return 2
-    if re.search(r"Networks are equivalent", text):
+    if re.search(r"Networks are equivalent|Property proved", text):
         if rule:
             print(f"PROVED {args.mutant}: fault of {spec['scope']} never rises from the zero state")
         else:
             print(f"PROVED {args.mutant}: no input sequence from the zero state changes an output of {spec['scope']}")
         return 0
-    if re.search(r"not equivalent", text, re.I):
+    if re.search(r"not equivalent|Output \d+ of miter .* was asserted", text, re.I):
         if rule:
             print(f"DIFFERS {args.mutant}: fault of {spec['scope']} rises")
         else:

@@ -270,9 +270,9 @@ endmodule
 // packet cut inside its head window, that compare never finds the walk
 // over its limit, and in a cut packet no chunk is walked after it has.
 // With the compare held at 0 the walk then differs only in done and reason
-// of a cut packet, until the walker goes idle. The result table passes that
-// packet with PROTOCOL and reads neither. fault is 1 in a cycle that breaks
-// the rule.
+// of a cut packet, until the walker goes idle, and the result table passes
+// that packet with PROTOCOL (proof_walk_shadow, proof_walk_reason and
+// proof_walk_checker). fault is 1 in a cycle that breaks the rule.
 module proof_walk_rule #(
   parameter  int WINDOW_BYTES = 192,
   localparam int LANES        = ehn_pkg::lanes_for(WINDOW_BYTES)
@@ -689,5 +689,525 @@ module proof_bist_rule #(
   assign fault = (compare_sample && (|stale)) ||
                  (rotate_sample && (|stale[7:0])) ||
                  (sideband_sample && (|stale[9:8]));
+
+endmodule
+
+
+// Rule for where the walker with the position_over edit differs from the
+// RTL walker. A second walker carrying the edit (module
+// ehn_chain_walker_position_over, made by prove_mutant.py) takes the inputs
+// of the lane 0 walker. fault is 1 in a cycle in which the two differ in an
+// output other than done and reason, differ in done or reason while lane 0
+// holds no packet cut inside its head window, or give a different lane
+// result done. Inside the lane the walker reaches only the scanner (bound
+// flags), the fetch (through result_done) and the lane outputs, so while
+// fault stays 0 a lane with the mutant walker runs as this one does. The
+// lane's cut and busy flags are rebuilt from its ports, as proof_walk_reason
+// rebuilds them, and a flag that differs from the lane's register is a
+// fault too. Scan enable is held low.
+module proof_walk_shadow #(
+  parameter  int WINDOW_BYTES = 192,
+  localparam int LANES        = ehn_pkg::lanes_for(WINDOW_BYTES)
+) (
+  input  logic              clk,
+  input  logic              core_rst_n,
+  input  logic [511:0]      s_axis_tdata,
+  input  logic [63:0]       s_axis_tkeep,
+  input  logic [63:0]       s_axis_tuser,
+  input  logic              s_axis_tlast,
+  input  logic              s_axis_tvalid,
+  input  logic              ingress_enable,
+  input  logic [11:0]       policy,
+  input  logic [LANES-1:1]  other_busy,
+  input  logic              lane_release,
+
+  output logic              fault
+);
+
+  logic [LANES-1:0] lane_start;
+  logic [LANES-1:0] lane_end;
+  logic             end_cut;
+  logic             lane_busy;
+  logic             lane_done;
+  logic [3:0]       lane_reason;
+  logic [3:0]       lane_count;
+  logic [7:0][1:0]  lane_type;
+  logic [7:0][5:0]  lane_start_word;
+  logic [7:0][5:0]  lane_len;
+  logic [7:0]       lane_more;
+  logic [7:0]       lane_upper;
+
+  proof_lane #(
+    .WINDOW_BYTES (WINDOW_BYTES)
+  ) u_lane (
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .ingress_enable (ingress_enable),
+    .policy         (policy),
+    .other_busy     (other_busy),
+    .lane_release   (lane_release),
+    .lane_start     (lane_start),
+    .lane_end       (lane_end),
+    .end_cut        (end_cut),
+    .lane_busy      (lane_busy),
+    .result_done    (lane_done),
+    .result_reason  (lane_reason),
+    .result_count   (lane_count),
+    .result_type    (lane_type),
+    .result_start   (lane_start_word),
+    .result_len     (lane_len),
+    .result_more    (lane_more),
+    .result_upper   (lane_upper)
+  );
+
+  // Mutant walker on the same inputs
+  logic [3:0]      bound;
+  logic [3:0]      bound_scan;
+  logic [3:0][2:0] bound_index;
+  logic            bound_last;
+  logic            walk_done;
+  logic [3:0]      walk_reason;
+  logic [3:0]      walk_count;
+  logic [7:0][1:0] walk_type;
+  logic [7:0][5:0] walk_start;
+  logic [7:0][5:0] walk_len;
+  logic [7:0]      walk_more;
+  logic [7:0]      walk_upper;
+
+  ehn_chain_walker_position_over #(
+    .WINDOW_BYTES (WINDOW_BYTES)
+  ) u_walker (
+    .clk              (clk),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (1'b0),
+    .start            (u_lane.u_parse_lane.u_walker.start),
+    .release_lane     (u_lane.u_parse_lane.u_walker.release_lane),
+    .start_nh         (u_lane.u_parse_lane.u_walker.start_nh),
+    .start_version_ok (u_lane.u_parse_lane.u_walker.start_version_ok),
+    .start_plen       (u_lane.u_parse_lane.u_walker.start_plen),
+    .end_event        (u_lane.u_parse_lane.u_walker.end_event),
+    .event_words      (u_lane.u_parse_lane.u_walker.event_words),
+    .ended            (u_lane.u_parse_lane.u_walker.ended),
+    .end_short        (u_lane.u_parse_lane.u_walker.end_short),
+    .chunk_valid      (u_lane.u_parse_lane.u_walker.chunk_valid),
+    .chunk_index      (u_lane.u_parse_lane.u_walker.chunk_index),
+    .chunk_head       (u_lane.u_parse_lane.u_walker.chunk_head),
+    .bound            (bound),
+    .bound_scan       (bound_scan),
+    .bound_index      (bound_index),
+    .bound_last       (bound_last),
+    .done             (walk_done),
+    .reason           (walk_reason),
+    .header_count     (walk_count),
+    .header_type      (walk_type),
+    .header_start     (walk_start),
+    .header_len       (walk_len),
+    .header_more      (walk_more),
+    .upper            (walk_upper)
+  );
+
+  // Lane 0 cut and busy flags from its ports
+  logic cut_held;
+  logic busy_held;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cut_held  <= 1'b0;
+      busy_held <= 1'b0;
+    end else begin
+      if (lane_start[0]) begin
+        cut_held <= lane_end[0] && end_cut;
+      end else if (lane_end[0]) begin
+        cut_held <= end_cut;
+      end
+      if (lane_start[0]) begin
+        busy_held <= 1'b1;
+      end else if (lane_release) begin
+        busy_held <= 1'b0;
+      end
+    end
+  end
+
+  // Lane result done with the mutant walker, formed as in the parse lane
+  logic mutant_done;
+
+  assign mutant_done = u_lane.u_parse_lane.active &&
+                       (u_lane.u_parse_lane.cut_done ||
+                        (walk_done && (walk_reason != ehn_pkg::RSN_NONE || u_lane.u_parse_lane.scan_closed)));
+
+  // Differences between the walkers
+  logic walk_differs;
+  logic stop_differs;
+
+  assign walk_differs = bound       != u_lane.u_parse_lane.u_walker.bound       ||
+                        bound_scan  != u_lane.u_parse_lane.u_walker.bound_scan  ||
+                        bound_index != u_lane.u_parse_lane.u_walker.bound_index ||
+                        bound_last  != u_lane.u_parse_lane.u_walker.bound_last  ||
+                        walk_count  != lane_count                               ||
+                        walk_type   != lane_type                                ||
+                        walk_start  != lane_start_word                          ||
+                        walk_len    != lane_len                                 ||
+                        walk_more   != lane_more                                ||
+                        walk_upper  != lane_upper;
+
+  assign stop_differs = walk_done != u_lane.u_parse_lane.u_walker.done || walk_reason != lane_reason;
+
+  assign fault = walk_differs ||
+                 (!cut_held && stop_differs) ||
+                 mutant_done != lane_done ||
+                 cut_held != u_lane.u_parse_lane.cut_done ||
+                 busy_held != lane_busy;
+
+endmodule
+
+// Rule for the result table taking lane 0's reason while the lane holds a
+// packet cut inside its head window. Two copies of the table take the same
+// sequence entries and lane results, except that copy 1 takes a free
+// reason for lane 0 in those cycles. fault is 1 in a cycle in which the
+// copies differ in any output but entry_reason, or differ in entry_reason
+// of a valid entry that is not PROTOCOL. Every lane result field and the
+// busy flags of lanes 1 to LANES-1 are free inputs. The busy and cut flags
+// of lane 0 are rebuilt from its ports, and proof_walk_shadow shows that
+// they equal the lane's own registers.
+//
+// With the lane results free the queue can take a seventeenth entry and
+// hand one entry out twice. The table's own overflow check rules that out
+// in the block, where every lane result is taken by t0 + 14, and the rule
+// counts only the cycles before the first such push. The invariants below
+// make the rule inductive, and each one is checked with it.
+module proof_walk_reason #(
+  parameter  int WINDOW_BYTES = 192,
+  localparam int LANES        = ehn_pkg::lanes_for(WINDOW_BYTES),
+  localparam int LANE_W       = $clog2(LANES),
+  localparam int WINDOW_LIMIT = 8 * ehn_pkg::FIXED_WORDS + WINDOW_BYTES
+) (
+  input  logic                        clk,
+  input  logic                        core_rst_n,
+  input  logic [511:0]                s_axis_tdata,
+  input  logic [63:0]                 s_axis_tkeep,
+  input  logic [63:0]                 s_axis_tuser,
+  input  logic                        s_axis_tlast,
+  input  logic                        s_axis_tvalid,
+  input  logic                        ingress_enable,
+  input  logic [11:0]                 policy,
+  input  logic [LANES-1:1]            other_busy,
+  input  logic [LANES-1:0]            lane_done,
+  input  logic [LANES-1:0][3:0]       lane_reason,
+  input  logic [LANES-1:0][3:0]       lane_count,
+  input  logic [LANES-1:0][7:0][1:0]  lane_type,
+  input  logic [LANES-1:0][7:0][5:0]  lane_start_word,
+  input  logic [LANES-1:0][7:0][5:0]  lane_len,
+  input  logic [LANES-1:0][7:0]       lane_more,
+  input  logic [LANES-1:0][7:0]       lane_padding,
+  input  logic [LANES-1:0][7:0]       lane_upper,
+  input  logic [LANES-1:0][7:0]       lane_fixed_nh,
+  input  logic [LANES-1:0][15:0]      lane_plen,
+  input  logic [LANES-1:0][11:0]      lane_policy,
+  input  logic [3:0]                  cut_reason,
+
+  output logic                        fault
+);
+
+  // Ingress
+  logic [LANES-1:0]  lane_start;
+  logic [LANES-1:0]  lane_end;
+  logic              end_cut;
+  logic              seq_push;
+  logic              seq_pass;
+  logic [LANE_W-1:0] seq_lane;
+  logic              seq_settle;
+  logic              seq_cut;
+  logic              busy_held;
+
+  ehn_ingress #(
+    .WINDOW_BYTES (WINDOW_BYTES),
+    .LANES        (LANES),
+    .LANE_W       (LANE_W)
+  ) u_ingress (
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .scan_en        (1'b0),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .ingress_enable (ingress_enable),
+    .policy         (policy),
+    .lane_busy      ({other_busy, busy_held}),
+    .lane_start     (lane_start),
+    .lane_end       (lane_end),
+    .end_cut        (end_cut),
+    .seq_push       (seq_push),
+    .seq_pass       (seq_pass),
+    .seq_lane       (seq_lane),
+    .seq_settle     (seq_settle),
+    .seq_cut        (seq_cut)
+  );
+
+  // Lane 0 cut and busy flags from its ports
+  logic [1:0][LANES-1:0] release_out;
+  logic                  cut_held;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cut_held  <= 1'b0;
+      busy_held <= 1'b0;
+    end else begin
+      if (lane_start[0]) begin
+        cut_held <= lane_end[0] && end_cut;
+      end else if (lane_end[0]) begin
+        cut_held <= end_cut;
+      end
+      if (lane_start[0]) begin
+        busy_held <= 1'b1;
+      end else if (release_out[0][0]) begin
+        busy_held <= 1'b0;
+      end
+    end
+  end
+
+  // Lane reasons of the two copies
+  logic [1:0][LANES-1:0][3:0] reason_in;
+
+  always_comb begin
+    reason_in[0] = lane_reason;
+    reason_in[1] = lane_reason;
+    if (cut_held) begin
+      reason_in[1][0] = cut_reason;
+    end
+  end
+
+  // Two copies of the result table
+  for (genvar c = 0; c < 2; c++) begin : g_copy
+    ehn_result_table #(
+      .LANES  (LANES),
+      .LANE_W (LANE_W)
+    ) u_result_table (
+      .clk            (clk),
+      .core_rst_n     (core_rst_n),
+      .seq_push       (seq_push),
+      .seq_pass       (seq_pass),
+      .seq_lane       (seq_lane),
+      .seq_settle     (seq_settle),
+      .seq_cut        (seq_cut),
+      .lane_done      (lane_done),
+      .lane_reason    (reason_in[c]),
+      .lane_count     (lane_count),
+      .lane_type      (lane_type),
+      .lane_start     (lane_start_word),
+      .lane_len       (lane_len),
+      .lane_more      (lane_more),
+      .lane_padding   (lane_padding),
+      .lane_upper     (lane_upper),
+      .lane_fixed_nh  (lane_fixed_nh),
+      .lane_plen      (lane_plen),
+      .lane_policy    (lane_policy),
+      .lane_release   (release_out[c])
+    );
+  end
+
+  // Table overflow
+  logic overflow;
+  logic overflow_seen;
+
+  assign overflow = core_rst_n && seq_push &&
+                    g_copy[0].u_result_table.occupancy == 5'd16 &&
+                    !g_copy[0].u_result_table.head_ready;
+
+  always_ff @(posedge clk) begin
+    overflow_seen <= overflow_seen || overflow;
+  end
+
+  // Copies
+  // Every register and output of the two tables agrees but entry_reason,
+  // which agrees on a valid entry that is not PROTOCOL.
+  logic copies_agree;
+
+  assign copies_agree = g_copy[0].u_result_table.queue_lane     == g_copy[1].u_result_table.queue_lane &&
+                        g_copy[0].u_result_table.queue_pass     == g_copy[1].u_result_table.queue_pass &&
+                        g_copy[0].u_result_table.queue_settled  == g_copy[1].u_result_table.queue_settled &&
+                        g_copy[0].u_result_table.queue_cut      == g_copy[1].u_result_table.queue_cut &&
+                        g_copy[0].u_result_table.queue_aged     == g_copy[1].u_result_table.queue_aged &&
+                        g_copy[0].u_result_table.head           == g_copy[1].u_result_table.head &&
+                        g_copy[0].u_result_table.tail           == g_copy[1].u_result_table.tail &&
+                        g_copy[0].u_result_table.occupancy      == g_copy[1].u_result_table.occupancy &&
+                        g_copy[0].u_result_table.hold_valid     == g_copy[1].u_result_table.hold_valid &&
+                        g_copy[0].u_result_table.hold_slot      == g_copy[1].u_result_table.hold_slot &&
+                        g_copy[0].u_result_table.lane_release   == g_copy[1].u_result_table.lane_release &&
+                        g_copy[0].u_result_table.entry_valid    == g_copy[1].u_result_table.entry_valid &&
+                        g_copy[0].u_result_table.entry_protocol == g_copy[1].u_result_table.entry_protocol &&
+                        g_copy[0].u_result_table.entry_count    == g_copy[1].u_result_table.entry_count &&
+                        g_copy[0].u_result_table.entry_type     == g_copy[1].u_result_table.entry_type &&
+                        g_copy[0].u_result_table.entry_start    == g_copy[1].u_result_table.entry_start &&
+                        g_copy[0].u_result_table.entry_len      == g_copy[1].u_result_table.entry_len &&
+                        g_copy[0].u_result_table.entry_more     == g_copy[1].u_result_table.entry_more &&
+                        g_copy[0].u_result_table.entry_padding  == g_copy[1].u_result_table.entry_padding &&
+                        g_copy[0].u_result_table.entry_upper    == g_copy[1].u_result_table.entry_upper &&
+                        g_copy[0].u_result_table.entry_fixed_nh == g_copy[1].u_result_table.entry_fixed_nh &&
+                        g_copy[0].u_result_table.entry_plen     == g_copy[1].u_result_table.entry_plen &&
+                        g_copy[0].u_result_table.entry_policy   == g_copy[1].u_result_table.entry_policy &&
+                        g_copy[0].u_result_table.table_busy     == g_copy[1].u_result_table.table_busy &&
+                        (!g_copy[0].u_result_table.entry_valid || g_copy[0].u_result_table.entry_protocol ||
+                         g_copy[0].u_result_table.entry_reason == g_copy[1].u_result_table.entry_reason);
+
+  // Queue slot of lane 0
+  // lane_slot is the slot of lane 0's last packet. While the lane is busy
+  // that slot is the only live entry of lane 0, and once the packet is cut
+  // the slot is settled and marked cut. A slot settled without the mark
+  // sees no later cut of its packet.
+  logic [3:0]  lane_slot;
+  logic [3:0]  head;
+  logic [3:0]  tail;
+  logic [4:0]  occupancy;
+  logic [15:0] live;
+  logic [15:0] lane_entry;
+  logic        slot_cut;
+  logic        slot_settled;
+
+  assign head         = g_copy[0].u_result_table.head;
+  assign tail         = g_copy[0].u_result_table.tail;
+  assign occupancy    = g_copy[0].u_result_table.occupancy;
+  assign slot_cut     = g_copy[0].u_result_table.queue_cut[lane_slot];
+  assign slot_settled = g_copy[0].u_result_table.queue_settled[lane_slot];
+
+  always_ff @(posedge clk) begin
+    if (lane_start[0]) begin
+      lane_slot <= tail;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      logic [3:0] distance;
+      distance      = 4'(i) - head;
+      live[i]       = {1'b0, distance} < occupancy;
+      lane_entry[i] = live[i] &&
+                      g_copy[0].u_result_table.queue_lane[i] == '0 &&
+                      !g_copy[0].u_result_table.queue_pass[i];
+    end
+  end
+
+  logic queue_hold;
+
+  assign queue_hold = occupancy <= 5'd16 &&
+                      tail == head + occupancy[3:0] &&
+                      (!u_ingress.packet_lane[0] || lane_slot == tail - 4'd1) &&
+                      (!busy_held || lane_slot != tail - 4'd1 || u_ingress.packet_lane[0]) &&
+                      (!busy_held || lane_entry[lane_slot]) &&
+                      (lane_entry & ~(busy_held ? 16'(1) << lane_slot : 16'd0)) == '0 &&
+                      (!lane_start[0] || !busy_held);
+
+  // Cut of lane 0's packet
+  logic cut_open;
+  logic cut_next;
+  logic cut_hold;
+
+  assign cut_open = (u_ingress.cut_seen && u_ingress.byte_count < 10'(WINDOW_LIMIT)) ||
+                    (u_ingress.in_packet && u_ingress.packet_accept && !u_ingress.start_now &&
+                     u_ingress.byte_count != 10'(WINDOW_LIMIT));
+
+  assign cut_next = (u_ingress.beat_valid || (u_ingress.in_packet && u_ingress.packet_accept)) &&
+                    !u_ingress.start_now;
+
+  assign cut_hold = (!(busy_held && cut_held) || (slot_cut && slot_settled)) &&
+                    (!(busy_held && u_ingress.packet_lane[0] && slot_settled && !slot_cut) || !cut_open) &&
+                    (!(cut_held && u_ingress.packet_lane[0]) || !cut_next);
+
+  // Ingress framing registers against each other
+  logic framing_hold;
+
+  assign framing_hold = u_ingress.start_now == (u_ingress.beat_valid && u_ingress.beat_first) &&
+                        (!u_ingress.beat_valid || (u_ingress.in_packet != u_ingress.beat_last && !u_ingress.idle_once)) &&
+                        (!u_ingress.cut_seen || (!u_ingress.in_packet && !u_ingress.beat_valid)) &&
+                        (!u_ingress.beat_early || u_ingress.beat_first) &&
+                        u_ingress.byte_count <= 10'(WINDOW_LIMIT);
+
+  assign fault = !overflow_seen && !(copies_agree && queue_hold && cut_hold && framing_hold);
+
+endmodule
+
+// Rule for the order checker taking an entry reason that differs only on
+// PROTOCOL entries and in cycles without an entry, as proof_walk_reason
+// shows for the table. Copy 1 takes a free reason in those cycles. fault
+// is 1 in a cycle in which an output of the two copies differs. Every
+// entry field and busy input is free, and scan enable is held low.
+module proof_walk_checker (
+  input  logic             clk,
+  input  logic             core_rst_n,
+  input  logic             entry_valid,
+  input  logic             entry_protocol,
+  input  logic [3:0]       entry_reason,
+  input  logic [3:0]       other_reason,
+  input  logic [3:0]       entry_count,
+  input  logic [7:0][1:0]  entry_type,
+  input  logic [7:0][5:0]  entry_start,
+  input  logic [7:0][5:0]  entry_len,
+  input  logic [7:0]       entry_more,
+  input  logic [7:0]       entry_padding,
+  input  logic [7:0]       entry_upper,
+  input  logic [7:0]       entry_fixed_nh,
+  input  logic [15:0]      entry_plen,
+  input  logic [11:0]      entry_policy,
+  input  logic             ingress_busy,
+  input  logic             table_busy,
+
+  output logic             fault
+);
+
+  logic [1:0][3:0]     reason_in;
+  logic [1:0]          map_valid;
+  ehn_pkg::map_t [1:0] map;
+  logic [1:0]          cnt_inc_packets;
+  logic [1:0]          cnt_inc_modified;
+  logic [1:0]          cnt_inc_passed;
+  logic [1:0][3:0]     cnt_inc_removed;
+  logic [1:0]          parse_busy;
+
+  assign reason_in[0] = entry_reason;
+  assign reason_in[1] = (entry_valid && !entry_protocol) ? entry_reason : other_reason;
+
+  for (genvar c = 0; c < 2; c++) begin : g_copy
+    ehn_order_checker u_order_checker (
+      .clk              (clk),
+      .core_rst_n       (core_rst_n),
+      .scan_en          (1'b0),
+      .entry_valid      (entry_valid),
+      .entry_protocol   (entry_protocol),
+      .entry_reason     (reason_in[c]),
+      .entry_count      (entry_count),
+      .entry_type       (entry_type),
+      .entry_start      (entry_start),
+      .entry_len        (entry_len),
+      .entry_more       (entry_more),
+      .entry_padding    (entry_padding),
+      .entry_upper      (entry_upper),
+      .entry_fixed_nh   (entry_fixed_nh),
+      .entry_plen       (entry_plen),
+      .entry_policy     (entry_policy),
+      .ingress_busy     (ingress_busy),
+      .table_busy       (table_busy),
+      .map_valid        (map_valid[c]),
+      .map              (map[c]),
+      .cnt_inc_packets  (cnt_inc_packets[c]),
+      .cnt_inc_modified (cnt_inc_modified[c]),
+      .cnt_inc_passed   (cnt_inc_passed[c]),
+      .cnt_inc_removed  (cnt_inc_removed[c]),
+      .parse_busy       (parse_busy[c])
+    );
+  end
+
+  assign fault = map_valid[0]        != map_valid[1]        ||
+                 map[0]              != map[1]              ||
+                 cnt_inc_packets[0]  != cnt_inc_packets[1]  ||
+                 cnt_inc_modified[0] != cnt_inc_modified[1] ||
+                 cnt_inc_passed[0]   != cnt_inc_passed[1]   ||
+                 cnt_inc_removed[0]  != cnt_inc_removed[1]  ||
+                 parse_busy[0]       != parse_busy[1];
 
 endmodule
