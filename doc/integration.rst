@@ -672,7 +672,9 @@ are listed below with the figure and the run that measured each.
      - four survive the bench: ``look_position[4]`` stuck at 0 in the egress
        is proved equivalent; the ingress cut-path length compare and the
        walker's over-limit compare with no chunk decoded are settled by
-       proofs under stated conditions (``make mutant_proofs``), as is the
+       proofs under stated conditions (``make mutant_proofs``; the walker's
+       on lane 0 alone, with the result table's queue taken as never
+       overflowing), as is the
        BIST read enable stuck at 1, which the TAP and MBIST bench also
        catches on the RTL (``make tap_mbist_read_held``)
      - function_h, signoff_k

@@ -103,7 +103,7 @@ run and the commit that made it.
 | Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, 160be74 |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
 | Bench runs | all pass | 12 of 12 | `.ci/run` on a clean checkout, 7e354bd |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, three settled by proofs under stated conditions, of which the BIST read enable is also caught by the TAP and MBIST bench) | sign-off run function_h, 45d1f00 on c7a4fd7; `make mutant_proofs`, 42b0139; `make tap_mbist_read_held`, 755410f |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, three settled by proofs under stated conditions, of which the BIST read enable is also caught by the TAP and MBIST bench) | sign-off run signoff_o, d887043 on c7a4fd7; `make mutant_proofs`, 702d421; `make tap_mbist_read_held`, 755410f |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off run function_h, 45d1f00 on c7a4fd7 |
 | Four-state reset check | no unknown control output | passed on the final netlist | `make four_state`, final netlist of run eco_192n, d887043 on c7a4fd7 |
 | Cells | 140,000 synthesized as planned (size limit 210,000) | 151,788 synthesized (151,520 as the size check counts), 176,068 placed logic cells | runs/route_third.rst, 45d1f00 on c7a4fd7 |
@@ -192,10 +192,18 @@ run and the commit that made it.
   `look_position[4]` stuck at 0 is proved equivalent over the egress window
   and rewriter (`make mutant_proofs`, `formal/`). The walker's over-limit
   compare when no chunk is decoded is reachable (a packet cut by two idle
-  cycles), and a proof shows that it changes only the walker's reason for a
-  cut packet; that the result table and order checker then ignore that
-  reason rests on reading the RTL, since the direct proof stayed undecided
-  after 2,672 s. The ingress cut-path compare is proved unreachable under
+  cycles). On lane 0 four rules of `make mutant_proofs` settle it: the
+  compare stops only cut packets (`walk_no_chunk`); a second walker with
+  the edit beside the lane's own differs only in its done flag and reason,
+  only while the lane holds a cut packet (`walk_shadow`); the result table
+  gives the same outputs whatever reason lane 0 reports then
+  (`walk_reason`, with its reason entry differing only where the entry is
+  invalid or a protocol error); and such a reason changes no output of the
+  order checker (`walk_checker`). Each has a broken twin that must fail.
+  `walk_reason` counts only the cycles before the first overflow of the
+  table's queue, which no proof excludes (the table's own assertion and the
+  lane timing do); lanes 1 to 4 rest on the lanes being alike; and the
+  chaining of the four rules is an argument, not one proof. The ingress cut-path compare is proved unreachable under
   the stream rules of specification section 2.1 (`tkeep` all ones without
   `tlast`). The BIST read enable stuck at 1 (in every cycle, not only on
   reads) is caught by the project's TAP and MBIST bench on the RTL, whose
