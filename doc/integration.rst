@@ -630,9 +630,9 @@ are listed below with the figure and the run that measured each.
      - Figure
      - Run
    * - Clean-checkout build
-     - rebuilt up to global routing, equal to the present layout stage for
-       stage; detailed route, ECO, views and sign-off not finished
-     - release_a
+     - rebuilt to the hand-off views; sign-off's slack and electrical checks
+       pass on it, the full sign-off has not run
+     - release_a, slack_r
    * - Utilization
      - 51.3 percent of the core at legal placement, over the floorplan
        check's window of 45 to 51 percent

@@ -55,4 +55,5 @@ eco_192n,2026-12-24,d887043 on c7a4fd7,192,two-round ECO (90 and 14 flavor swaps
 signoff_n,2026-12-24,1121df5 on c7a4fd7,192,sign-off of eco_192n on the physical checks (18 of the checks; 2885 s at 9 cores; slack and electrical pass every item; clocks sdc constrained exceptions routing not finished),151522,5.3,0,3.8,,0,52502,1.69,signoff_fifth.rst
 signoff_o,2026-12-25,219e9b2 (flow of d887043) on c7a4fd7,192,full sign-off of eco_192n with --record (7565 s at 12 cores; SIGNOFF PASS; port-register skew 32.9 ps SS),151522,5.3,0,3.8,,0,52502,1.69,signoff_sixth.rst
 legal_m0,2026-12-25,219e9b2 on c7a4fd7,192,legal placement trial with repair_design margins at 0 (8517 buffers; utilization 51.0 percent; not taken),,0.08,0,36.2,,,52502,,signoff_sixth.rst
-release_a,2026-12-25,219e9b2 on c7a4fd7,192,flow from a clean checkout to global routing (stages equal to build/flow but for the names of 10 macro clock buffers); detailed route started,,,,,0,,52502,,signoff_sixth.rst
+release_a,2026-12-25,219e9b2 on c7a4fd7,192,flow from a clean checkout to the hand-off views (stages equal to build/flow up to global routing but for the names of 10 macro clock buffers; detailed route 9 passes 118767 to 0 in 4484 s at 12 threads; two-round ECO 89 and 12 swaps),,3.9,0,4.3,0,0,52502,,signoff_sixth.rst
+slack_r,2026-12-25,219e9b2 on c7a4fd7,192,sign-off slack and electrical checks alone on the final database of release_a (2068 s at 8 cores; every item passes),151522,4.2,0,4.3,,,52502,,signoff_sixth.rst

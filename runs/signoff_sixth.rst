@@ -98,8 +98,8 @@ and a new placement would start the whole layout again. The row under
 Commit 219e9b2 makes every stage depend on content stamps of its committed
 inputs and pins the thread counts of placement (8), the tree (8), global
 routing (8) and detailed routing (12). A clean clone of that commit, with
-an empty build folder, ran ``make groute`` and then ``make route``. The
-stages up to global routing took these times:
+an empty build folder, ran ``make groute``, ``make route`` and ``make
+handoff``. The stages up to global routing took these times:
 
 ==================  ==========  ========================================
 Stage               Time (s)    Result against ``build/flow``
@@ -124,3 +124,37 @@ the same ten places. ``flow/cts.tcl`` numbers these buffers in the order of
 ``lsort -unique`` on the macros' database handles, which follow memory
 addresses. The names are left as they are until the layout is built again,
 since a change to the script rebuilds every stage from the tree on.
+
+The detailed route therefore starts from a database whose objects are
+numbered otherwise, and it does not repeat route_192n, though it ends as
+cleanly. The ECO rounds land close to those of eco_192n:
+
+======================================  ====================  ====================
+Item                                    route_192n, eco_192n  release_a
+======================================  ====================  ====================
+Router violations by pass               118,890 to 0 in 9     118,767, 29,148,
+                                                              25,293, 1,260, 77,
+                                                              24, 11, 11, 0
+Detailed route time, 12 threads         4,958 s               4,484 s
+Setup WNS at SS before the ECO          -14.3 ps              -13.0 ps
+Flavor swaps, first / second round      90 / 14               89 / 12
+Setup WNS at SS after the ECO           +4.3 ps               +3.9 ps
+Hold WNS at FF after the ECO            +3.7 ps               +4.3 ps
+Slew pins over 320 ps after the ECO     0                     0
+======================================  ====================  ====================
+
+The ECO figures are the stage's own (extraction, one corner a session).
+``make handoff`` then wrote every view; its scan-chain check passed and
+failed on the copy without a flop, as it must. On this database sign-off's
+slack and electrical checks alone (run slack_r, ``--only
+slack,electrical -j 8``, 2,068 s) pass every item: setup +4.2 ps at SS,
+hold +4.3 ps at FF, worst data-pin slew 315.9 ps. On its final netlist
+``make four_state``, ``make gate_bench`` (8 runs) and ``make tap_mbist``
+(15 runs, no macro reading and writing one address, and the run that
+expects the wrong macro failing as it must) pass, and so does ``make
+scan_shift_qdelay`` (12 chains, 29,487 flops, 7,454 shift cycles, 1,828 s).
+
+Not run on this database: the full sign-off, the zero-delay scan shift
+simulation, the floorplan, SLVT and scan checks of ``make signoff`` and the
+clock reports. ``make signoff`` in the clone will continue from the
+built views, since the stamps hold the content of the committed inputs.

@@ -44,9 +44,14 @@ that verdict from one `make signoff` from a clean checkout together with
 the project's own scripts passing. Open are:
 
 - `make signoff` from a clean checkout. A clean clone of commit 219e9b2
-  rebuilt the flow up to global routing, stage for stage equal to the
-  present layout (run release_a, runs/signoff_sixth.rst); its detailed
-  route and the rest have not finished.
+  rebuilt the flow to the hand-off views (run release_a,
+  runs/signoff_sixth.rst), stage for stage equal to the present layout up
+  to global routing; its detailed route differs in detail and ends clean,
+  and sign-off's slack and electrical checks pass on its final database
+  (run slack_r: setup +4.2 ps at SS, hold +4.3 ps at FF), as do the
+  four-state check, the netlist bench, the TAP and MBIST runs and the scan
+  shift simulation with 100 ps on register outputs. Its full sign-off and
+  the rest of `make signoff` have not run.
 - Floorplan check: utilization 51.3 percent at legal placement, over the
   window of 45 to 51 percent (listed under `check_floorplan` in
   `signoff/pending`).
@@ -125,9 +130,9 @@ run and the commit that made it.
 ## Open items
 
 - Clean-checkout build. `make signoff` from a clean checkout has rebuilt
-  the flow up to global routing (run release_a, runs/signoff_sixth.rst);
-  the detailed route, ECO, hand-off views, sign-off and the netlist checks
-  of that build have not finished.
+  the flow to the hand-off views (run release_a, runs/signoff_sixth.rst);
+  the full sign-off, the scan shift simulations and the project's flow
+  checks of that build have not run.
 - Macro clock buffer names. `flow/cts.tcl` numbers the ten macro clock
   buffers (`clkbuf_macro_0` to `clkbuf_macro_9`) in the order of their
   macros' database handles, which follow memory addresses, so two builds
