@@ -57,3 +57,8 @@ signoff_o,2026-12-25,219e9b2 (flow of d887043) on c7a4fd7,192,full sign-off of e
 legal_m0,2026-12-25,219e9b2 on c7a4fd7,192,legal placement trial with repair_design margins at 0 (8517 buffers; utilization 51.0 percent; not taken),,0.08,0,36.2,,,52502,,signoff_sixth.rst
 release_a,2026-12-25,219e9b2 on c7a4fd7,192,flow from a clean checkout to the hand-off views (stages equal to build/flow up to global routing but for the names of 10 macro clock buffers; detailed route 9 passes 118767 to 0 in 4484 s at 12 threads; two-round ECO 89 and 12 swaps),,3.9,0,4.3,0,0,52502,,signoff_sixth.rst
 slack_r,2026-12-25,219e9b2 on c7a4fd7,192,sign-off slack and electrical checks alone on the final database of release_a (2068 s at 8 cores; every item passes),151522,4.2,0,4.3,,,52502,,signoff_sixth.rst
+cts_b0,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial with the unchanged script at 4 threads (clk insertion 614.4 ps SS; skew 79.1 ps SS 61.0 ps FF),,,,,,,52502,,clock_budget.rst
+cts_b1,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: trunk from the clk pin and SLVT tree buffers (insertion 822.9 ps SS; skew 134.0 ps SS),,,,,,,52502,,clock_budget.rst
+cts_b2,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: tool delay buffers removed and register tree padded by the branch balance (insertion 726.2 ps SS; skew 187.0 ps SS),,,,,,,52502,,clock_budget.rst
+cts_b3,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: clock gates centred on their registers (insertion 560.0 ps SS; skew 109.7 ps SS 115.6 ps FF),,,,,,,52502,,clock_budget.rst
+cts_b4,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: long clock wires buffered and padding to the latest leaf; then repair (insertion 583.1 ps SS 373.2 ps FF; skew 140.7 ps SS 82.6 ps FF; 7046 hold buffers; not taken),,-28.8,-0.10,11.5,,,52502,,clock_budget.rst
