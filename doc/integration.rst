@@ -163,8 +163,8 @@ model.
 
 Because the budgets are counted from the block's own register clock arrival,
 the chip must balance its clock at the neighbouring registers against that
-arrival. The mean arrival from each clock pin was measured in run signoff_h as
-listed below.
+arrival. The mean arrival from each clock pin was measured in run signoff_p,
+the sign-off of release 1.0, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +175,17 @@ listed below.
      - TT
      - FF
    * - ``clk``
-     - 542 ps
-     - 411 ps
-     - 338 ps
+     - 539 ps
+     - 405 ps
+     - 333 ps
    * - ``ring_clk``
-     - 323 ps
-     - 258 ps
-     - 222 ps
+     - 296 ps
+     - 234 ps
+     - 201 ps
    * - ``tck``
-     - 90 ps
-     - 64 ps
-     - 50 ps
+     - 150 ps
+     - 115 ps
+     - 97 ps
 
 3  Clocks
 =========
@@ -406,7 +406,7 @@ power, which is 2.4 percent at the workload power (sign-off limit
 supplies at the feed points of section 5.1. The drops of the package, the
 bumps and any chip wiring above M9 are in series with it, so they add to the
 block's drop and must come out of the same budget. The block's share,
-measured in run signoff_h at 168.5 mW, is listed below. The column at 1.25
+measured in run signoff_p at 170.5 mW, is listed below. The column at 1.25
 times the power scales the drop with current.
 
 .. list-table::
@@ -414,36 +414,38 @@ times the power scales the drop with current.
    :widths: 10 24 18 18 30
 
    * - Rail
-     - Drop at 168.5 mW
+     - Drop at 170.5 mW
      - At 1.25 times
      - Share of 3 percent
      - Left for the levels above
    * - VDD
-     - 10.7 mV, 1.52 percent
-     - 1.91 percent
+     - 10.8 mV, 1.55 percent
+     - 1.93 percent
      - 64 percent
-     - 1.09 percent
+     - 1.07 percent
    * - VSS
-     - 11.7 mV, 1.67 percent
-     - 2.09 percent
+     - 11.8 mV, 1.69 percent
+     - 2.11 percent
      - 70 percent
-     - 0.91 percent
+     - 0.89 percent
 
 The worst VDD drop is at the ``tkeep`` macro (macro 8) and the worst VSS drop
 at macro 6. The percentages are those of the sign-off check, which gives
-11.7 mV as 1.67 percent of a 0.70 V supply. The drop follows from the power of
+11.8 mV as 1.69 percent of a 0.70 V supply. The drop follows from the power of
 section 6, whose macro part is an estimate, so the drop figures are estimates
 too. How the chip shares its own budget between its levels is not stated in
 this repository. If the 3 percent is the whole budget per rail, the levels
-above the block have 0.91 percent on VSS and 1.09 percent on VDD at 1.25 times
+above the block have 0.89 percent on VSS and 1.07 percent on VDD at 1.25 times
 the workload power.
 
 6  Power
 ========
 
-Run signoff_h computed 168.5 mW at the TT corner in mode func, with the
-activity of the testbench workload run (back-to-back packets, each with eight
-extension headers that need reordering). Its parts are listed below.
+Run signoff_p, the sign-off of release 1.0, computed 170.5 mW at the TT
+corner in mode func, with the activity of the testbench workload run
+(back-to-back packets, each with eight extension headers that need
+reordering). Its parts, summed from the run's power report by instance, are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -451,23 +453,21 @@ extension headers that need reordering). Its parts are listed below.
 
    * - Part
      - Power
-   * - Clock network
-     - 22.8 mW
-   * - Registers
-     - 24.6 mW
-   * - Combinational logic
-     - 24.5 mW
+   * - Standard cells (clock network, registers and logic)
+     - 74.0 mW
    * - Delay-line macros (estimate)
-     - 96.6 mW
+     - 96.5 mW
    * - Total (estimate)
-     - 168.5 mW
+     - 170.5 mW
 
-Leakage, 1.9 mW in all, is contained in the parts. The macro part is 66.6 mW
+Leakage, 1.9 mW in all, is contained in the parts. The macro part is 66.5 mW
 from the macro's own model, which is typical-only, at the workload activity,
 plus 3 mW for each of the ten macros from the sign-off power setting, which
 the run adds to the model's figure. Both rest on estimates, so the total is
 an estimate. The activity comes from a simulation without cell delays, so
-glitch power is left out.
+glitch power is left out. The cells were last split by group in run
+signoff_h on an earlier layout (168.5 mW in all): clock network 22.8 mW,
+registers 24.6 mW and combinational logic 24.5 mW.
 
 7  Test access
 ==============
@@ -616,11 +616,11 @@ new packet must also start at least two cycles after the previous start.
 8.2  Open items
 ---------------
 
-The final database of the present layout (run eco_192n) passes the full
-sign-off, every check that applies (run signoff_o, SIGNOFF PASS). The block
-is not yet signed off, because ``make signoff`` has not run to the end from
-a clean checkout and some of the project's own checks miss. The open items
-are listed below with the figure and the run that measured each.
+The final database of release 1.0 passes the full sign-off, every check
+that applies, in ``make signoff`` from a clean checkout (run signoff_p,
+SIGNOFF PASS). The block is not signed off as the project defines it,
+because some of the project's own checks in the same run miss. The open
+items are listed below with the figure and the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -629,32 +629,31 @@ are listed below with the figure and the run that measured each.
    * - Item
      - Figure
      - Run
-   * - Clean-checkout build
-     - rebuilt to the hand-off views; sign-off's slack and electrical checks
-       pass on it, the full sign-off has not run
-     - release_a, slack_r
    * - Utilization
      - 51.3 percent of the core at legal placement, over the floorplan
        check's window of 45 to 51 percent
      - back_192j, legal_m0
    * - Hold
-     - met in every mode and corner, by 3.8 ps at FF: little margin is left
-       for a top level whose flat timing reads hold inside the block worse
-     - signoff_o
+     - met in every mode and corner, by 4.33 ps at FF: little margin is
+       left for a top level whose flat timing reads hold inside the block
+       worse
+     - signoff_p
    * - Port-register skew
-     - 32.9 ps from the mean at SS, within sign-off's 41.65 ps and over the
-       specification's 30 ps
-     - signoff_o
+     - 33.7 ps from the mean at SS (32.9 ps on the layout of eco_192n),
+       within sign-off's 41.65 ps and over the specification's 30 ps
+     - signoff_p, signoff_o
    * - Clock budget
-     - ``clk`` registers: skew 96.4 ps at SS and 56.6 ps at FF, insertion
-       delay up to 590.2 ps at SS and 372.8 ps at FF, macros 26.6 to 128.4
-       ps early at SS, against specification section 11.2.1
-     - eco_192n (``make clock_report_route``)
+     - ``clk`` registers: skew 97.4 ps at SS and 56.7 ps at FF, insertion
+       delay up to 591.0 ps at SS and 372.8 ps at FF, macros 25.9 to 127.9
+       ps early at SS, against specification section 11.2.1. Trials of the
+       tree script found a floor of 448.5 ps at SS set by the egress
+       registers behind one clock gate each
+     - signoff_p (``make clock_report_route``), cts_b0 to cts_b4
    * - Scan shift simulation
      - with the kit's zero-delay models 4 of the 12 chains shift wrong on
        the final netlist; with 100 ps on every register output every
        chain flushes
-     - eco_192n
+     - signoff_p
    * - ECO stage
      - swaps threshold-voltage flavors and moves clock branches by flavor
        swaps; a routed ECO that adds cells (``ECO_REPAIR=route``) has run
@@ -681,14 +680,14 @@ are listed below with the figure and the run that measured each.
    * - RTL comparison
      - passes, but only with ``scan_en`` at 0 and without the scan outputs,
        and 118 of 90,961 compare points rest on 20,000 random cycles
-     - signoff_o
+     - signoff_p
    * - Map queue
      - free of overflow for a burst of 300 early starts, not proved for every
        mix of traffic
      - bench run burst
    * - DRC coverage
      - 114 of the die's 567 windows checked, the others not
-     - signoff_o
+     - signoff_p
    * - Idle cycles
      - two idle cycles inside a packet end it (section 8.1)
      - design rule

@@ -62,3 +62,5 @@ cts_b1,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: trunk from the clk pi
 cts_b2,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: tool delay buffers removed and register tree padded by the branch balance (insertion 726.2 ps SS; skew 187.0 ps SS),,,,,,,52502,,clock_budget.rst
 cts_b3,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: clock gates centred on their registers (insertion 560.0 ps SS; skew 109.7 ps SS 115.6 ps FF),,,,,,,52502,,clock_budget.rst
 cts_b4,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: long clock wires buffered and padding to the latest leaf; then repair (insertion 583.1 ps SS 373.2 ps FF; skew 140.7 ps SS 82.6 ps FF; 7046 hold buffers; not taken),,-28.8,-0.10,11.5,,,52502,,clock_budget.rst
+signoff_p,2026-12-25,050ec2d (flow of d887043) on c7a4fd7,192,make signoff from a clean checkout on the layout of release_a (11571 s; SIGNOFF PASS in 6669 s; four_state gate_bench tap_mbist scan_shift_qdelay slvt check_scan pass; scan_shift 4 of 12 chains and check_floorplan 51.3 percent and clock reports miss),151522,4.15,0,4.33,,0,52502,1.69,release_one.rst
+release_p,2026-12-25,050ec2d (flow of d887043) on c7a4fd7,192,signoff run --release on the layout of release_a (7907 s; SIGNOFF PASS with the release bars; figures equal to signoff_p),151522,4.15,0,4.33,,0,52502,1.69,release_one.rst

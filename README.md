@@ -13,9 +13,9 @@ scripts.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of run route_192n (runs/signoff_fifth.rst,
-commit d887043 on c7a4fd7; the ECO of run eco_192n swaps flavors only, so
-the wires are those of the database that runs signoff_n and signoff_o judged): signal routing on M4 (blue), M5 (green), M6
+The picture shows the routed block of release 1.0, the layout that the
+clean-checkout build release_a made and sign-off run signoff_p passed
+(runs/release_one.rst): signal routing on M4 (blue), M5 (green), M6
 (orange) and M7 (red), shaded by wire density, the power grid on M5 to M7 in
 grey and the M8 and M9 straps as a faint grid, and the ten delay-line macros
 and the die outlined in black. It is drawn from the GDS by `make
@@ -24,53 +24,54 @@ back_192j, by unit, is in doc/placement.png (`make picture`).
 
 ## Status
 
-Sign-off passes on the present layout: run signoff_o, the full `signoff run
-signoff/vireo_ehn.toml -j 12 --record` on the final database of run route_192n
-with the two-round ECO of run eco_192n (flow of commit d887043 on the frozen
-RTL of c7a4fd7, run from commit 219e9b2; runs/signoff_sixth.rst), ended with
+**Release 1.0** is the commit tagged `v1.0` (message "Release 1.0: ...").
+Its figures come from `make signoff` run from a clean checkout of commit
+050ec2d (run signoff_p, runs/release_one.rst). The commits from 050ec2d to
+the release change only README.md, runs/ and doc/ (records, the layout
+picture, the netlist test excerpt and the integration notes), which no
+stage of the flow reads. The layout is that of the
+clean-checkout build release_a (flow of d887043 on the frozen RTL of
+c7a4fd7).
+
+In that run the full `signoff run signoff/vireo_ehn.toml` ended with
 **SIGNOFF PASS**, every check that applies passing:
 
-- slack: setup +5.3 ps at SS and hold +3.8 ps at FF in every mode.
-- electrical: worst data-pin slew 314.8 ps at SS (limit 320 ps), every
+- slack: setup +4.15 ps at SS and hold +4.33 ps at FF in every mode.
+- electrical: worst data-pin slew 315.9 ps at SS (limit 320 ps), every
   port buffered.
-- clocks: port registers of `clk` within 32.9 ps of the mean at SS
-  (sign-off limit 41.65 ps), clock-pin slew 42.8 ps at TT (limit 60 ps).
-- routing, drc, lvs, sdc, constrained, exceptions, crossings, equiv, rtl,
-  gatesim, bench, coverage, mutants, power (170.5 mW at TT on the
-  workload), ir (1.55 % VDD, 1.69 % VSS) and the rest.
+- clocks: port registers of `clk` within 33.7 ps of the mean at SS
+  (sign-off limit 41.65 ps), clock-pin slew 42.4 ps at TT (limit 60 ps).
+- routing (0 of 178,251 nets open, 0 shorts, 0 violations), drc, lvs,
+  sdc, constrained, exceptions, crossings, equiv, rtl, gatesim, bench,
+  coverage, mutants, power (170.5 mW at TT on the workload), ir (1.55 %
+  VDD, 1.69 % VSS) and the rest.
 
-The block is **not yet signed off** as the project defines it, which needs
-that verdict from one `make signoff` from a clean checkout together with
-the project's own scripts passing. Open are:
+The release run, `signoff run signoff/vireo_ehn.toml --release` on the
+same database (run release_p, 7,907 s), applied the release bars and ended
+with **SIGNOFF PASS** and the same figures, with no item open. In the
+checkout it ran from, sign-off's lock check is not applicable, because no
+copy of the locked limits sits beside the project; the committed limits in
+`signoff/` were compared with the lock in run signoff_o.
 
-- `make signoff` from a clean checkout. A clean clone of commit 219e9b2
-  rebuilt the flow to the hand-off views (run release_a,
-  runs/signoff_sixth.rst), stage for stage equal to the present layout up
-  to global routing; its detailed route differs in detail and ends clean,
-  and sign-off's slack and electrical checks pass on its final database
-  (run slack_r: setup +4.2 ps at SS, hold +4.3 ps at FF), as do the
-  four-state check, the netlist bench, the TAP and MBIST runs and the scan
-  shift simulation with 100 ps on register outputs. Its full sign-off and
-  the rest of `make signoff` have not run.
-- Floorplan check: utilization 51.3 percent at legal placement, over the
-  window of 45 to 51 percent (listed under `check_floorplan` in
-  `signoff/pending`).
-- Zero-delay scan shift simulation: 4 of the 12 chains shift wrong by races
-  between tree branches in the simulator; with 100 ps on register outputs
-  every chain flushes.
-- Clock budget of specification section 11.2.1: `clk` skew 96.4 ps at SS
-  and 56.6 ps at FF, insertion up to 590.2 ps at SS
-  (`make clock_report_route`).
-- Port registers: 32.9 ps from the mean at SS, within sign-off's limit but
-  over the 30 ps of specification section 8.3.
+**The block is not signed off** as the project defines it, which needs the
+project's own checks of `make signoff` to pass too. On the same run the
+four-state reset check, the netlist bench (8 runs), the TAP and MBIST runs
+(15 runs, doc/netlist_tests.txt), the scan shift with 100 ps on register
+outputs, the SLVT count and the scan check pass. Open, each with its best
+figure:
 
-On the final netlist of eco_192n the four-state reset check, the netlist
-bench (8 runs), the TAP and MBIST runs (15 runs, no macro reading and
-writing one address), the scan-chain check of the hand-off and the scan
-shift simulation with 100 ps on every register output pass.
+| Item | Best figure | Target | Run |
+|---|---|---|---|
+| Floorplan check, utilization at legal placement | 51.3 % (51.0 % without the repair margins, trial legal_m0, not taken) | 45 to 51 % | signoff_p; legal_m0 |
+| Zero-delay scan shift simulation | 8 of 12 chains flush (races between tree branches in the simulator; all 12 flush with 100 ps on register outputs) | 12 of 12 | signoff_p |
+| Clock budget of specification section 11.2.1, `clk` registers | routed: skew 97.4 ps SS (96.4 ps on eco_192n), 56.7 ps FF; insertion up to 591.0 ps SS, 372.8 ps FF; macros 25.9 to 127.9 ps early at SS | skew 83 / 50 ps, insertion 450 / 280 ps, macros 50 to 100 ps early at SS | signoff_p; trials cts_b0 to cts_b4 |
+| Port registers, specification section 8.3 | 32.9 ps from the mean at SS (signoff_o); 33.7 ps on the release layout | 30 ps | signoff_o; signoff_p |
 
-Release 1.0 is not cut: `make signoff` has not run to the end from a clean
-checkout of one commit.
+Five clock tree trials (runs/clock_budget.rst) found that the egress bank,
+history and rotate registers, each behind one clock gate across the full
+die height, set a floor of 448.5 ps at SS on the register arrivals before
+any balance, so the insertion budget cannot be met by delay matching alone,
+and the trial with the lowest insertion delay needed 7,046 hold buffers.
 
 The history of the layout is in runs/: the first pass to GDS
 (runs/route_first.rst), the gather band (runs/gather_band.rst,
@@ -82,8 +83,11 @@ core reset synchronizer, measured wire RC and scan columns
 its per-corner ECO (runs/signoff_fourth.rst, sign-off run signoff_k:
 setup -16.0 ps, slew and port-buffer misses), and the present layout, the
 same placement and tree with scan_out port buffers and split scan-enable
-nets from the global-route repair on (runs/signoff_fifth.rst), and its full
-sign-off with the clean-checkout build (runs/signoff_sixth.rst).
+nets from the global-route repair on (runs/signoff_fifth.rst), its full
+sign-off with the clean-checkout build (runs/signoff_sixth.rst), and
+`make signoff` from a clean checkout with the release run
+(runs/release_one.rst). The clock tree trials against the budget are in
+runs/clock_budget.rst.
 
 **RTL freeze** is declared at commit c7a4fd7. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed from that
@@ -105,34 +109,30 @@ run and the commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, 160be74 |
+| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload` in sign-off run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0) |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
-| Bench runs | all pass | 12 of 12 | `.ci/run` on a clean checkout, 7e354bd |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, three settled by proofs under stated conditions, of which the BIST read enable is also caught by the TAP and MBIST bench) | sign-off run signoff_o, d887043 on c7a4fd7; `make mutant_proofs`, 702d421; `make tap_mbist_read_held`, 755410f |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off run function_h, 45d1f00 on c7a4fd7 |
-| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state`, final netlist of run eco_192n, d887043 on c7a4fd7 |
+| Bench runs | all pass | 12 of 12; sign-off's bench check 17 of 17 items | `.ci/run` on a clean checkout, 7e354bd; sign-off run signoff_p, release 1.0 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, three settled by proofs under stated conditions, of which the BIST read enable is also caught by the TAP and MBIST bench) | sign-off in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7; `make mutant_proofs`, 702d421; `make tap_mbist_read_held`, 755410f |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0) |
+| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state` in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
 | Cells | 140,000 synthesized as planned (size limit 210,000) | 151,788 synthesized (151,520 as the size check counts), 176,068 placed logic cells | runs/route_third.rst, 45d1f00 on c7a4fd7 |
-| SLVT share | at most 35 % | 21.2 % of the logic cells of the final database (ECO stage count); 21.5 % at legal placement | run eco_192n and `flow/count_slvt.tcl`, d887043 on c7a4fd7 |
+| SLVT share | at most 35 % | 21.5 % of the placed cells at legal placement (`make slvt`); 21.2 % of the logic cells after the ECO of eco_192n | run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7; run eco_192n, d887043 on c7a4fd7 |
 | Aspect ratio, utilization | 1.3, 46 % | 1.301, 47.4 % (core 200.88 x 261.36 um, fixed at RTL freeze) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
 | Setup at SS, placed | within 5 % of 0.833 ns | +0.4 ps after legalization repair, measured wire RC (-218.2 ps on back_192h) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Static IR drop | at most 2.4 % at workload power | 1.72 % VDD, 1.88 % VSS (estimate, 84.6 mW) | runs/place_third.rst, 160be74 |
-| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist; through the TAP done within 1,777 to 2,161 cycles, and a planted stuck bit names its macro alone | bench `test=mbist`, `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), final netlist of run eco_192n, d887043 on c7a4fd7 |
+| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist; through the TAP done within 1,777 to 2,161 cycles, and a planted stuck bit names its macro alone | bench `test=mbist`; `make gate_bench` and `make tap_mbist` (doc/netlist_tests.txt) in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
 | Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops, two lockup latches in the last chain | runs/route_third.rst, 45d1f00 on c7a4fd7 |
-| Scan shift simulation | every chain flushes | zero-delay models: 4 of 12 chains wrong on the final netlist (races on the clock tree, see Open items); with 100 ps on every register output: every chain flushes (12 chains, 29,487 flops, 7,454 shift cycles) | `make scan_shift`, `make scan_shift_qdelay`, final netlist of run eco_192n |
+| Scan shift simulation | every chain flushes | zero-delay models: 4 of 12 chains wrong on the final netlist (races on the clock tree, see Open items); with 100 ps on every register output: every chain flushes (12 chains, 29,487 flops, 7,454 shift cycles) | `make scan_shift`, `make scan_shift_qdelay` in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
 | Hold after the clock tree | met at SS and FF | +15.1 ps SS, +9.1 ps FF, 9 hold buffers (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Setup after the clock tree | met at SS | -36.3 ps (TNS -0.20 ns), gather selects and `s_axis_tkeep` inputs (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Hold on global-route parasitics | met at SS and FF | -0.9 ps FF, +14.1 ps SS before repair, clock nets routed first | runs/clock_groute.rst, 31cbba8 on 160be74 |
-| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | 32.9 ps at SS, 18.0 ps at TT, 15.2 ps at FF (within sign-off's limit, over the specification's 30 ps at SS) | sign-off run signoff_o, layout of eco_192n, d887043 on c7a4fd7 |
-| Clock-pin slew | at most 60 ps at TT | 42.8 ps at a lane-0 scanner register | sign-off run signoff_o, d887043 on c7a4fd7 |
-| Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF; macros 50 to 100 ps SS, 30 to 50 ps FF early (specification 11.2.1) | routed: skew 96.4 ps SS, 56.6 ps FF; insertion up to 590.2 ps SS, 372.8 ps FF; macros 26.6 to 128.4 ps SS, 33.2 to 69.8 ps FF early | `make clock_report_route`, final database of run eco_192n, d887043 on c7a4fd7 |
-| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes; sign-off routing (0 opens, 0 shorts, 0 violations), DRC and LVS pass; setup +5.3 ps at SS and hold +3.8 ps at FF in every mode; SIGNOFF PASS | runs route_192n and signoff_o, runs/signoff_sixth.rst, d887043 on c7a4fd7 |
+| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | 33.7 ps at SS, 17.5 ps at TT, 14.0 ps at FF (within sign-off's limit, over the specification's 30 ps at SS); 32.9 ps at SS on the layout of eco_192n | sign-off in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7; sign-off run signoff_o, d887043 on c7a4fd7 |
+| Clock-pin slew | at most 60 ps at TT | 42.4 ps at a lane-0 scanner register | sign-off in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
+| Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF; macros 50 to 100 ps SS, 30 to 50 ps FF early (specification 11.2.1) | routed: skew 97.4 ps SS, 56.7 ps FF; insertion up to 591.0 ps SS, 372.8 ps FF; macros 25.9 to 127.9 ps SS, 32.5 to 69.5 ps FF early | `make clock_report_route` in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
+| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes (release_a); sign-off routing (0 of 178,251 nets open, 0 shorts, 0 violations), DRC and LVS pass; setup +4.15 ps at SS and hold +4.33 ps at FF in every mode; SIGNOFF PASS | runs release_a and signoff_p, runs/signoff_sixth.rst and runs/release_one.rst, 050ec2d (flow of d887043) on c7a4fd7 |
 
 ## Open items
 
-- Clean-checkout build. `make signoff` from a clean checkout has rebuilt
-  the flow to the hand-off views (run release_a, runs/signoff_sixth.rst);
-  the full sign-off, the scan shift simulations and the project's flow
-  checks of that build have not run.
 - Macro clock buffer names. `flow/cts.tcl` numbers the ten macro clock
   buffers (`clkbuf_macro_0` to `clkbuf_macro_9`) in the order of their
   macros' database handles, which follow memory addresses, so two builds
@@ -142,25 +142,32 @@ run and the commit that made it.
   a margin of 130 ps measured on the extraction of route_192j, where the
   wire resistance of these nets, not their capacitance, exceeds the
   estimate. The cause is not traced (runs/signoff_fifth.rst).
-- Port registers. Within sign-off's 41.65 ps at every corner (32.9 ps at
-  SS, run signoff_o), but over the 30 ps that specification section 8.3
-  sets.
+- Port registers. Within sign-off's 41.65 ps at every corner (33.7 ps at
+  SS on the release layout, run signoff_p; 32.9 ps on that of eco_192n,
+  run signoff_o), but over the 30 ps that specification section 8.3 sets.
 - Clock tree. The budget of specification section 11.2.1 is missed:
-  on the routed database of eco_192n the `clk` registers
-  skew by 96.4 ps at SS (budget 83) and 56.6 ps at FF (50), their
-  insertion delay reaches 590.2 ps at SS (450) and 372.8 ps at FF (280),
-  and the macros are 26.6 to 128.4 ps early at SS (50 to 100). Seven delay buffers at the root, which the tree
-  builder adds to match the gated trees, set the insertion delay.
-- Scan shift simulation. On the final netlist of eco_192n 4 of the 12
-  chains shift wrong in the zero-delay Icarus simulation (`make scan_shift`;
-  on eco_192k chains 8 to 11, 1,225 to 1,252 of 4,997 output bits each,
+  on the routed release layout (run signoff_p) the `clk` registers skew
+  by 97.4 ps at SS (budget 83) and 56.7 ps at FF (50), their insertion
+  delay reaches 591.0 ps at SS (450) and 372.8 ps at FF (280), and the
+  macros are 25.9 to 127.9 ps early at SS (50 to 100). Seven delay
+  buffers at the root, which the tree builder adds to match the gated
+  trees, set the insertion delay. Five trials of the tree script
+  (runs/clock_budget.rst) lowered the insertion delay to 560.0 ps at SS
+  and 373.2 ps at FF but raised the skew, and found a floor of 448.5 ps at
+  SS set by the egress bank, history and rotate registers, each behind one
+  clock gate across the full die height. Meeting the budget needs those
+  registers split over more gates, a netlist change that was not made.
+- Scan shift simulation. On the final netlist of the release 4 of the 12
+  chains shift wrong in the zero-delay Icarus simulation (`make scan_shift`
+  in run signoff_p, as on eco_192k and eco_192n: chains 8 to 11, 1,225 to
+  1,252 of 4,997 output bits each,
   their output fitting chains 1 to 6 flops shorter), while the chain check of the hand-off finds the netlist's
   chains equal to the described ones and sign-off's hold is met on every
   shift path. With 100 ps on every flip-flop and latch output in
   the models (`make scan_shift_qdelay`) all 12 chains flush, so the
   zero-delay run fails on races between tree branches in the simulator, not
   on the chains. `make scan_shift` is kept as it is and stays a listed miss.
-- Hold margin. Hold is met at sign-off, by 3.8 ps at FF (run signoff_o);
+- Hold margin. Hold is met at sign-off, by 4.33 ps at FF (run signoff_p);
   the block keeps little margin for a top level whose flat timing reads hold inside the
   block worse than the block's own views do. No flat timing with a top was
   run.
@@ -186,8 +193,10 @@ run and the commit that made it.
   timed at speed; patterns that assert a reset pin must capture at the
   shift rate (specification section 8.3). In signoff_n capture passes with
   func.
-- Release. Release 1.0 is not cut: `make signoff` has not run to the end
-  from a clean checkout of one commit.
+- Release. Release 1.0 rests on `make signoff` from a clean checkout of
+  050ec2d (run signoff_p), whose flow inputs equal the release's; sign-off
+  was not run again on the release commit itself. `make signoff` ends with
+  an error there, because the project's checks listed above miss.
 - Global-route repair. Its incremental routes see only the nets that it
   changed, so its overflow check counts those nets alone.
 - Size. The block synthesizes to 151,788 cells, 8 percent over the plan of
@@ -223,14 +232,14 @@ run and the commit that made it.
   see it, so sign-off still counts all four as survivors, within its limit.
 - RTL comparison. Sign-off's rtl check passes, but compares only with
   scan_en at 0 and not the scan outputs, and 118 of 90,961 compare points
-  rest on 20,000 random cycles rather than a proof (run signoff_o).
+  rest on 20,000 random cycles rather than a proof (runs signoff_o and signoff_p).
 - Idle cycles. At most one idle cycle between two beats of a packet is legal;
   two or more in a row end the packet as a protocol error (specification
   section 2.2). An upstream source that bunches its idle cycles is not served.
 - The map queue is shown free of overflow for bursts of early starts (bench
   run burst), not proved for every mix of traffic.
 - DRC runs on 114 of the die's 567 windows, which sign-off draws at random;
-  the other windows were not checked (run signoff_o).
+  the other windows were not checked (runs signoff_o and signoff_p).
 
 ## Tools
 
