@@ -103,25 +103,25 @@ ps, macros 50 to 100 / 30 to 50 ps early, at SS / FF). Buffer counts are
 from the stage log: the tool's tree buffers for all three clocks, its delay
 buffers, and those of the branch balance.
 
-=======================  ============  ============  ============  ============  ============
-Figure                   cts_b0        cts_b1        cts_b2        cts_b3        cts_b4
-=======================  ============  ============  ============  ============  ============
-Insertion, SS (ps)       535.3-614.4   688.9-822.9   539.2-726.2   450.3-560.0   442.4-583.1
-Register mean, SS        578.4         743.0         601.1         483.1         490.5
-Skew, SS                 79.1          134.0         187.0         109.7         140.7
-Macros early, SS         47.8-110.2    54.6-124.4    50.6-84.3     46.6-75.8     49.3-77.7
-Insertion, FF (ps)       340.5-401.5   451.3-560.2   345.8-462.6   288.2-403.8   290.7-373.2
-Register mean, FF        353.0         472.5         374.9         316.0         313.6
-Skew, FF                 61.0          108.9         116.7         115.6         82.6
-Macros early, FF         37.8-67.4     11.6-63.1     19.6-42.4     25.6-55.3     30.8-45.5
-Branch target, SS / FF   570.6 / 349.1 724.6 / 466.9 567.4 / 353.8 448.5 / 306.6 459.6 / 301.5
-Tree buffers (tool)      3,631         3,498         3,498         3,499         3,499
-Tool delay buffers       39            146           146 removed   39 removed    39 removed
-Long-wire buffers        3             3             3             3             55
-Balance buffers          1,218         603           965           697           2,905
-Macro delay buffers      0             0             8             9             6
-Stage time, 4 threads    1,067 s       1,277 s       1,803 s       1,799 s       2,024 s
-=======================  ============  ============  ============  ============  ============
+=======================  ==============  ==============  ==============  ==============  ==============
+Figure                   cts_b0          cts_b1          cts_b2          cts_b3          cts_b4
+=======================  ==============  ==============  ==============  ==============  ==============
+Insertion, SS (ps)       535.3-614.4     688.9-822.9     539.2-726.2     450.3-560.0     442.4-583.1
+Register mean, SS        578.4           743.0           601.1           483.1           490.5
+Skew, SS                 79.1            134.0           187.0           109.7           140.7
+Macros early, SS         47.8-110.2      54.6-124.4      50.6-84.3       46.6-75.8       49.3-77.7
+Insertion, FF (ps)       340.5-401.5     451.3-560.2     345.8-462.6     288.2-403.8     290.7-373.2
+Register mean, FF        353.0           472.5           374.9           316.0           313.6
+Skew, FF                 61.0            108.9           116.7           115.6           82.6
+Macros early, FF         37.8-67.4       11.6-63.1       19.6-42.4       25.6-55.3       30.8-45.5
+Branch target, SS / FF   570.6 / 349.1   724.6 / 466.9   567.4 / 353.8   448.5 / 306.6   459.6 / 301.5
+Tree buffers (tool)      3,631           3,498           3,498           3,499           3,499
+Tool delay buffers       39              146             146 removed     39 removed      39 removed
+Long-wire buffers        3               3               3               3               55
+Balance buffers          1,218           603             965             697             2,905
+Macro delay buffers      0               0               8               9               6
+Stage time, 4 threads    1,067 s         1,277 s         1,803 s         1,799 s         2,024 s
+=======================  ==============  ==============  ==============  ==============  ==============
 
 No trial meets the budget. cts_b3 has the lowest insertion delay at SS
 (560.0 ps against 614.4 ps) and cts_b4 the lowest at FF (373.2 ps against
