@@ -21,7 +21,9 @@ and its findings F1 to F9 are still open. Chain lengths and ends, the scan
 port budgets in shift and capture, the ingress-to-lane wire (at most about 290
 um, about 175 to 290 ps buffered at SS, estimate) and the effect of the
 late-branch move on hold and slew were also worked through, without a fault
-that could be shown. A serious finding breaks the function or a target in
+that could be shown. The split of the egress window's clock gates by word,
+made after RTL freeze, was reviewed in the same way, and its findings G1 and
+G2 are open. A serious finding breaks the function or a target in
 ordinary use, and a minor one breaks a narrower case.
 
 Each finding names the testbench run or the flow run that covers it. The
@@ -404,4 +406,154 @@ and figures marked as estimates are calculations of this review, not runs.
      - Minor
      - Fixed in commit 1e02981 from the floorplan of run place_i, with the
        gather-band entry.
+     - not covered
+
+5  Findings of the egress clock gate review
+===========================================
+
+After RTL freeze the clock gates of the egress window's beat registers were
+split by 64-bit word (section 5.3 of the specification). The rotation
+register, each of the eight history entries and the four-beat head-window
+bank had one ``ICGx1_ASAP7_75t_R`` each, clocking 523 to 2,048 flip-flops.
+Word i of each register now has a gate of its own on the register's enable,
+and the control bits of the rotation register and of each history entry keep
+one more, 89 gates in place of 10 at 192 bytes. The change was reviewed
+against the specification, the RTL, the flow scripts and the placed
+registers of run eco_192n, whose placement run release_a repeats. Positions
+are in um from the south-west corner of the die, and figures marked as
+estimates are calculations of this review, not runs.
+
+The cases below were worked through without a fault that could be shown.
+The bench runs were built with Verilator from the changed RTL for this
+review. Synthesis, the tree and sign-off were not run on the split netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Case
+     - Result
+     - Covered by
+   * - Beat through rotation, history and bank
+     - Every word gate of a register takes the register's enable net,
+       ``scan_en`` and ``clk``, so all words load in the same cycle as
+       before. All eleven runs and the burst run pass on the changed RTL. A
+       copy in which bank word 5 is gated by ``build_valid`` alone fails
+       workload, directed and random (28, 40 and 35 word errors).
+     - workload, random, directed; sign-off timing in every mode for the
+       gating check of each gate
+   * - Scan shift and capture
+     - Every new gate has its SE pin on ``scan_en``, which the shift SDC
+       holds at 1, so every gated clock runs in shift. In capture
+       ``scan_en`` is 0 and the functional enables apply. All word gates
+       are on ``clk``, so no lockup latch is needed between them, and a
+       shift path between two word trees is a hold path of one clock, as
+       between any two gated trees (F3). Stitching, the chain description
+       and the chain check trace clocks through any ICG cell by type, and
+       the chain lengths do not change.
+     - ``make check_scan``, ``make scan_shift``; sign-off timing in every
+       mode (hold at FF in shift)
+   * - Enable setup at the farthest word gate (estimate)
+     - In the tree of run back_192j the bank gate's clock pin is at
+       278.0 ps and the enable's launch register (``build_valid``) at
+       640.3 ps at SS, with 66.2 ps of gate setup, and the path missed by
+       262.2 ps before repair. The enable sources lie at y = 157
+       (``read_valid``) and y = 214 to 254 (``history_valid``,
+       ``build_valid``, ``build_first``, ``build_pass``), so a gate at the
+       height of word 0 is up to about 258 um away. Clock to QN (115 ps),
+       the AND (60 ps) and 258 um of buffered wire at 1.0 to 1.4 ps per um
+       (four ``BUFx3`` stages took 43 to 53 ps each over 136 um in that
+       path) give 435 to 535 ps against 833 ps less 25 ps of uncertainty,
+       66 ps of setup and about 40 ps of derates. The path meets if the gate
+       is clocked at most 170 to 270 ps ahead of the launch register. The
+       present egress gates are about 360 ps ahead, so the margin rests on
+       shallower word trees (G1).
+     - sign-off timing in every mode (gating checks at SS)
+   * - Hold into the gated registers
+     - Every data path into a word register comes from the same word of
+       another gated register (history shift, bank copy) or from the
+       macros (rotation). Each of these paths already ran into a gated
+       branch from another branch of the tree before the split, so no new
+       kind of path appears.
+     - sign-off timing in every mode (hold at FF)
+   * - Power and area (estimate)
+     - The 79 added ``ICGx1`` cells take 20.7 um2, 0.04 percent of the
+       core. Each takes about 2.5 fJ a cycle at TT (internal energy from
+       the kit's Liberty and 2.19 fF on CLK at 0.7 V), about 0.24 mW in all
+       at 1.2 GHz, 0.14 percent of the 170.5 mW of run signoff_p. In the
+       workload a beat moves in nearly every cycle, so the gates are open
+       in most cycles and the split changes little of the gated share.
+     - sign-off power and IR checks on the rebuilt layout
+   * - Names in the flow, constraints and proofs
+     - No SDC, flow script or sign-off setting names the old gates or their
+       clock nets. The tree, scan and report scripts find gates by cell
+       type, and the activity dump maps each gate by its instance path. The
+       scope ``proof_bist_rule`` reads
+       ``u_egress_window.u_rotate_gate.enable``, which still exists and is
+       ``read_valid``, the enable of the eight word gates as well, so it
+       still marks the cycles in which the rotation register samples the
+       read data.
+     - ``make mutant_proofs`` (not run again); the activity dump in
+       ``make signoff``
+   * - Lint and elaboration
+     - ``read_slang`` elaborates the module without a warning, with 122
+       clock gates at 192 bytes (33 outside the three registers).
+       Verilator with all warnings on reports 10 MULTIDRIVEN warnings
+       (``rotate_data``, each ``slot_data`` and ``bank_data``, driven by one
+       block per word) where the unchanged module gives none.
+     - sign-off design and bench checks
+
+The findings of the review of the split are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Section 5.3 places word i of a beat register at the height of input
+       and output word i, so that each word's gated clock spans one eighth
+       of the die height. Section 10.3 arranges the egress window by bit
+       slice, which is the fix of R8, and no step of the flow places its
+       registers by word. In run eco_192n the 64 registers of one word of a
+       history entry span 118 to 185 um of height for words 0 to 3. In
+       entries 0 to 6 words 4 to 7 span 22 to 76 um but lie at y = 162 to
+       263, above their pins (word 4 has its pins at y = 106.6 to 132.3),
+       and in entry 7 they span 78 to 105 um. Bank word 0 spans 202.5 um
+       (y = 2.4 to 204.9) and rotation words 0 to 2 span 161 to 167 um,
+       while the pins of one word take 25.6 um. Trials cts_b0 to cts_b4
+       found the floor of 448.5 ps in trees of 89 to 99 um by 258 um, and
+       most word trees
+       keep most of that height, so the split takes sinks from the trees
+       but little of their span. A word tree over 200 um still needs about
+       two buffers in series each way from a centred gate at the 60 um
+       buffer spacing of section 9.4 (estimate). No tree has been built on
+       the split netlist.
+     - Serious
+     - Open. Either the egress registers are placed by word (seeded as the
+       parse lanes are), with the gather wire count of R8 worked again, or
+       the gates are split by placed region rather than by word. A tree on
+       the split netlist must then be measured before section 5.3 states a
+       gain, and sections 5.3 and 10.3 must describe one arrangement.
+     - ``make clock_report_tree`` (insertion by clock gate), not yet run on
+       the split netlist
+   * - G2
+     - Section 5.3 gives 89 gates in place of 10, and 512 or 2,048
+       registers on one old gate, without a window size, while sections 5.1
+       and 5.2 describe the history at 256 bytes (ten entries). At 256 bytes
+       the RTL builds 107 gates in place of 12 (elaborated with
+       ``read_slang``), and the old bank gate clocked 2,560 registers. An
+       old rotation or history gate clocked 523 registers, with the 11
+       control bits. For the bank the text reads as one gate for each word
+       of each beat register, while the RTL has one gate for word q of all
+       four head beats (256 registers). One eighth of the die height is
+       33 um, against 25.6 um for the pins of one word.
+     - Minor
+     - Open. The counts are given at 192 bytes or as
+       9 (``HIST_DEPTH`` + 1) + 8, and the bank's gate is described as
+       clocking word q of every head beat.
      - not covered
