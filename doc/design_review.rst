@@ -21,9 +21,10 @@ and its findings F1 to F9 are still open. Chain lengths and ends, the scan
 port budgets in shift and capture, the ingress-to-lane wire (at most about 290
 um, about 175 to 290 ps buffered at SS, estimate) and the effect of the
 late-branch move on hold and slew were also worked through, without a fault
-that could be shown. The split of the egress window's clock gates by word,
-made after RTL freeze, was reviewed in the same way, and its findings G1 and
-G2 are open. A serious finding breaks the function or a target in
+that could be shown. A split of the egress window's clock gates by word,
+proposed after RTL freeze, was reviewed in the same way (G1 and G2) and
+withdrawn, and the flow's cloning of clock gates by placed region that
+replaced it was then reviewed (section 6). A serious finding breaks the function or a target in
 ordinary use, and a minor one breaks a narrower case.
 
 Each finding names the testbench run or the flow run that covers it. The
@@ -423,6 +424,11 @@ registers of run eco_192n, whose placement run release_a repeats. Positions
 are in um from the south-west corner of the die, and figures marked as
 estimates are calculations of this review, not runs.
 
+After finding G1 the split by word was not taken, and the RTL keeps one
+gate for each register. The flow clones each clock gate by placed region
+instead (section 9.4 of the specification), which the review of section 6
+covers.
+
 The cases below were worked through without a fault that could be shown.
 The bench runs were built with Verilator from the changed RTL for this
 review. Synthesis, the tree and sign-off were not run on the split netlist.
@@ -534,13 +540,12 @@ The findings of the review of the split are listed below.
        buffer spacing of section 9.4 (estimate). No tree has been built on
        the split netlist.
      - Serious
-     - Open. Either the egress registers are placed by word (seeded as the
-       parse lanes are), with the gather wire count of R8 worked again, or
-       the gates are split by placed region rather than by word. A tree on
-       the split netlist must then be measured before section 5.3 states a
-       gain, and sections 5.3 and 10.3 must describe one arrangement.
-     - ``make clock_report_tree`` (insertion by clock gate), not yet run on
-       the split netlist
+     - Fixed by splitting the gates by placed region rather than by word.
+       The split by word was withdrawn, section 5.3 keeps its earlier text,
+       and ``flow/clone_gates.tcl`` clones each gate whose registers spread
+       over more than 80 um of width plus height before the electrical
+       repair at legal placement.
+     - ``make clock_report_tree`` on the cloned gates
    * - G2
      - Section 5.3 gives 89 gates in place of 10, and 512 or 2,048
        registers on one old gate, without a window size, while sections 5.1
@@ -553,7 +558,6 @@ The findings of the review of the split are listed below.
        four head beats (256 registers). One eighth of the die height is
        33 um, against 25.6 um for the pins of one word.
      - Minor
-     - Open. The counts are given at 192 bytes or as
-       9 (``HIST_DEPTH`` + 1) + 8, and the bank's gate is described as
-       clocking word q of every head beat.
+     - Withdrawn with the split by word, whose text was taken out of
+       section 5.3.
      - not covered

@@ -1156,6 +1156,18 @@ two flip-flops, so the data has settled at least one period before it is used.
 9.4  Clock tree and port timing
 -------------------------------
 
+Before the electrical repair at legal placement, a clock gate whose
+registers spread over a box of more than 80 um in width plus height is
+cloned by region. Its registers are halved at the median along the longer
+side of their box until each box is within 80 um or a half would hold fewer
+than 32 registers, and each region gets a copy of the gate at its centre,
+with the gate's clock, enable and scan enable. The egress window is arranged
+by bit slice (section 10.3), so the registers of one history entry, of the
+rotation register and of the bank spread over the full die height, and one
+gate for each of them set an insertion delay of about 450 ps at SS under
+every other branch (tree trials cts_b0 to cts_b4). Cloning splits 57 of the
+86 gates of the netlist into 269 (placement of run back_192j).
+
 The clock tree is built by the tool from ``BUFx12_ASAP7_75t_L`` buffers at
 most 60 um apart and is then balanced. The tool puts the clock gates on a tree
 of their own and balances that tree against the ungated registers by its mean

@@ -394,7 +394,15 @@ proc nearest_tap {x y time_wanted} {
 # buffer and wire delay first, then once more for the delay measured.
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster $clock_buffer]
-set macros [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]]
+# The macros are taken in the order of their instance names, so that a
+# build numbers the buffers alike whatever the memory addresses of the
+# database handles.
+set macro_by_name [dict create]
+foreach entry $macro_pins {
+  set inst [lindex $entry 0]
+  dict set macro_by_name [$inst getName] $inst
+}
+set macros [lmap name [lsort [dict keys $macro_by_name]] {dict get $macro_by_name $name}]
 set macro_taps {}
 set index 0
 foreach inst $macros {

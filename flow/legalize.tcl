@@ -11,6 +11,12 @@ source flow/rc_estimate.tcl
 set_routing_layers -signal $signal_layers -clock M4-M7
 
 # ---------------------------------------------------------------------------
+# Clock gates by region
+# ---------------------------------------------------------------------------
+
+source flow/clone_gates.tcl
+
+# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
 
@@ -20,10 +26,16 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 # The mode's case analysis holds scan_en constant, and buffer_ports and
 # repair_design skip a constant net, so it is lifted while scan_en gets its
 # port buffer and the 27,000-pin scan-enable net its buffer tree.
+# BUFx16f and BUFx24 are kept out of this repair, which with them filled the
+# core over the floorplan's window (51.3 percent). Without them and with
+# BUFx2 port buffers the repair adds 312 um2 less (run legal_w), and the
+# setup repair below and after the tree can still size up to them.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_dont_use {BUFx16f_* BUFx24_*}
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {BUFx16f_* BUFx24_*}
 set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------

@@ -50,7 +50,7 @@ $(FLOW_BUILD)/reports/place_wire_density.txt: $(call src,flow/wire_density.tcl f
 	cat $@
 
 # Legalized placement
-$(FLOW_BUILD)/legal.odb: $(call src,flow/legalize.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/legal.odb: $(call src,flow/legalize.tcl flow/clone_gates.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) $(FLOW_BUILD)/place.odb
 	/usr/bin/time -f "legalize %e s" $(call openroad_at,$(PLACE_THREADS)) -log $(LOG)/legalize.log flow/legalize.tcl > /dev/null
 	$(PYTHON) flow/check_log.py $(LOG)/legalize.log $(FLOW_BUILD)/reports/legal_check_setup.txt
 
