@@ -561,3 +561,213 @@ The findings of the review of the split are listed below.
      - Withdrawn with the split by word, whose text was taken out of
        section 5.3.
      - not covered
+
+6  Findings of the clock gate cloning review
+============================================
+
+Before the electrical repair at legal placement the flow clones every clock
+gate whose registers spread over more than 80 um of width plus height
+(section 9.4 of the specification). The registers are halved at the median
+of the longer side until a box is within 80 um or a half would hold fewer
+than 32 registers, and each region gets a copy of the gate with the gate's
+clock, enable and scan enable. The RTL is unchanged. The change was reviewed
+against the specification, the flow scripts, the SDC and the sign-off
+settings, and worked through on copies of the databases of the rebuild of
+``build/flow`` with this change: its placement, which is that of run
+back_192j, its legal placement and its tree after ``flow/cts.tcl``, before
+the repair, and the log of the repair that followed. The tree of the
+previous build (the figures of back_192j, up to 614.4 ps at SS) was read in
+the same way for comparison. These reads ran at 2 threads in
+``build/review_k``. Positions are in um from the south-west corner of the
+die, and figures marked as estimates are calculations of this review, not
+runs.
+
+The cases below were worked through without a fault that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Case
+     - Result
+     - Covered by
+   * - Split rule and counts
+     - On the placement the script splits 57 of the 86 gates into 269 (212
+       copies), as section 9.4 states: each history entry into 14 to 16
+       regions of 32 to 65 registers, the bank into 23 of 64 to 128, the
+       rotation register into 8 and the ingress gate into 9. All 24,475
+       loads of the gates are ``SDFHx1`` clock pins. The largest box left is
+       154.0 um (33 registers of history entry 7), and the 37 regions over
+       80 um all hold fewer than 64 registers, as the rule allows, against
+       258 um of height for one gate before.
+     - the ``clone_gates:`` lines of the legalize log
+   * - Register moved to a copy
+     - Every copy has the gate's ``CLK``, ``ENA`` and ``SE`` nets (read on
+       all 298 gates after cloning), so each register keeps its clock
+       source, edge and enable. Sign-off's equiv and rtl prove clock gates
+       as enables and hold ``scan_en`` at 0 for the inserted scan, and no
+       sign-off setting names a gate.
+     - sign-off equiv and rtl (not yet run on the cloned netlist)
+   * - Order and repeatability
+     - Gates are taken by name and sinks are sorted by name before the
+       stable sort on the coordinate, so no database handle sets the order.
+       Two review runs on a copy of the placement and the flow's own
+       legalize run at 8 threads printed identical ``clone_gates:`` lines,
+       and the two databases written by the review runs are byte for byte
+       equal.
+     - not covered by a flow run (a clean-checkout rebuild compares it)
+   * - Gate without output net or loads
+     - A gate with no ``GCLK`` net or no load stops the stage with an
+       error, so it is not skipped silently. A load that is not a register
+       clock pin (a nested gate, a data pin) would move with its region,
+       which keeps its function. The lockup latches are added later by
+       stitching, on the net of their flop, which may be a copy's.
+     - legalize log check
+   * - Scan shift and capture
+     - Every copy has ``SE`` on ``scan_en``, so gated clocks run in shift
+       and the functional enables apply in capture. Stitching, the chain
+       check and the chain description trace clocks through any ``ICG``
+       cell by type. After the tree of the rebuild the chain check passes
+       (12 chains of 2,457 to 2,458 flops, 2 lockup latches, 29,487 of
+       29,487 scan flops on chains), and 25,162 of 29,473 shift paths lie
+       within one leaf net (25,334 before).
+     - ``make check_scan`` (passed on the rebuild); ``make scan_shift``;
+       sign-off timing in every mode (hold at FF in shift)
+   * - Enable setup at a far copy
+     - The bank's enable (``AND3x1`` at 115.1, 231.3) now reaches 23
+       copies, the farthest 285.9 um away along the rows and columns. At
+       legal placement with ideal clocks the copy at (143.8, 7.3) keeps
+       +1.4 ps at SS, with the enable arriving at 739.6 ps through 12
+       ``BUFx2`` and ``BUFx3`` stages. After the tree, before the repair,
+       the worst bank copy misses by 159.4 ps and the worst gate of all
+       (lane 0 store) by 179.7 ps, against 262.2 ps for the single bank
+       gate and 214.7 ps for a lane 2 store gate in the previous tree,
+       whose repair closed them. The bank copies are clocked at 370.9 to
+       413.6 ps at SS against 296.8 ps for the single gate, which more
+       than pays for the longer enable wire. The ingress copies take
+       ``s_axis_tvalid`` from its port and keep +186.0 to +387.7 ps with
+       ideal clocks. The repair after the tree of the rebuild started from
+       the lane 0 store gate at -179.7 ps and ended at -28.8 ps at SS
+       (back_192j: -36.3 ps), with a BIST register as its worst endpoint.
+     - repair after the tree (run in the rebuild); sign-off timing in every
+       mode (gating checks at SS)
+   * - Hold between registers of different copies
+     - A path between two registers of one gate now parts above the
+       copies instead of inside the gate's tree. In trial cts_b3 the bank
+       gate's own tree took 227 ps at SS below the gate, and the copies'
+       trees are shallower, so the unshared part and its derates do not
+       grow. Shift paths are kept on one leaf net by the reorder after the
+       tree (see scan above). The hold repair of the rebuild ended at
+       +19.1 ps at SS and +5.3 ps at FF with 18 hold buffers, short of its
+       15 ps margin at FF as in back_192j (+15.1 and +9.1 ps with 9).
+     - sign-off timing in every mode (hold at FF); hold repair after the
+       tree (run in the rebuild)
+   * - Tree builder and branch balance with 298 gates
+     - The tool takes the 298 gate clock pins as a tree of their own
+       (``CTS-0011``, 298 sinks), with 3,636 tree buffers (3,631 before)
+       and 73 delay buffers (39). ``is_gate``, ``gate_of`` and the delay
+       ahead of a gate find copies by cell type. The late-branch move took
+       34 gate branches up (12), and the balance added 971 buffers (1,218).
+     - ``make clock_report_tree`` (not yet run on the rebuild)
+   * - Area and utilization
+     - The copies add 55.6 um2. The legal placement of the rebuild holds
+       26,682.8 um2 of cells and macros in a core of 52,502.0 um2, 50.8
+       percent by the formula of the floorplan check (review read, against
+       51.3 percent before the change), 0.18 percent of the core (about
+       95 um2) under the top of the window.
+     - floorplan check (not yet run on the rebuild)
+   * - Power of the added gates (estimate)
+     - At about 2.5 fJ a cycle at TT on the always running ``CLK`` pin
+       (section 5), the 212 copies take about 0.64 mW at 1.2 GHz, 0.4
+       percent of the 170.5 mW of run signoff_p. Every copy takes the
+       gate's enable, so the gated share of the registers does not change.
+     - sign-off power on the rebuilt layout
+   * - Names in the flow and hand-off views
+     - Copies are named ``<gate>_region_<k>`` and their nets
+       ``<net>_region_<k>``, unique in the netlist. No SDC, integration
+       note or sign-off setting names a gate instance, the hand-off SDC is
+       written from the mode constraints, and the chain description lists
+       flops, lockup latches and scan-out gates only, with the clock port
+       of each.
+     - ``make handoff`` (not yet run on the rebuild)
+   * - Section 9.4 paragraph
+     - The rule matches the script, which measures the instance centres of
+       all loads of the gate's output net and keeps the gate itself for
+       the first region, moved to its centre. The reason matches the
+       trials, in which the branch target did not fall below 448.5 ps at
+       SS, and the counts match the placement of back_192j.
+     - not covered
+
+The findings of the review of the cloning are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Cloning does not bring the ``clk`` tree within the budget of section
+       11.2.1, whose miss section 9.4 and G1 give as its reason. In the
+       stage log of the rebuild the branch target, the upper quartile of
+       the register arrivals before the balance, is 489.8 ps at SS and
+       297.4 ps at FF (570.6 and 349.1 ps before). The balance only adds
+       delay, so the largest insertion delay stays above the 450 and
+       280 ps caps. A review read of the tree gives register arrivals of
+       368.0 to 525.2 ps at SS (468.2 to 614.4 ps before). The latest
+       registers are still egress history registers, now behind copies
+       whose clock pins are reached at about 421 ps at SS, so the floor
+       lies in the tree from the ``clk`` pin to the gates. Fault 1 of the
+       trial record remains: the first root buffer (99.7, 132.6) takes
+       its input at 87.5 ps with 197.8 ps of slew over the bare wire from
+       the pin and drives at 152.5 ps (158.6 ps before).
+     - Serious
+     - Open. The fix of G1 holds for the span of the gated trees only.
+       The tree from the ``clk`` pin to the gate clock pins must become at
+       least 40 ps shorter at SS and 17 ps at FF (the branch targets
+       against the caps), about 75 ps at SS for the latest register
+       (estimate), or the cap and the skew of section 11.2.1 are derived
+       again from a measured tree (F2). ``make clock_report_tree`` must
+       be run on the rebuild before a gain is stated.
+     - ``make clock_report_tree``, ``make clock_report_route`` (not yet
+       run on the rebuild); the branch target in the tree stage log
+   * - K2
+     - The copies get no workload activity in the flow's IR estimate.
+       ``flow/activity.py`` maps the bench's signals to pins of the
+       synthesized netlist, which has no copies, while ``flow/ir.tcl``
+       reads the legal placement, which has them. Section 11.3 states that
+       the workload gives the activity of every clock gate. 212 of the 298
+       gates and 13,835 of the 24,475 gated registers then take activity
+       propagated by the timer instead. In a review read with a short VCD
+       that sets the clock of history entry 0's gate to 2.40e8 transitions
+       a second,
+       a register under that gate took 2.40e8 and a register under its
+       copy 1.02e9, propagated through the copy from its enable pin.
+     - Minor
+     - Open. Each copy takes the activity of the gate it was copied from,
+       which has the same clock, enable and scan enable (a map entry for
+       each ``<gate>_region_<k>`` in ``flow/activity.py``, or
+       ``set_power_activity`` on the copies' pins in ``flow/ir.tcl``).
+       Sign-off's power and IR checks simulate the final netlist, which
+       holds the copies, and are not affected.
+     - not covered (the IR estimate at legal placement)
+   * - K3
+     - The records do not hold the runs that the change cites. The
+       legalize script gives 312 um2 less from trial legal_w, which has no
+       record and no row in runs/. Section 9.4 gives 57 of 86 gates into
+       269 from the placement of back_192j, whose record predates the
+       change. G1 was set to fixed with ``make clock_report_tree`` on the
+       cloned gates as its cover, and no run of it is recorded.
+     - Minor
+     - Open. A record of legal_w and of the first tree with copies (the
+       branch target and clock report above) is added to runs/, with rows
+       in the table of runs.
+     - not covered
+
+Routing, ``make clock_report_tree``, the zero-delay and delayed scan shift
+simulations and every sign-off check had not run on the cloned netlist when
+this review was written. The tree figures above come from the stage logs
+and from review reads on placement parasitics before the repair.
