@@ -64,3 +64,9 @@ cts_b3,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: clock gates centred o
 cts_b4,2026-12-25,050ec2d on c7a4fd7,192,clock tree trial: long clock wires buffered and padding to the latest leaf; then repair (insertion 583.1 ps SS 373.2 ps FF; skew 140.7 ps SS 82.6 ps FF; 7046 hold buffers; not taken),,-28.8,-0.10,11.5,,,52502,,clock_budget.rst
 signoff_p,2026-12-25,050ec2d (flow of d887043) on c7a4fd7,192,make signoff from a clean checkout on the layout of release_a (11571 s; SIGNOFF PASS in 6669 s; four_state gate_bench tap_mbist scan_shift_qdelay slvt check_scan pass; scan_shift 4 of 12 chains and check_floorplan 51.3 percent and clock reports miss),151522,4.15,0,4.33,,0,52502,1.69,release_one.rst
 release_p,2026-12-25,050ec2d (flow of d887043) on c7a4fd7,192,signoff run --release on the layout of release_a (7907 s; SIGNOFF PASS with the release bars; figures equal to signoff_p),151522,4.15,0,4.33,,0,52502,1.69,release_one.rst
+legal_v,2026-12-25,050ec2d with a trial legalize script on c7a4fd7,192,legal placement trial: BUFx10 to BUFx24 kept out of the repair and BUFx2 port buffers (utilization 50.5 percent; setup -69.7 ps with ideal clocks; not taken),,-69.7,-0.52,12.6,,,52502,,gate_cloning.rst
+legal_x,2026-12-25,050ec2d with a trial legalize script on c7a4fd7,192,legal placement trial: BUFx12f BUFx16f BUFx24 kept out of the repair and BUFx2 port buffers (utilization 50.5 percent; setup -69.6 ps with ideal clocks; not taken),,-69.6,-0.35,12.6,,,52502,,gate_cloning.rst
+legal_w,2026-12-25,050ec2d with a trial legalize script on c7a4fd7,192,legal placement trial: BUFx16f BUFx24 kept out of the repair and BUFx2 port buffers (utilization 50.7 percent; setup -33.2 ps with ideal clocks; taken),,-33.2,-0.04,12.6,,,52502,,gate_cloning.rst
+clone_y,2026-12-25,9d66f7a on c7a4fd7,192,clock gate cloning rule on the back_192j placement (60 um and 24 registers: 75 gates split into 316 copies; 80 um and 32 registers: 57 gates and 212 copies; taken),,,,,,,52502,,gate_cloning.rst
+back_192q,2026-12-25,9d66f7a on c7a4fd7,192,legal placement to the tree's repair with clock gates cloned by region (utilization 50.8 percent; clk insertion 460.2 to 525.2 ps SS and 286.8 to 331.8 ps FF; skew 65.0 ps SS 45.0 ps FF; 18 hold buffers),,-28.8,-0.24,5.3,,,52502,,gate_cloning.rst
+cts_z,2026-12-25,9d66f7a with the trunk of cts_b2 on c7a4fd7,192,clock tree trial on the cloned gates with a root trunk and every gate centred at 4 threads (branch target 513.9 ps SS 311.0 ps FF; not taken),,,,,,,52502,,gate_cloning.rst

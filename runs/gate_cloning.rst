@@ -1,0 +1,134 @@
+.. ---------------------------------------------------------------------------
+.. gate_cloning.rst    Clock gates cloned by region and a smaller legal repair
+.. ---------------------------------------------------------------------------
+
+=======================================================
+Clock gates cloned by region and a smaller legal repair
+=======================================================
+
+The tree trials of runs/clock_budget.rst found that the egress bank,
+history and rotation registers, each behind one clock gate across the full
+die height, set a floor of 448.5 ps at SS under the ``clk`` tree. The
+release layout also filled 51.3 percent of the core at legal placement,
+over the floorplan check's window of 45 to 51 percent. Both were taken up
+from the stitched netlist of the frozen RTL c7a4fd7 (synthesis unchanged),
+in the flow folder of run release_a, so that placement (``place.odb``) is
+that of back_192j and every stage from legal placement on was run again.
+
+1. Split by word (withdrawn)
+============================
+
+A split of the three registers' gates by 64-bit word in the RTL was
+synthesized (163 gates in place of 86) and placed. Its review (design
+review finding G1) showed from the placement of eco_192n that one word of a
+history entry spans 118 to 185 um of height, because the egress window is
+arranged by bit slice and the placer mixes the words, so the split keeps
+most of each tree's span. The RTL change was withdrawn before the tree.
+
+2. Clock gates cloned by region
+===============================
+
+``flow/clone_gates.tcl`` now runs before the electrical repair at legal
+placement. A gate whose registers spread over more than 80 um of width plus
+height is copied once for each region of them, found by halving at the
+median along the longer side, down to 32 registers. On the back_192j
+placement (trial clone_y, 2 threads) a limit of 60 um and 24 registers gave
+75 split gates and 316 copies, and 80 um and 32 registers gave 57 and 212,
+which was taken. The largest splits::
+
+    clone_gates: u_egress_window.g_history\[0\].u_gate.u_icg split into 16 regions of 32/32/.../32 registers
+    clone_gates: u_egress_window.u_bank_gate.u_icg split into 23 regions of 64/64/.../128 registers
+    clone_gates: u_egress_window.u_rotate_gate.u_icg split into 8 regions of 32/33/65/131/131/65/33/33 registers
+    clone_gates: u_ingress.u_cg_beat.u_icg split into 9 regions of 161/81/.../41 registers
+    clone_gates: 57 of 86 clock gates split, 212 clones added
+
+The flow's legal placement (run back_192q, 8 threads) printed the same
+counts. The figures after the tree are from ``make clock_report_tree`` on
+placement parasitics (budget: insertion 450 / 280 ps, skew 83 / 50 ps,
+macros 50 to 100 / 30 to 50 ps early, at SS / FF).
+
+======================================  ==================  ==================
+Item                                    cts_b0              back_192q
+======================================  ==================  ==================
+Clock gates on ``clk``                  86                  298
+Branch target, SS / FF                  570.6 / 349.1 ps    489.8 / 297.4 ps
+Register insertion, SS                  535.3-614.4 ps      460.2-525.2 ps
+Register insertion, FF                  340.5-401.5 ps      286.8-331.8 ps
+Skew, SS / FF                           79.1 / 61.0 ps      65.0 / 45.0 ps
+Macros early, SS                        47.8-110.2 ps       38.7-124.6 ps
+Macros early, FF                        37.8-67.4 ps        25.0-67.0 ps
+Balance buffers (gate and leaf passes)  1,218               971
+Shift paths within one leaf net         25,334-25,400       25,162 of 29,473
+Tree stage time                         1,067 s (4 thr.)    1,089 s (8 thr.)
+======================================  ==================  ==================
+
+Skew now meets the budget at both corners, and the insertion delay fell by
+89 ps at SS and 70 ps at FF, but it is still 75 ps and 52 ps over. The
+latest registers (525.2 ps at SS) are history registers behind their copies
+and ungated registers, and the copies' clock pins are reached at 335.7 to
+425.9 ps. The
+rest is the path from the ``clk`` pin on the south edge, whose first root
+buffer, at the centre of the sinks, has its output at about 152 ps after
+136 um of bare wire, and the six levels of the register tree. The macro
+taps spread wider than before (pass 2 put them 27.5 to 66.7 ps early at FF
+against a target of 40 ps).
+
+Trial cts_z (4 threads) ran the tree on the same stitched database with the
+root trunk of cts_b2 (four ``BUFx12`` over 136 um from the pin) and every
+gate moved to the centre of its registers. Its branch target rose to 513.9
+ps at SS and 311.0 ps at FF, so the trunk does not shorten the path from
+the pin, and it was not taken.
+
+The repair after the tree (back_192q, 8 threads, 475 s) gave:
+
+======================================  ==================  ==================
+Item                                    back_192j           back_192q
+======================================  ==================  ==================
+Setup WNS / TNS, SS                     -36.3 / -197.9 ps   -28.8 / -244.2 ps
+Hold WNS, SS / FF                       +15.1 / +9.1 ps     +19.1 / +5.3 ps
+Hold buffers in the repair              9                   18
+Worst clock-pin slew, TT                40.8 ps             51.3 ps
+======================================  ==================  ==================
+
+3. Legal repair without the largest buffers
+===========================================
+
+The electrical repair at legal placement added 9,535 buffers (+6.8 percent
+of the cell area), 434 of them ``BUFx24`` and 943 ``BUFx12f``, and the 1,398
+port buffers were the delay cell ``HB3xp67``. Three trials ran
+``flow/legalize.tcl`` on the back_192j placement with ``BUFx2`` port buffers
+and some buffers kept out of ``repair_design`` (4, 3 and 2 threads). Slack is
+after the stage's setup repair, with ideal clocks at SS.
+
+==============================  =========  ========  ========  ========  =========
+Item                            back_192j  legal_v   legal_x   legal_w   back_192q
+==============================  =========  ========  ========  ========  =========
+Kept out                        none       BUFx10,   BUFx12f,  BUFx16f,  BUFx16f,
+                                           BUFx12,   BUFx16f,  BUFx24    BUFx24
+                                           BUFx12f,  BUFx24
+                                           BUFx16f,
+                                           BUFx24
+Clock gates cloned              no         no        no        no        yes
+Buffers inserted                9,535      9,637     9,504     9,564     9,628
+Area added by the repair        +6.8 %     +5.2 %    +5.1 %    +5.6 %    +5.7 %
+Design area (um2)               26,928     26,500    26,491    26,616    26,683
+Utilization, floorplan check    51.3 %     50.5 %    50.5 %    50.7 %    50.8 %
+Setup WNS, SS                   +0.35 ps   -69.7 ps  -69.6 ps  -33.2 ps  +0.27 ps
+==============================  =========  ========  ========  ========  =========
+
+legal_w keeps most of the saving at the smallest cost in slack, so it was
+taken into the flow together with the clones. ``make check_floorplan`` on
+the legal placement of back_192q passes::
+
+    PASS utilization: 50.8 percent, target 46 (45.0 to 51.0)
+
+Not done or not checked
+=======================
+
+- The legal trials ran at 2 to 4 threads against the flow's 8, and only
+  back_192q is a flow run.
+- The flow's own IR estimate at legal placement maps workload activity by
+  the names of the synthesized netlist, which has no copies, so the copies
+  and their registers get propagated activity (design review finding K2).
+  Sign-off's power and IR checks simulate the final netlist and are not
+  affected.
