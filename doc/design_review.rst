@@ -762,9 +762,9 @@ The findings of the review of the cloning are listed below.
        change. G1 was set to fixed with ``make clock_report_tree`` on the
        cloned gates as its cover, and no run of it is recorded.
      - Minor
-     - Open. A record of legal_w and of the first tree with copies (the
-       branch target and clock report above) is added to runs/, with rows
-       in the table of runs.
+     - Fixed in commit 00cabce: runs/gate_cloning.rst records trials
+       legal_v, legal_w, legal_x and clone_y, and run back_192q with its
+       clock report after the tree, each with a row in the table of runs.
      - not covered
 
 Routing, ``make clock_report_tree``, the zero-delay and delayed scan shift

@@ -203,6 +203,10 @@ report_worst_slack -min >> $reports/groute_raw_summary.txt
 # in shift mode, where routing took their far pins to 340 ps (run
 # signoff_k). Both cases are lifted for this repair and set again after it,
 # as the SDC sets them.
+#
+# The slew margin is 30 percent. In run route_192q one select net of ten
+# loads over 110 um, already driven by an SLVT buffer, read 235 ps here and
+# 328 ps after routing, which no flavor swap of the ECO can take back.
 set test_mode_pin [get_pins -of_objects [get_cells u_tap.test_mode*] -filter "direction == output"]
 if {[llength $test_mode_pin] != 1} {
   puts "groute_repair: expected one test-mode flop output, found [llength $test_mode_pin]"
@@ -210,7 +214,7 @@ if {[llength $test_mode_pin] != 1} {
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis $test_mode_pin
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 set scan_enable_limit 180
 set split_nets [scan_enable_nets_over $scan_enable_limit]
 set_case_analysis 0 [get_ports scan_en]

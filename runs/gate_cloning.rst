@@ -122,6 +122,57 @@ the legal placement of back_192q passes::
 
     PASS utilization: 50.8 percent, target 46 (45.0 to 51.0)
 
+4. Routing of the cloned layout (runs groute_192q to eco_192q)
+==============================================================
+
+The flow went on from the repaired tree of back_192q through global
+routing, detailed routing at 12 threads and the two-round ECO. Slack is at
+SS for setup and FF for hold, on global-route parasitics up to the repair
+and on extraction after routing.
+
+======================================  ==================  ==================
+Item                                    back_192j, route    back_192q, route
+                                        _192n, eco_192n     _192q, eco_192q
+======================================  ==================  ==================
+Global route, raw: setup / hold         -100.2 / -9.6 ps    -40.3 / +1.5 ps
+After global-route repair: setup        -34.2 ps            +6.0 ps
+After global-route repair: hold         +13.0 ps            +12.5 ps
+Hold buffers at global route            1,062               331
+Global-route wire length                2,501,991 um        2,492,018 um
+Detailed route passes                   118,890 to 0 in 9   117,847 to 0 in 9
+Detailed route time, 12 threads         4,958 s             4,323 s
+Setup WNS before the ECO                -14.3 ps            -27.0 ps
+Flavor swaps, first / second round      90 / 14             27 / 0
+After the ECO: setup / hold             +4.3 / +3.7 ps      +3.0 / +4.8 ps
+Pins over the 320 ps slew limit, SS     0                   1 (328.1 ps)
+Port registers, farthest from mean      --                  32.8 ps at SS
+======================================  ==================  ==================
+
+``make clock_report_route`` on the final database and its extraction gave
+(budget as above):
+
+======================================  ==================  ==================
+Item                                    signoff_p           eco_192q
+======================================  ==================  ==================
+Register insertion, SS                  up to 591.0 ps      426.2-513.8 ps
+Register insertion, FF                  up to 372.8 ps      260.8-307.6 ps
+Skew, SS / FF                           97.4 / 56.7 ps      87.6 / 46.9 ps
+Macros early, SS                        25.9-127.9 ps       42.3-130.2 ps
+Macros early, FF                        32.5-69.5 ps        24.1-72.0 ps
+======================================  ==================  ==================
+
+The one slew miss is the input ``A2`` of ``_235536_``, a select net of ten
+``AO22x1`` loads over 65 by 111 um driven by ``_235204_``, a ``BUFx6f`` that
+is already SLVT, so the ECO has no faster flavor for it::
+
+    _235536_/A2                           320.00  328.10   -8.10 (VIOLATED)
+
+On the global-route parasitics of groute_192q the same pin read 235.1 ps,
+inside the repair's target of 256 ps (320 ps less the 20 percent margin),
+and routing added 40 percent. The margin of the global-route repair was
+raised to 30 percent (224 ps), and the flow was run again from that repair.
+The database of eco_192q was not taken to sign-off.
+
 Not done or not checked
 =======================
 

@@ -70,3 +70,6 @@ legal_w,2026-12-25,050ec2d with a trial legalize script on c7a4fd7,192,legal pla
 clone_y,2026-12-25,9d66f7a on c7a4fd7,192,clock gate cloning rule on the back_192j placement (60 um and 24 registers: 75 gates split into 316 copies; 80 um and 32 registers: 57 gates and 212 copies; taken),,,,,,,52502,,gate_cloning.rst
 back_192q,2026-12-25,9d66f7a on c7a4fd7,192,legal placement to the tree's repair with clock gates cloned by region (utilization 50.8 percent; clk insertion 460.2 to 525.2 ps SS and 286.8 to 331.8 ps FF; skew 65.0 ps SS 45.0 ps FF; 18 hold buffers),,-28.8,-0.24,5.3,,,52502,,gate_cloning.rst
 cts_z,2026-12-25,9d66f7a with the trunk of cts_b2 on c7a4fd7,192,clock tree trial on the cloned gates with a root trunk and every gate centred at 4 threads (branch target 513.9 ps SS 311.0 ps FF; not taken),,,,,,,52502,,gate_cloning.rst
+groute_192q,2026-12-25,9d66f7a on c7a4fd7,192,global route and its repair on the cloned gates (331 hold buffers; slew margin 20 percent),,6.0,0,12.5,0,,52502,,gate_cloning.rst
+route_192q,2026-12-25,9d66f7a on c7a4fd7,192,detailed route (9 passes 117847 to 0; 4323 s at 12 threads),,,,,,0,52502,,gate_cloning.rst
+eco_192q,2026-12-25,9d66f7a on c7a4fd7,192,two-round ECO (27 and 0 flavor swaps; one pin 328.1 ps over the 320 ps slew limit with an SLVT driver; port registers 32.8 ps; routed clk insertion 513.8 ps SS 307.6 ps FF and skew 87.6 ps SS 46.9 ps FF) then finish and GDS; not taken to sign-off,,3.0,0,4.8,,0,52502,,gate_cloning.rst
