@@ -173,6 +173,57 @@ and routing added 40 percent. The margin of the global-route repair was
 raised to 30 percent (224 ps), and the flow was run again from that repair.
 The database of eco_192q was not taken to sign-off.
 
+The zero-delay shift simulation (``sim/scan_shift.py`` as ``make
+scan_shift`` runs it, on a copy of the final netlist and chain description
+of eco_192q) flushed every chain, where on the release layout chains 8 to
+11 shifted wrong::
+
+    chain 11  length  2457  inverting 1  lockups   2  ok
+    PASS scan_shift: 12 chains, 29487 flops, 7454 shift cycles, 1697 s
+
+The misses of the release layout were put down to races between tree
+branches in the simulator, where a capture clock that passes more tree
+buffers than its launch clock takes the new value. Which change of the tree
+removed them from this netlist was not traced, and the simulation has not
+run on the netlist of the second route (section 5).
+
+5. Second route with a 30 percent slew margin (runs groute_192r to eco_192r)
+=============================================================================
+
+The flow ran again from the global-route repair, with the slew margin of
+``repair_design`` at 30 percent, on the same global route (groute_192q).
+
+======================================  ==================  ==================
+Item                                    eco_192q            eco_192r
+======================================  ==================  ==================
+Slew margin of the global-route repair  20 %                30 %
+Buffers of that repair (nets)           647 (328)           1,407 (708)
+After global-route repair: setup        +6.0 ps             +6.5 ps
+After global-route repair: hold         +12.5 ps            +12.5 ps
+Hold buffers at global route            331                 363
+Detailed route passes                   117,847 to 0 in 9   125,162 to 0 in 9
+Detailed route time, 12 threads         4,323 s             4,464 s
+Setup WNS before the ECO                -27.0 ps            -10.6 ps
+Flavor swaps, first / second round      27 / 0              38 / 0
+After the ECO: setup / hold             +3.0 / +4.8 ps      +5.7 / +3.3 ps
+Pins over the 320 ps slew limit, SS     1 (328.1 ps)        0
+Port registers, farthest from mean      32.8 ps             32.8 ps
+SLVT share after the ECO                21.0 %              20.9 %
+Routed insertion, SS                    426.2-513.8 ps      427.1-513.8 ps
+Routed insertion, FF                    260.8-307.6 ps      262.5-306.8 ps
+Routed skew, SS / FF                    87.6 / 46.9 ps      86.7 / 44.2 ps
+Macros early, SS                        42.3-130.2 ps       39.4-129.7 ps
+Macros early, FF                        24.1-72.0 ps        24.7-71.5 ps
+======================================  ==================  ==================
+
+The ECO figures are the flow's own, on the extraction of the route, and the
+clock figures come from ``make clock_report_route``. eco_192r ends with no
+slew miss and met setup and hold, and the routed skew at FF is within the
+budget, while the skew at SS is 3.7 ps over and the insertion delay 64 ps
+over at SS and 27 ps at FF. The GDS and the hand-off views were written
+from eco_192r. Sign-off, the netlist simulations and the hand-off checks
+have not run on it.
+
 Not done or not checked
 =======================
 

@@ -73,3 +73,6 @@ cts_z,2026-12-25,9d66f7a with the trunk of cts_b2 on c7a4fd7,192,clock tree tria
 groute_192q,2026-12-25,9d66f7a on c7a4fd7,192,global route and its repair on the cloned gates (331 hold buffers; slew margin 20 percent),,6.0,0,12.5,0,,52502,,gate_cloning.rst
 route_192q,2026-12-25,9d66f7a on c7a4fd7,192,detailed route (9 passes 117847 to 0; 4323 s at 12 threads),,,,,,0,52502,,gate_cloning.rst
 eco_192q,2026-12-25,9d66f7a on c7a4fd7,192,two-round ECO (27 and 0 flavor swaps; one pin 328.1 ps over the 320 ps slew limit with an SLVT driver; port registers 32.8 ps; routed clk insertion 513.8 ps SS 307.6 ps FF and skew 87.6 ps SS 46.9 ps FF) then finish and GDS; not taken to sign-off,,3.0,0,4.8,,0,52502,,gate_cloning.rst
+groute_192r,2026-12-25,42a6454 on c7a4fd7,192,global-route repair again from groute_192q with a 30 percent slew margin (1407 buffers in 708 nets; 363 hold buffers),,6.5,0,12.5,0,,52502,,gate_cloning.rst
+route_192r,2026-12-25,42a6454 on c7a4fd7,192,detailed route (9 passes 125162 to 0; 4464 s at 12 threads),,,,,,0,52502,,gate_cloning.rst
+eco_192r,2026-12-25,42a6454 on c7a4fd7,192,two-round ECO (38 and 0 flavor swaps; no slew pin over 320 ps; port registers 32.8 ps; routed clk insertion 427.1 to 513.8 ps SS 262.5 to 306.8 ps FF; skew 86.7 ps SS 44.2 ps FF) then finish GDS and hand-off views; sign-off not run,,5.7,0,3.3,,0,52502,,gate_cloning.rst

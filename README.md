@@ -53,8 +53,33 @@ checkout it ran from, sign-off's lock check is not applicable, because no
 copy of the locked limits sits beside the project; the committed limits in
 `signoff/` were compared with the lock in run signoff_o.
 
+**After release 1.0** the flow changed from legal placement on, and the
+sign-off figures above belong to the release layout, not to the flow of
+the present commit (runs/gate_cloning.rst). The RTL and its synthesis are
+unchanged:
+
+- `flow/clone_gates.tcl` clones each clock gate by placed region before
+  the electrical repair (57 of the 86 gates into 269), so that no gated
+  tree spans the die height (specification section 9.4);
+- the legal-placement repair leaves out BUFx16f and BUFx24 and buffers the
+  ports with BUFx2, which brings the legal placement to 50.8 percent of
+  the core (the floorplan check passes);
+- the global-route repair keeps a slew margin of 30 percent;
+- the macro clock buffers are numbered by instance name.
+
+The flow of commit 42a6454 built run eco_192r from the placement of
+back_192j in `build/flow`: no routing violation after 9 passes, and after
+the ECO setup +5.7 ps at SS, hold +3.3 ps at FF and no pin over the slew
+limit, on the flow's own extraction. The routed `clk` registers skew by
+86.7 ps at SS and 44.2 ps at FF and their insertion delay reaches 513.8 ps
+at SS and 306.8 ps at FF (release 1.0: 97.4 / 56.7 ps and 591.0 /
+372.8 ps). The zero-delay scan shift simulation flushed every chain on the
+netlist of the first route of this flow (eco_192q). `make signoff` has
+**not** run on this layout, so it is not signed off; the hand-off views
+and the GDS are written.
+
 **The block is not signed off** as the project defines it, which needs the
-project's own checks of `make signoff` to pass too. On the same run the
+project's own checks of `make signoff` to pass too. On the release run the
 four-state reset check, the netlist bench (8 runs), the TAP and MBIST runs
 (15 runs, doc/netlist_tests.txt), the scan shift with 100 ps on register
 outputs, the SLVT count and the scan check pass. Open, each with its best
@@ -62,16 +87,21 @@ figure:
 
 | Item | Best figure | Target | Run |
 |---|---|---|---|
-| Floorplan check, utilization at legal placement | 51.3 % (51.0 % without the repair margins, trial legal_m0, not taken) | 45 to 51 % | signoff_p; legal_m0 |
-| Zero-delay scan shift simulation | 8 of 12 chains flush (races between tree branches in the simulator; all 12 flush with 100 ps on register outputs) | 12 of 12 | signoff_p |
-| Clock budget of specification section 11.2.1, `clk` registers | routed: skew 97.4 ps SS (96.4 ps on eco_192n), 56.7 ps FF; insertion up to 591.0 ps SS, 372.8 ps FF; macros 25.9 to 127.9 ps early at SS | skew 83 / 50 ps, insertion 450 / 280 ps, macros 50 to 100 ps early at SS | signoff_p; trials cts_b0 to cts_b4 |
-| Port registers, specification section 8.3 | 32.9 ps from the mean at SS (signoff_o); 33.7 ps on the release layout | 30 ps | signoff_o; signoff_p |
+| Floorplan check, utilization at legal placement | release: 51.3 %; present flow: 50.8 %, passes | 45 to 51 % | signoff_p; back_192q (runs/gate_cloning.rst) |
+| Zero-delay scan shift simulation | release: 8 of 12 chains flush (races between tree branches in the simulator; all 12 flush with 100 ps on register outputs); present flow: 12 of 12 on the netlist of eco_192q, not yet run on that of eco_192r | 12 of 12 | signoff_p; eco_192q |
+| Clock budget of specification section 11.2.1, `clk` registers | routed, present flow: skew 86.7 ps SS, 44.2 ps FF; insertion up to 513.8 ps SS, 306.8 ps FF; macros 39.4 to 129.7 ps early at SS (release: 97.4 / 56.7 ps, 591.0 / 372.8 ps) | skew 83 / 50 ps, insertion 450 / 280 ps, macros 50 to 100 ps early at SS | eco_192r; signoff_p; trials cts_b0 to cts_b4, cts_z |
+| Port registers, specification section 8.3 | 32.9 ps from the mean at SS (signoff_o); 33.7 ps on the release layout; 32.8 ps in the ECO report of eco_192r | 30 ps | signoff_o; signoff_p; eco_192r |
 
 Five clock tree trials (runs/clock_budget.rst) found that the egress bank,
 history and rotate registers, each behind one clock gate across the full
 die height, set a floor of 448.5 ps at SS on the register arrivals before
 any balance, so the insertion budget cannot be met by delay matching alone,
 and the trial with the lowest insertion delay needed 7,046 hold buffers.
+Cloning the gates by region removed that floor and brought the skew within
+the budget after the tree (65.0 ps SS, 45.0 ps FF), but the path from the
+`clk` pin on the south edge to the centre (about 152 ps at SS) and the six
+levels of the register tree keep the insertion delay over 450 ps; a root
+trunk (trial cts_z) did not shorten it (runs/gate_cloning.rst).
 
 The history of the layout is in runs/: the first pass to GDS
 (runs/route_first.rst), the gather band (runs/gather_band.rst,
@@ -87,7 +117,8 @@ nets from the global-route repair on (runs/signoff_fifth.rst), its full
 sign-off with the clean-checkout build (runs/signoff_sixth.rst), and
 `make signoff` from a clean checkout with the release run
 (runs/release_one.rst). The clock tree trials against the budget are in
-runs/clock_budget.rst.
+runs/clock_budget.rst, and the layout of the present flow, with clock gates
+cloned by region, in runs/gate_cloning.rst.
 
 **RTL freeze** is declared at commit c7a4fd7. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed from that
@@ -133,30 +164,34 @@ run and the commit that made it.
 
 ## Open items
 
-- Macro clock buffer names. `flow/cts.tcl` numbers the ten macro clock
-  buffers (`clkbuf_macro_0` to `clkbuf_macro_9`) in the order of their
-  macros' database handles, which follow memory addresses, so two builds
-  give the same buffers at the same places under other indexes. Left as
-  it is until the layout is built again.
+- Macro clock buffer names. In the release layout `flow/cts.tcl` numbered
+  the ten macro clock buffers in the order of their macros' database
+  handles, which follow memory addresses, so two builds gave the same
+  buffers at the same places under other indexes. The present flow numbers
+  them by instance name; no second build of it has been compared.
 - Scan-enable margin. The global-route repair splits scan-enable nets from
   a margin of 130 ps measured on the extraction of route_192j, where the
   wire resistance of these nets, not their capacitance, exceeds the
   estimate. The cause is not traced (runs/signoff_fifth.rst).
 - Port registers. Within sign-off's 41.65 ps at every corner (33.7 ps at
   SS on the release layout, run signoff_p; 32.9 ps on that of eco_192n,
-  run signoff_o), but over the 30 ps that specification section 8.3 sets.
-- Clock tree. The budget of specification section 11.2.1 is missed:
-  on the routed release layout (run signoff_p) the `clk` registers skew
-  by 97.4 ps at SS (budget 83) and 56.7 ps at FF (50), their insertion
-  delay reaches 591.0 ps at SS (450) and 372.8 ps at FF (280), and the
-  macros are 25.9 to 127.9 ps early at SS (50 to 100). Seven delay
-  buffers at the root, which the tree builder adds to match the gated
-  trees, set the insertion delay. Five trials of the tree script
-  (runs/clock_budget.rst) lowered the insertion delay to 560.0 ps at SS
-  and 373.2 ps at FF but raised the skew, and found a floor of 448.5 ps at
-  SS set by the egress bank, history and rotate registers, each behind one
-  clock gate across the full die height. Meeting the budget needs those
-  registers split over more gates, a netlist change that was not made.
+  run signoff_o; 32.8 ps in the flow's ECO report of eco_192r), but over
+  the 30 ps that specification section 8.3 sets.
+- Clock tree. The budget of specification section 11.2.1 is missed. On
+  the routed layout of the present flow (run eco_192r) the `clk`
+  registers skew by 86.7 ps at SS (budget 83) and 44.2 ps at FF (50),
+  their insertion delay reaches 513.8 ps at SS (450) and 306.8 ps at FF
+  (280), and the macros are 39.4 to 129.7 ps early at SS (50 to 100) and
+  24.7 to 71.5 ps at FF (30 to 50). On the release layout (run signoff_p)
+  the figures were 97.4 / 56.7 ps of skew and 591.0 / 372.8 ps of
+  insertion. Five trials of the tree script (runs/clock_budget.rst) found
+  a floor of 448.5 ps at SS set by the egress registers behind one gate
+  each across the die height; cloning the gates by region removed it
+  (runs/gate_cloning.rst), and the insertion delay left is the path from
+  the `clk` pin on the south edge to the centre of the die (about 152 ps
+  at SS) and six levels of the register tree. The macro taps are chosen
+  at FF from the tree's nets and land 24.7 to 71.5 ps early against a
+  target of 40 ps. Design review finding K1 stays open.
 - Scan shift simulation. On the final netlist of the release 4 of the 12
   chains shift wrong in the zero-delay Icarus simulation (`make scan_shift`
   in run signoff_p, as on eco_192k and eco_192n: chains 8 to 11, 1,225 to
@@ -166,7 +201,9 @@ run and the commit that made it.
   shift path. With 100 ps on every flip-flop and latch output in
   the models (`make scan_shift_qdelay`) all 12 chains flush, so the
   zero-delay run fails on races between tree branches in the simulator, not
-  on the chains. `make scan_shift` is kept as it is and stays a listed miss.
+  on the chains. `make scan_shift` is kept as it is. On the netlist of
+  eco_192q, the first route of the present flow, all 12 chains flush in the
+  zero-delay run; it has not run on the netlist of eco_192r.
 - Hold margin. Hold is met at sign-off, by 4.33 ps at FF (run signoff_p);
   the block keeps little margin for a top level whose flat timing reads hold inside the
   block worse than the block's own views do. No flat timing with a top was
@@ -175,14 +212,17 @@ run and the commit that made it.
   the placement density, so lanes overlap their neighbours' stripes
   (design review F4), and the ring-domain reset synchronizer at the south
   edge lengthens the last chain (F6).
-- Utilization. At legal placement the core is 51.3 percent full, over the
-  window of 45 to 51 percent (listed under `check_floorplan` in
-  `signoff/pending`), from the electrical repair on the measured wire RC:
-  9,523 buffers, mostly BUFx6f and larger, besides the 1,398 port buffers.
-  Without the repair's 10 percent slew and capacitance margins the trial
-  legal_m0 reached 51.0 percent (runs/signoff_sixth.rst); it was not taken,
-  since the margins stand for a measured gap between estimate and
-  extraction.
+- Utilization. In the release layout the core is 51.3 percent full at
+  legal placement, over the window of 45 to 51 percent. The present flow
+  keeps BUFx16f and BUFx24 out of the legal-placement repair and buffers
+  the ports with BUFx2, and its legal placement is 50.8 percent full
+  (run back_192q), 0.2 points under the top of the window.
+- Activity of the cloned gates. The flow's own IR estimate at legal
+  placement (`make ir`) maps the bench's activity by the names of the
+  synthesized netlist, which has no clones, so the clones and their
+  registers take activity that the timer propagates (design review
+  finding K2). Sign-off's power and IR checks simulate the final netlist
+  and do not depend on it.
 - Routed ECO with new cells. The ECO stage swaps threshold-voltage flavors
   only, which changes no wire. `ECO_REPAIR=route` runs the resizer on the
   routed database and routes the changed nets again (`flow/eco_route.tcl`,
