@@ -184,8 +184,8 @@ of eco_192q) flushed every chain, where on the release layout chains 8 to
 The misses of the release layout were put down to races between tree
 branches in the simulator, where a capture clock that passes more tree
 buffers than its launch clock takes the new value. Which change of the tree
-removed them from this netlist was not traced, and the simulation has not
-run on the netlist of the second route (section 5).
+removed them from this netlist was not traced, and the second route's
+netlist flushed as well (section 5).
 
 5. Second route with a 30 percent slew margin (runs groute_192r to eco_192r)
 =============================================================================
@@ -221,8 +221,22 @@ clock figures come from ``make clock_report_route``. eco_192r ends with no
 slew miss and met setup and hold, and the routed skew at FF is within the
 budget, while the skew at SS is 3.7 ps over and the insertion delay 64 ps
 over at SS and 27 ps at FF. The GDS and the hand-off views were written
-from eco_192r. Sign-off, the netlist simulations and the hand-off checks
-have not run on it.
+from eco_192r, and the hand-off's chain check passed (29,487 of 29,487
+scan flops listed).
+
+Sign-off's slack and electrical checks alone (run slack_s, ``signoff run
+--only slack,electrical``, every core, 1,662 s) passed on the final
+database::
+
+    PASS  electrical   25 of 25 items passed, 1658 s
+    PASS  slack        96 of 96 items passed, 1662 s
+    figures: period_ns=0.833 setup_slack_ns=0.006952 hold_slack_ns=0.003352
+
+The worst data-pin slew is 288 ps at SS (limit 320 ps). The zero-delay
+shift simulation on a copy of the final netlist of eco_192r flushed every
+chain (``PASS scan_shift: 12 chains, 29487 flops, 7454 shift cycles``).
+The other sign-off checks, the full ``make signoff`` and the other netlist
+simulations have not run on this layout.
 
 Not done or not checked
 =======================

@@ -76,3 +76,4 @@ eco_192q,2026-12-25,9d66f7a on c7a4fd7,192,two-round ECO (27 and 0 flavor swaps;
 groute_192r,2026-12-25,42a6454 on c7a4fd7,192,global-route repair again from groute_192q with a 30 percent slew margin (1407 buffers in 708 nets; 363 hold buffers),,6.5,0,12.5,0,,52502,,gate_cloning.rst
 route_192r,2026-12-25,42a6454 on c7a4fd7,192,detailed route (9 passes 125162 to 0; 4464 s at 12 threads),,,,,,0,52502,,gate_cloning.rst
 eco_192r,2026-12-25,42a6454 on c7a4fd7,192,two-round ECO (38 and 0 flavor swaps; no slew pin over 320 ps; port registers 32.8 ps; routed clk insertion 427.1 to 513.8 ps SS 262.5 to 306.8 ps FF; skew 86.7 ps SS 44.2 ps FF) then finish GDS and hand-off views; sign-off not run,,5.7,0,3.3,,0,52502,,gate_cloning.rst
+slack_s,2026-12-25,4b83044 (flow of 42a6454) on c7a4fd7,192,sign-off slack and electrical checks alone on the final database of eco_192r (1662 s at every core; every item passes; worst data-pin slew 288 ps); zero-delay scan shift 12 of 12 chains,,6.95,0,3.35,,,52502,,gate_cloning.rst

@@ -73,10 +73,12 @@ the ECO setup +5.7 ps at SS, hold +3.3 ps at FF and no pin over the slew
 limit, on the flow's own extraction. The routed `clk` registers skew by
 86.7 ps at SS and 44.2 ps at FF and their insertion delay reaches 513.8 ps
 at SS and 306.8 ps at FF (release 1.0: 97.4 / 56.7 ps and 591.0 /
-372.8 ps). The zero-delay scan shift simulation flushed every chain on the
-netlist of the first route of this flow (eco_192q). `make signoff` has
-**not** run on this layout, so it is not signed off; the hand-off views
-and the GDS are written.
+372.8 ps). Sign-off's slack and electrical checks alone pass on it (run
+slack_s: setup +6.95 ps at SS, hold +3.35 ps at FF in every mode, worst
+data-pin slew 288 ps), and the zero-delay scan shift simulation flushes
+every chain on its netlist and on that of the first route (eco_192q). The
+full `make signoff` has **not** run on this layout, so it is not signed
+off; the hand-off views and the GDS are written.
 
 **The block is not signed off** as the project defines it, which needs the
 project's own checks of `make signoff` to pass too. On the release run the
@@ -88,7 +90,7 @@ figure:
 | Item | Best figure | Target | Run |
 |---|---|---|---|
 | Floorplan check, utilization at legal placement | release: 51.3 %; present flow: 50.8 %, passes | 45 to 51 % | signoff_p; back_192q (runs/gate_cloning.rst) |
-| Zero-delay scan shift simulation | release: 8 of 12 chains flush (races between tree branches in the simulator; all 12 flush with 100 ps on register outputs); present flow: 12 of 12 on the netlist of eco_192q, not yet run on that of eco_192r | 12 of 12 | signoff_p; eco_192q |
+| Zero-delay scan shift simulation | release: 8 of 12 chains flush (races between tree branches in the simulator; all 12 flush with 100 ps on register outputs); present flow: 12 of 12 on the netlists of eco_192q and eco_192r | 12 of 12 | signoff_p; eco_192q, eco_192r |
 | Clock budget of specification section 11.2.1, `clk` registers | routed, present flow: skew 86.7 ps SS, 44.2 ps FF; insertion up to 513.8 ps SS, 306.8 ps FF; macros 39.4 to 129.7 ps early at SS (release: 97.4 / 56.7 ps, 591.0 / 372.8 ps) | skew 83 / 50 ps, insertion 450 / 280 ps, macros 50 to 100 ps early at SS | eco_192r; signoff_p; trials cts_b0 to cts_b4, cts_z |
 | Port registers, specification section 8.3 | 32.9 ps from the mean at SS (signoff_o); 33.7 ps on the release layout; 32.8 ps in the ECO report of eco_192r | 30 ps | signoff_o; signoff_p; eco_192r |
 
@@ -201,9 +203,10 @@ run and the commit that made it.
   shift path. With 100 ps on every flip-flop and latch output in
   the models (`make scan_shift_qdelay`) all 12 chains flush, so the
   zero-delay run fails on races between tree branches in the simulator, not
-  on the chains. `make scan_shift` is kept as it is. On the netlist of
-  eco_192q, the first route of the present flow, all 12 chains flush in the
-  zero-delay run; it has not run on the netlist of eco_192r.
+  on the chains. `make scan_shift` is kept as it is. On the netlists of
+  eco_192q and eco_192r, the routes of the present flow, all 12 chains
+  flush in the zero-delay run (`sim/scan_shift.py` on copies of their
+  final netlists, outside `make signoff`).
 - Hold margin. Hold is met at sign-off, by 4.33 ps at FF (run signoff_p);
   the block keeps little margin for a top level whose flat timing reads hold inside the
   block worse than the block's own views do. No flat timing with a top was
