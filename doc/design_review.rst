@@ -747,13 +747,18 @@ The findings of the review of the cloning are listed below.
        a register under that gate took 2.40e8 and a register under its
        copy 1.02e9, propagated through the copy from its enable pin.
      - Minor
-     - Open. Each copy takes the activity of the gate it was copied from,
-       which has the same clock, enable and scan enable (a map entry for
-       each ``<gate>_region_<k>`` in ``flow/activity.py``, or
-       ``set_power_activity`` on the copies' pins in ``flow/ir.tcl``).
+     - Fixed. ``flow/ir.tcl`` adds each copy's pins to the workload as
+       signals that repeat its gate's pins, and fails when a copy pin reads
+       no workload activity. The fix found that no gate and no macro pin
+       had a signal in the workload at all (``flow/activity.py`` skipped
+       the ports of kept cells, which the installed Verilator gives no
+       direction); that is fixed too. 34,233 pins are annotated against
+       30,925, and 16 of the 212 copy outputs read a rate other than
+       their gate's in the timer, cause not traced (runs/ir_activity.rst).
        Sign-off's power and IR checks simulate the final netlist, which
        holds the copies, and are not affected.
-     - not covered (the IR estimate at legal placement)
+     - ``make ir`` (run ir_t2); runs ir_t0 and ir_t1 for the figures
+       before
    * - K3
      - The records do not hold the runs that the change cites. The
        legalize script gives 312 um2 less from trial legal_w, which has no

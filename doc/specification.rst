@@ -1704,7 +1704,8 @@ the typical corner by sign-off and to 65 ps at SS in the flow (section 9.4).
 The workload run of the testbench gives the switching activity of every
 register, port, clock gate and macro pin on the RTL, about 5 percent of the
 placed pins, and the activity of the logic between them is propagated from
-these. With the parasitics of the first placement and ideal clocks at SS,
+these. A copy of a clock gate made at legal placement (section 9.4) takes
+the signals of its gate's pins. With the parasitics of the first placement and ideal clocks at SS,
 0.63 V and 100 C, the power is as listed below. The clock tree is not yet
 included.
 

@@ -18,7 +18,9 @@ import sys
 # dumps the design's public signals over the window given on the command
 # line. Only the bits named in the map file are written, under the name of
 # the netlist pin that carries them. A key that ends in a dot maps a whole
-# scope, a cell kept from the RTL, onto that cell's pins.
+# scope, a cell kept from the RTL, onto that cell's pins; the cell's ports
+# are listed as keys of their own, since Verilator marks no direction on the
+# ports of an inner module.
 MAIN = r"""
 #include <cstdint>
 #include <cstdio>
@@ -120,7 +122,9 @@ int main(int argc, char **argv) {
               if (var.pdims()) key += "[" + std::to_string(low + bit) + "]";
               std::string pin;
               if (cell != pin_of.end()) {
-                if (var.vldir() == VLVD_NODIR) continue;
+                // Verilator gives the ports of an inner module no direction,
+                // so a cell's ports are those that the map lists by name.
+                if (!pin_of.count(prefix + var.name())) continue;
                 pin = cell->second + key.substr(prefix.size());
               } else {
                 auto found = pin_of.find(key);
@@ -236,8 +240,11 @@ def netlist_map(netlist_file):
                     if output in cell_pins:
                         pins[name[:name.index("$_")]] = f"{name}/{output}"
                 elif not name.startswith("_"):
-                    # Macros and kit cells instantiated in the RTL
+                    # Macros and kit cells instantiated in the RTL: the scope,
+                    # and each port that the netlist connects
                     pins[name + "."] = name + "/"
+                    for pin in cell_pins:
+                        pins[f"{name}.{pin}"] = f"{name}/{pin}"
     return pins
 
 

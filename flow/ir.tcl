@@ -30,12 +30,116 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set supply   0.63
 set workload $build/workload.vcd
 estimate_parasitics -placement
-if {[file exists $workload]} {
-  read_vcd -scope vireo_ehn_tb/dut $workload
-} else {
+if {![file exists $workload]} {
   set switching 0.2
   set_power_activity -global -activity $switching
   set_power_activity -input -activity $switching
+}
+
+# The clock gates that flow/clone_gates.tcl copied by region are not in the
+# synthesized netlist that the workload names. A copy has the clock, enable
+# and scan enable of its gate, so each of its pins is added to the workload
+# as a second name of the gate pin's signal. Without this the timer would
+# propagate the copy's output from its enable, at up to several times the
+# gate's rate. (set_power_activity on the copies' pins was tried first: on
+# some clock pins the timer kept its propagated rate and changed only the
+# duty.)
+proc gate_copies {} {
+  set gates [dict create]
+  foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    dict set gates [get_full_name $cell] 1
+  }
+  set copies [dict create]
+  foreach name [dict keys $gates] {
+    if {![regexp {^(.*)_region_[0-9]+$} $name -> original]} continue
+    if {![dict exists $gates $original]} {
+      error "ir: clock gate copy $name has no gate $original"
+    }
+    dict set copies $name $original
+  }
+  return $copies
+}
+
+# Writes the workload with the copies' pins added, each as a signal of its
+# own that repeats every change of its gate pin's signal (the timer's VCD
+# reader keeps one name for an identifier). Returns the count added.
+proc add_copies_to_workload {from to copies} {
+  set signal_of [dict create]
+  set input  [open $from]
+  set output [open $to w]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\$var wire 1 (\S+) (\S+) \$end$} $line -> code pin]} {
+      dict set signal_of $pin $code
+    }
+    # The copies go into the design's scope, ahead of its end
+    if {[string match {$upscope*} $line]} {
+      break
+    }
+    puts $output $line
+  }
+  set codes [dict create]
+  dict for {pin code} $signal_of {
+    dict set codes $code 1
+  }
+  set repeats [dict create]
+  set added 0
+  set next 0
+  dict for {copy original} $copies {
+    foreach port {CLK ENA SE GCLK} {
+      if {![dict exists $signal_of "$original/$port"]} {
+        error "ir: the workload has no signal for $original/$port"
+      }
+      while {[dict exists $codes [set code "c[incr next]c"]]} {}
+      dict set codes $code 1
+      dict lappend repeats [dict get $signal_of "$original/$port"] $code
+      puts $output "\$var wire 1 $code $copy/$port \$end"
+      incr added
+    }
+  }
+  puts $output $line
+  while {[gets $input line] >= 0} {
+    puts $output $line
+    set value [string index $line 0]
+    if {$value in {0 1 x z}} {
+      set code [string range $line 1 end]
+      if {[dict exists $repeats $code]} {
+        foreach repeat [dict get $repeats $code] {
+          puts $output "$value$repeat"
+        }
+      }
+    }
+  }
+  close $input
+  close $output
+  return $added
+}
+
+# Every copied pin must have taken the workload's activity. The rates are
+# not compared: for a gate's output the timer was seen to read a rate other
+# than that of its signal (8.78e8 against 1.37e9 transitions a second for
+# lane 0's pair gate, whose copy, with the same changes, read 1.37e9).
+proc check_copy_activity {copies} {
+  set checked 0
+  dict for {copy original} $copies {
+    foreach port {CLK ENA SE GCLK} {
+      lassign [get_property [sta::find_pin "$original/$port"] activity] density duty origin
+      lassign [get_property [sta::find_pin "$copy/$port"] activity] copied copied_duty copied_origin
+      # The clock pins take the clock's rate whatever the workload says
+      if {$port eq "CLK" ? $copied_origin ne $origin : $copied_origin ne "vcd"} {
+        error "ir: $copy/$port reads $copied $copied_duty ($copied_origin), its gate $density $duty ($origin)"
+      }
+      incr checked
+    }
+  }
+  return $checked
+}
+
+if {[file exists $workload]} {
+  set copies [gate_copies]
+  set workload_copies $build/workload_copies.vcd
+  set added [add_copies_to_workload $workload $workload_copies $copies]
+  read_vcd -scope vireo_ehn_tb/dut $workload_copies
+  puts "ir: [dict size $copies] clock gate copies read with their gates' workload signals, $added pins added, [check_copy_activity $copies] annotated"
 }
 report_activity_annotation > $reports/ir_activity.txt
 

@@ -245,6 +245,7 @@ Not done or not checked
   back_192q is a flow run.
 - The flow's own IR estimate at legal placement maps workload activity by
   the names of the synthesized netlist, which has no copies, so the copies
-  and their registers get propagated activity (design review finding K2).
+  and their registers get propagated activity (design review finding K2;
+  fixed later, runs/ir_activity.rst).
   Sign-off's power and IR checks simulate the final netlist and are not
   affected.

@@ -77,3 +77,6 @@ groute_192r,2026-12-25,42a6454 on c7a4fd7,192,global-route repair again from gro
 route_192r,2026-12-25,42a6454 on c7a4fd7,192,detailed route (9 passes 125162 to 0; 4464 s at 12 threads),,,,,,0,52502,,gate_cloning.rst
 eco_192r,2026-12-25,42a6454 on c7a4fd7,192,two-round ECO (38 and 0 flavor swaps; no slew pin over 320 ps; port registers 32.8 ps; routed clk insertion 427.1 to 513.8 ps SS 262.5 to 306.8 ps FF; skew 86.7 ps SS 44.2 ps FF) then finish GDS and hand-off views; sign-off not run,,5.7,0,3.3,,0,52502,,gate_cloning.rst
 slack_s,2026-12-25,4b83044 (flow of 42a6454) on c7a4fd7,192,sign-off slack and electrical checks alone on the final database of eco_192r (1662 s at every core; every item passes; worst data-pin slew 288 ps); zero-delay scan shift 12 of 12 chains,,6.95,0,3.35,,,52502,,gate_cloning.rst
+ir_t0,2026-12-25,2746a37 on c7a4fd7,192,flow IR estimate on the legal placement of back_192q with the committed activity map (30925 pins annotated; no clock gate or macro pin; 125 mW timer total; 89.5 mW in the solve),,,,,,,52502,1.93,ir_activity.rst
+ir_t1,2026-12-25,2746a37 with flow/activity.py changed,192,flow IR estimate with clock gate and macro pins in the workload and the copies unannotated (33385 pins; 126 mW; 90.1 mW in the solve),,,,,,,52502,1.93,ir_activity.rst
+ir_t2,2026-12-25,2746a37 with flow/activity.py and flow/ir.tcl changed,192,make ir with the copies read from their gates' workload signals (34233 pins; 848 copy pins; 134 mW; 97.7 mW in the solve; 16 of 212 copy outputs read another rate than their gate's),,,,,,,52502,1.95,ir_activity.rst

@@ -220,12 +220,12 @@ run and the commit that made it.
   keeps BUFx16f and BUFx24 out of the legal-placement repair and buffers
   the ports with BUFx2, and its legal placement is 50.8 percent full
   (run back_192q), 0.2 points under the top of the window.
-- Activity of the cloned gates. The flow's own IR estimate at legal
-  placement (`make ir`) maps the bench's activity by the names of the
-  synthesized netlist, which has no clones, so the clones and their
-  registers take activity that the timer propagates (design review
-  finding K2). Sign-off's power and IR checks simulate the final netlist
-  and do not depend on it.
+- Activity in the flow's IR estimate. `make ir` now reads the workload
+  activity of every clock gate, macro pin and gate copy (design review
+  finding K2, fixed; runs/ir_activity.rst), but 16 of the 212 copies'
+  outputs read a rate other than their gate's in the timer, though their
+  signals are equal; the cause is not traced. Sign-off's power and IR
+  checks simulate the final netlist and do not depend on it.
 - Routed ECO with new cells. The ECO stage swaps threshold-voltage flavors
   only, which changes no wire. `ECO_REPAIR=route` runs the resizer on the
   routed database and routes the changed nets again (`flow/eco_route.tcl`,
