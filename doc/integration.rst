@@ -163,8 +163,9 @@ model.
 
 Because the budgets are counted from the block's own register clock arrival,
 the chip must balance its clock at the neighbouring registers against that
-arrival. The mean arrival from each clock pin was measured in run signoff_p,
-the sign-off of release 1.0, as listed below.
+arrival. The mean arrival from each clock pin was measured in run signoff_t,
+the sign-off of the layout with clock gates cloned by region (eco_192r), as
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +176,17 @@ the sign-off of release 1.0, as listed below.
      - TT
      - FF
    * - ``clk``
-     - 539 ps
-     - 405 ps
-     - 333 ps
+     - 471 ps
+     - 350 ps
+     - 282 ps
    * - ``ring_clk``
-     - 296 ps
-     - 234 ps
-     - 201 ps
+     - 309 ps
+     - 245 ps
+     - 210 ps
    * - ``tck``
-     - 150 ps
-     - 115 ps
-     - 97 ps
+     - 154 ps
+     - 119 ps
+     - 100 ps
 
 3  Clocks
 =========
@@ -406,7 +407,7 @@ power, which is 2.4 percent at the workload power (sign-off limit
 supplies at the feed points of section 5.1. The drops of the package, the
 bumps and any chip wiring above M9 are in series with it, so they add to the
 block's drop and must come out of the same budget. The block's share,
-measured in run signoff_p at 170.5 mW, is listed below. The column at 1.25
+measured in run signoff_t at 169.8 mW, is listed below. The column at 1.25
 times the power scales the drop with current.
 
 .. list-table::
@@ -414,7 +415,7 @@ times the power scales the drop with current.
    :widths: 10 24 18 18 30
 
    * - Rail
-     - Drop at 170.5 mW
+     - Drop at 169.8 mW
      - At 1.25 times
      - Share of 3 percent
      - Left for the levels above
@@ -424,14 +425,14 @@ times the power scales the drop with current.
      - 64 percent
      - 1.07 percent
    * - VSS
-     - 11.8 mV, 1.69 percent
+     - 11.8 mV, 1.68 percent
      - 2.11 percent
      - 70 percent
      - 0.89 percent
 
 The worst VDD drop is at the ``tkeep`` macro (macro 8) and the worst VSS drop
 at macro 6. The percentages are those of the sign-off check, which gives
-11.8 mV as 1.69 percent of a 0.70 V supply. The drop follows from the power of
+11.8 mV as 1.68 percent of a 0.70 V supply. The drop follows from the power of
 section 6, whose macro part is an estimate, so the drop figures are estimates
 too. How the chip shares its own budget between its levels is not stated in
 this repository. If the 3 percent is the whole budget per rail, the levels
@@ -441,11 +442,10 @@ the workload power.
 6  Power
 ========
 
-Run signoff_p, the sign-off of release 1.0, computed 170.5 mW at the TT
-corner in mode func, with the activity of the testbench workload run
-(back-to-back packets, each with eight extension headers that need
-reordering). Its parts, summed from the run's power report by instance, are
-listed below.
+Run signoff_t, the sign-off of the layout with clock gates cloned by region
+(eco_192r), computed 169.8 mW at the TT corner in mode func, with the
+activity of the testbench workload run (back-to-back packets, each with
+eight extension headers that need reordering). Its parts are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -453,21 +453,23 @@ listed below.
 
    * - Part
      - Power
-   * - Standard cells (clock network, registers and logic)
-     - 74.0 mW
+   * - Clock network
+     - 24.7 mW
+   * - Registers
+     - 24.7 mW
+   * - Combinational logic
+     - 23.9 mW
    * - Delay-line macros (estimate)
      - 96.5 mW
    * - Total (estimate)
-     - 170.5 mW
+     - 169.8 mW
 
 Leakage, 1.9 mW in all, is contained in the parts. The macro part is 66.5 mW
 from the macro's own model, which is typical-only, at the workload activity,
 plus 3 mW for each of the ten macros from the sign-off power setting, which
 the run adds to the model's figure. Both rest on estimates, so the total is
 an estimate. The activity comes from a simulation without cell delays, so
-glitch power is left out. The cells were last split by group in run
-signoff_h on an earlier layout (168.5 mW in all): clock network 22.8 mW,
-registers 24.6 mW and combinational logic 24.5 mW.
+glitch power is left out. The parts are the run's figures by group.
 
 7  Test access
 ==============
@@ -529,9 +531,10 @@ capture. The chains of the final database are listed below, from
      - inverting
 
 The flow writes the chain description once the chains have their final
-order, with every chain's cells, length and polarity. The shift simulation flushed every chain on the final netlist of
-run eco_192h (``make scan_shift``). For shift and capture the chip
-and the tester must do the following.
+order, with every chain's cells, length and polarity. The shift simulation
+flushed every chain on the final netlist of run eco_192r (``make
+scan_shift`` in run signoff_t). For shift and capture the chip and the
+tester must do the following.
 
 * Set ``test_mode`` to 1 through the TAP before the first shift (SCAN_CTRL,
   instruction 1010, data bit 1) and keep the TAP out of Test-Logic-Reset
@@ -593,7 +596,7 @@ the ring register ``status`` shows the same running state to software.
 
 The bench run mbist measured 1,834 ``clk`` cycles from BIST running set to
 BIST running cleared, with traffic running at the start, against a limit of
-4,000 (run signoff_h, runs/signoff.csv). That is 1.53 us, or about 38
+4,000 (run signoff_t). That is 1.53 us, or about 38
 periods of ``tck``. The wait for the packet in progress to leave the block is
 part of the run and lasts as long as that packet. A core reset during a run
 stops it and clears its status.
@@ -616,11 +619,13 @@ new packet must also start at least two cycles after the previous start.
 8.2  Open items
 ---------------
 
-The final database of release 1.0 passes the full sign-off, every check
-that applies, in ``make signoff`` from a clean checkout (run signoff_p,
-SIGNOFF PASS). The block is not signed off as the project defines it,
-because some of the project's own checks in the same run miss. The open
-items are listed below with the figure and the run that measured each.
+The final database of the layout with clock gates cloned by region (run
+eco_192r) passes the full sign-off, every check that applies, in ``make
+signoff`` from a clean checkout of commit 2746a37 (run signoff_t, SIGNOFF
+PASS), as the database of release 1.0 did in run signoff_p. The block is
+not signed off as the project defines it, because the clock budget reports
+of the same run miss. The open items are listed below with the figure and
+the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -629,36 +634,32 @@ items are listed below with the figure and the run that measured each.
    * - Item
      - Figure
      - Run
-   * - Utilization
-     - 51.3 percent of the core at legal placement, over the floorplan
-       check's window of 45 to 51 percent
-     - back_192j, legal_m0
    * - Hold
-     - met in every mode and corner, by 4.33 ps at FF: little margin is
+     - met in every mode and corner, by 3.35 ps at FF: little margin is
        left for a top level whose flat timing reads hold inside the block
        worse
-     - signoff_p
+     - signoff_t
    * - Port-register skew
-     - 33.7 ps from the mean at SS (32.9 ps on the layout of eco_192n),
-       within sign-off's 41.65 ps and over the specification's 30 ps
-     - signoff_p, signoff_o
+     - 32.8 ps from the mean at SS, within sign-off's 41.65 ps and over the
+       specification's 30 ps (33.7 ps on the layout of release 1.0)
+     - signoff_t, signoff_p
+   * - Clock-pin slew
+     - 57.1 ps at TT, within sign-off's 60 ps by 2.9 ps (42.4 ps on the
+       layout of release 1.0)
+     - signoff_t
    * - Clock budget
-     - ``clk`` registers: skew 97.4 ps at SS and 56.7 ps at FF, insertion
-       delay up to 591.0 ps at SS and 372.8 ps at FF, macros 25.9 to 127.9
-       ps early at SS, against specification section 11.2.1. Trials of the
-       tree script found a floor of 448.5 ps at SS set by the egress
-       registers behind one clock gate each
-     - signoff_p (``make clock_report_route``), cts_b0 to cts_b4
-   * - Scan shift simulation
-     - with the kit's zero-delay models 4 of the 12 chains shift wrong on
-       the final netlist; with 100 ps on every register output every
-       chain flushes
-     - signoff_p
+     - ``clk`` registers: routed skew 86.7 ps at SS and 44.2 ps at FF,
+       insertion delay up to 513.8 ps at SS and 306.8 ps at FF, macros
+       39.4 to 129.7 ps early at SS, against specification section
+       11.2.1 (skew 83 / 50 ps, insertion 450 / 280 ps, macros 50 to 100
+       ps). The budget's skew is met after the tree (65.0 / 45.0 ps)
+     - signoff_t (``make clock_report_route``, ``make
+       clock_report_tree``), cts_b0 to cts_b4, back_192q, cts_z
    * - ECO stage
      - swaps threshold-voltage flavors and moves clock branches by flavor
        swaps; a routed ECO that adds cells (``ECO_REPAIR=route``) has run
        only on the kit's example design
-     - eco_192n
+     - eco_192n, eco_192r
    * - Global-route repair
      - its overflow check counts only the nets that it changed. No figure
        measured.
@@ -679,15 +680,15 @@ items are listed below with the figure and the run that measured each.
      - function_h, signoff_k
    * - RTL comparison
      - passes, but only with ``scan_en`` at 0 and without the scan outputs,
-       and 118 of 90,961 compare points rest on 20,000 random cycles
-     - signoff_p
+       and 119 of 90,960 compare points rest on 20,000 random cycles
+     - signoff_t
    * - Map queue
      - free of overflow for a burst of 300 early starts, not proved for every
        mix of traffic
      - bench run burst
    * - DRC coverage
      - 114 of the die's 567 windows checked, the others not
-     - signoff_p
+     - signoff_t
    * - Idle cycles
      - two idle cycles inside a packet end it (section 8.1)
      - design rule

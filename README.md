@@ -13,86 +13,85 @@ scripts.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of release 1.0, the layout that the
-clean-checkout build release_a made and sign-off run signoff_p passed
-(runs/release_one.rst): signal routing on M4 (blue), M5 (green), M6
-(orange) and M7 (red), shaded by wire density, the power grid on M5 to M7 in
-grey and the M8 and M9 straps as a faint grid, and the ten delay-line macros
-and the die outlined in black. It is drawn from the GDS by `make
-route_picture` (`flow/route_picture.py`). The legal placement of run
-back_192j, by unit, is in doc/placement.png (`make picture`).
+The picture shows the routed block of run eco_192r, the layout that
+`make signoff` passed in run signoff_t (runs/signoff_cloned.rst): signal
+routing on M4 (blue), M5 (green), M6 (orange) and M7 (red), shaded by wire
+density, the power grid on M5 to M7 in grey and the M8 and M9 straps as a
+faint grid, and the ten delay-line macros and the die outlined in black. It
+is drawn from the GDS by `make route_picture` (`flow/route_picture.py`).
+The legal placement of run back_192j, by unit, is in doc/placement.png
+(`make picture`).
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0` (message "Release 1.0: ...").
-Its figures come from `make signoff` run from a clean checkout of commit
-050ec2d (run signoff_p, runs/release_one.rst). The commits from 050ec2d to
-the release change only README.md, runs/ and doc/ (records, the layout
-picture, the netlist test excerpt and the integration notes), which no
-stage of the flow reads. The layout is that of the
-clean-checkout build release_a (flow of d887043 on the frozen RTL of
-c7a4fd7).
-
-In that run the full `signoff run signoff/vireo_ehn.toml` ended with
+**The present layout passes sign-off.** `make signoff` ran in a clean
+clone of commit 2746a37 (run signoff_t, runs/signoff_cloned.rst, 10,791
+s) on the layout of run eco_192r, which the flow of commit 42a6454 built on
+the frozen RTL of c7a4fd7 (runs/gate_cloning.rst). The clone was given a
+copy of the built folder; the content stamps of every committed flow input
+matched, so no flow stage ran again, and the layout was not rebuilt from
+an empty folder there. The commits after 2746a37 change no stage that
+`make signoff` runs (they change the flow's own IR estimate, records and
+documents). The full `signoff run signoff/vireo_ehn.toml` ended with
 **SIGNOFF PASS**, every check that applies passing:
 
-- slack: setup +4.15 ps at SS and hold +4.33 ps at FF in every mode.
-- electrical: worst data-pin slew 315.9 ps at SS (limit 320 ps), every
-  port buffered.
-- clocks: port registers of `clk` within 33.7 ps of the mean at SS
-  (sign-off limit 41.65 ps), clock-pin slew 42.4 ps at TT (limit 60 ps).
-- routing (0 of 178,251 nets open, 0 shorts, 0 violations), drc, lvs,
+- slack: setup +6.95 ps at SS and hold +3.35 ps at FF in every mode.
+- electrical: worst data-pin slew 288 ps at SS (limit 320 ps), every port
+  buffered.
+- clocks: port registers of `clk` within 32.8 ps of the mean at SS
+  (sign-off limit 41.65 ps), clock-pin slew 57.1 ps at TT (limit 60 ps).
+- routing (0 of 177,436 nets open, 0 shorts, 0 violations), drc, lvs,
   sdc, constrained, exceptions, crossings, equiv, rtl, gatesim, bench,
-  coverage, mutants, power (170.5 mW at TT on the workload), ir (1.55 %
-  VDD, 1.69 % VSS) and the rest.
+  coverage, mutants, power (169.8 mW at TT on the workload), ir (1.55 %
+  VDD, 1.68 % VSS), goals and the rest.
 
-The release run, `signoff run signoff/vireo_ehn.toml --release` on the
-same database (run release_p, 7,907 s), applied the release bars and ended
-with **SIGNOFF PASS** and the same figures, with no item open. In the
-checkout it ran from, sign-off's lock check is not applicable, because no
-copy of the locked limits sits beside the project; the committed limits in
-`signoff/` were compared with the lock in run signoff_o.
+The lock check is not applicable in the clone, which has no copy of the
+locked limits beside it; the committed limits in `signoff/` are unchanged
+since run signoff_o compared them with the lock.
 
-**After release 1.0** the flow changed from legal placement on, and the
-sign-off figures above belong to the release layout, not to the flow of
-the present commit (runs/gate_cloning.rst). The RTL and its synthesis are
-unchanged:
+The project's own checks in the same run pass, but the clock budget:
+the four-state reset check, the netlist bench (8 runs), the TAP and MBIST
+runs (15 runs, doc/netlist_tests.txt), the scan shift simulation with the
+kit's zero-delay models (12 of 12 chains) and with 100 ps on register
+outputs, the floorplan check (utilization 50.8 percent), the SLVT count
+(21.5 percent) and the scan check. `make clock_report_tree` and `make
+clock_report_route` fail on the `clk` budget of specification section
+11.2.1, so `make signoff` ends with an error.
+
+**Release 1.0** is the commit tagged `v1.0` (message "Release 1.0: ...").
+Its layout is that of the clean-checkout build release_a (flow of d887043
+on c7a4fd7), and its figures come from `make signoff` run from a clean
+checkout of commit 050ec2d (run signoff_p, runs/release_one.rst): SIGNOFF
+PASS with setup +4.15 ps at SS, hold +4.33 ps at FF, data-pin slew
+315.9 ps, port registers 33.7 ps at SS, clock-pin slew 42.4 ps at TT,
+170.5 mW and IR drop 1.55 / 1.69 percent, and `signoff run --release` on
+the same database (run release_p) passed with the same figures. On that
+layout the zero-delay scan shift (4 of 12 chains), the floorplan check
+(51.3 percent) and the clock reports missed. The present layout differs
+from the release from legal placement on:
 
 - `flow/clone_gates.tcl` clones each clock gate by placed region before
   the electrical repair (57 of the 86 gates into 269), so that no gated
   tree spans the die height (specification section 9.4);
 - the legal-placement repair leaves out BUFx16f and BUFx24 and buffers the
   ports with BUFx2, which brings the legal placement to 50.8 percent of
-  the core (the floorplan check passes);
+  the core;
 - the global-route repair keeps a slew margin of 30 percent;
-- the macro clock buffers are numbered by instance name.
+- the macro clock buffers are numbered by instance name; a repeat of the
+  tree stage from the same stitched database gave the same tree (run
+  cts_rep).
 
-The flow of commit 42a6454 built run eco_192r from the placement of
-back_192j in `build/flow`: no routing violation after 9 passes, and after
-the ECO setup +5.7 ps at SS, hold +3.3 ps at FF and no pin over the slew
-limit, on the flow's own extraction. The routed `clk` registers skew by
-86.7 ps at SS and 44.2 ps at FF and their insertion delay reaches 513.8 ps
-at SS and 306.8 ps at FF (release 1.0: 97.4 / 56.7 ps and 591.0 /
-372.8 ps). Sign-off's slack and electrical checks alone pass on it (run
-slack_s: setup +6.95 ps at SS, hold +3.35 ps at FF in every mode, worst
-data-pin slew 288 ps), and the zero-delay scan shift simulation flushes
-every chain on its netlist and on that of the first route (eco_192q). The
-full `make signoff` has **not** run on this layout, so it is not signed
-off; the hand-off views and the GDS are written.
+No release was cut from the present layout, and `signoff run --release`
+has not run on it.
 
-**The block is not signed off** as the project defines it, which needs the
-project's own checks of `make signoff` to pass too. On the release run the
-four-state reset check, the netlist bench (8 runs), the TAP and MBIST runs
-(15 runs, doc/netlist_tests.txt), the scan shift with 100 ps on register
-outputs, the SLVT count and the scan check pass. Open, each with its best
-figure:
+**The block is not signed off as the project defines it**, which needs
+every check of `make signoff` to pass. What stays open, each item with its
+best figure after the recorded attempts:
 
 | Item | Best figure | Target | Run |
 |---|---|---|---|
-| Floorplan check, utilization at legal placement | release: 51.3 %; present flow: 50.8 %, passes | 45 to 51 % | signoff_p; back_192q (runs/gate_cloning.rst) |
-| Zero-delay scan shift simulation | release: 8 of 12 chains flush (races between tree branches in the simulator; all 12 flush with 100 ps on register outputs); present flow: 12 of 12 on the netlists of eco_192q and eco_192r | 12 of 12 | signoff_p; eco_192q, eco_192r |
-| Clock budget of specification section 11.2.1, `clk` registers | routed, present flow: skew 86.7 ps SS, 44.2 ps FF; insertion up to 513.8 ps SS, 306.8 ps FF; macros 39.4 to 129.7 ps early at SS (release: 97.4 / 56.7 ps, 591.0 / 372.8 ps) | skew 83 / 50 ps, insertion 450 / 280 ps, macros 50 to 100 ps early at SS | eco_192r; signoff_p; trials cts_b0 to cts_b4, cts_z |
-| Port registers, specification section 8.3 | 32.9 ps from the mean at SS (signoff_o); 33.7 ps on the release layout; 32.8 ps in the ECO report of eco_192r | 30 ps | signoff_o; signoff_p; eco_192r |
+| Clock budget of specification section 11.2.1, `clk` registers (`make clock_report_tree`, `make clock_report_route`) | after the tree: skew 65.0 ps SS, 45.0 ps FF (met), insertion up to 525.2 ps SS, 331.8 ps FF; routed: skew 86.7 ps SS (3.7 over), 44.2 ps FF (met), insertion up to 513.8 ps SS, 306.8 ps FF; macros 39.4 to 129.7 ps early at SS and 24.7 to 71.5 ps at FF (release: routed skew 97.4 / 56.7 ps, insertion 591.0 / 372.8 ps) | skew 83 / 50 ps, insertion 450 / 280 ps, macros 50 to 100 ps early at SS and 30 to 50 ps at FF | signoff_t on 2746a37; attempts cts_b0 to cts_b4, clone_y with back_192q, cts_z |
+| Port registers, specification section 8.3 (sign-off's limit of 41.65 ps passes) | 32.8 ps from the mean at SS | 30 ps | signoff_t on 2746a37 (33.7 ps in signoff_p, 32.9 ps in signoff_o) |
 
 Five clock tree trials (runs/clock_budget.rst) found that the egress bank,
 history and rotate registers, each behind one clock gate across the full
@@ -113,14 +112,15 @@ ps, 1,240 slew misses), the layout with seeded parse lanes, the centred
 core reset synchronizer, measured wire RC and scan columns
 (runs/back_fourth.rst, runs/lane_placement.rst, runs/rc_estimate.rst) and
 its per-corner ECO (runs/signoff_fourth.rst, sign-off run signoff_k:
-setup -16.0 ps, slew and port-buffer misses), and the present layout, the
+setup -16.0 ps, slew and port-buffer misses), the release layout, the
 same placement and tree with scan_out port buffers and split scan-enable
 nets from the global-route repair on (runs/signoff_fifth.rst), its full
 sign-off with the clean-checkout build (runs/signoff_sixth.rst), and
 `make signoff` from a clean checkout with the release run
 (runs/release_one.rst). The clock tree trials against the budget are in
-runs/clock_budget.rst, and the layout of the present flow, with clock gates
-cloned by region, in runs/gate_cloning.rst.
+runs/clock_budget.rst, the present layout, with clock gates cloned by
+region, in runs/gate_cloning.rst, and its `make signoff` in
+runs/signoff_cloned.rst.
 
 **RTL freeze** is declared at commit c7a4fd7. Later RTL changes need a reason
 from a report, a review or a failing test. The outline is fixed from that
@@ -142,45 +142,55 @@ run and the commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload` in sign-off run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0) |
+| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload` in sign-off run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
 | Latency | 32 cycles for every beat | checked on every output beat | bench, all vector runs |
-| Bench runs | all pass | 12 of 12; sign-off's bench check 17 of 17 items | `.ci/run` on a clean checkout, 7e354bd; sign-off run signoff_p, release 1.0 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, three settled by proofs under stated conditions, of which the BIST read enable is also caught by the TAP and MBIST bench) | sign-off in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7; `make mutant_proofs`, 702d421; `make tap_mbist_read_held`, 755410f |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0) |
-| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state` in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
+| Bench runs | all pass | 12 of 12; sign-off's bench check 17 of 17 items | `.ci/run` on a clean checkout, 7e354bd; sign-off run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control (4 survivors: one proved equivalent, three settled by proofs under stated conditions, of which the BIST read enable is also caught by the TAP and MBIST bench) | sign-off run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7; `make mutant_proofs`, 702d421; `make tap_mbist_read_held`, 755410f |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | sign-off run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
+| Four-state reset check | no unknown control output | passed on the final netlist | `make four_state` in run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
 | Cells | 140,000 synthesized as planned (size limit 210,000) | 151,788 synthesized (151,520 as the size check counts), 176,068 placed logic cells | runs/route_third.rst, 45d1f00 on c7a4fd7 |
-| SLVT share | at most 35 % | 21.5 % of the placed cells at legal placement (`make slvt`); 21.2 % of the logic cells after the ECO of eco_192n | run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7; run eco_192n, d887043 on c7a4fd7 |
-| Aspect ratio, utilization | 1.3, 46 % | 1.301, 47.4 % (core 200.88 x 261.36 um, fixed at RTL freeze) | runs/route_third.rst, 45d1f00 on c7a4fd7 |
+| SLVT share | at most 35 % | 21.5 % of the placed cells at legal placement (`make slvt`); 20.9 % after the ECO of eco_192r | `make slvt` in run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7; run eco_192r |
+| Aspect ratio, utilization | 1.3, 46 % | 1.301; 47.4 % of the core for the scan netlist, 50.8 % at legal placement (floorplan check window 45 to 51 %) | runs/route_third.rst, 45d1f00 on c7a4fd7; `make check_floorplan` in run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
 | Setup at SS, placed | within 5 % of 0.833 ns | +0.4 ps after legalization repair, measured wire RC (-218.2 ps on back_192h) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
-| Static IR drop | at most 2.4 % at workload power | 1.72 % VDD, 1.88 % VSS (estimate, 84.6 mW) | runs/place_third.rst, 160be74 |
-| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist; through the TAP done within 1,777 to 2,161 cycles, and a planted stuck bit names its macro alone | bench `test=mbist`; `make gate_bench` and `make tap_mbist` (doc/netlist_tests.txt) in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
+| Static IR drop | at most 2.4 % at workload power | 1.55 % VDD, 1.68 % VSS at 169.8 mW (sign-off); flow estimate at legal placement 1.90 % VDD, 1.95 % VSS | sign-off run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7; `make ir`, run ir_t2 (runs/ir_activity.rst), 63b6df5 |
+| MBIST | within 4,000 cycles | 1,834 cycles on RTL and on the final netlist; through the TAP done within 1,777 to 2,161 cycles, and a planted stuck bit names its macro alone | bench `test=mbist`; `make gate_bench` and `make tap_mbist` (doc/netlist_tests.txt) in run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
 | Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops, two lockup latches in the last chain | runs/route_third.rst, 45d1f00 on c7a4fd7 |
-| Scan shift simulation | every chain flushes | zero-delay models: 4 of 12 chains wrong on the final netlist (races on the clock tree, see Open items); with 100 ps on every register output: every chain flushes (12 chains, 29,487 flops, 7,454 shift cycles) | `make scan_shift`, `make scan_shift_qdelay` in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
+| Scan shift simulation | every chain flushes | zero-delay models: 12 chains, 29,487 flops, 7,454 shift cycles; with 100 ps on every register output: the same (release 1.0: 4 of 12 chains wrong with zero-delay models) | `make scan_shift`, `make scan_shift_qdelay` in run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
 | Hold after the clock tree | met at SS and FF | +15.1 ps SS, +9.1 ps FF, 9 hold buffers (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Setup after the clock tree | met at SS | -36.3 ps (TNS -0.20 ns), gather selects and `s_axis_tkeep` inputs (placement parasitics) | run back_192j, runs/back_fourth.rst, d52cfdb on c7a4fd7 |
 | Hold on global-route parasitics | met at SS and FF | -0.9 ps FF, +14.1 ps SS before repair, clock nets routed first | runs/clock_groute.rst, 31cbba8 on 160be74 |
-| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | 33.7 ps at SS, 17.5 ps at TT, 14.0 ps at FF (within sign-off's limit, over the specification's 30 ps at SS); 32.9 ps at SS on the layout of eco_192n | sign-off in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7; sign-off run signoff_o, d887043 on c7a4fd7 |
-| Clock-pin slew | at most 60 ps at TT | 42.4 ps at a lane-0 scanner register | sign-off in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
-| Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF; macros 50 to 100 ps SS, 30 to 50 ps FF early (specification 11.2.1) | routed: skew 97.4 ps SS, 56.7 ps FF; insertion up to 591.0 ps SS, 372.8 ps FF; macros 25.9 to 127.9 ps SS, 32.5 to 69.5 ps FF early | `make clock_report_route` in run signoff_p (`make signoff`, clean checkout of 050ec2d, release 1.0), layout of release_a on c7a4fd7 |
-| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes (release_a); sign-off routing (0 of 178,251 nets open, 0 shorts, 0 violations), DRC and LVS pass; setup +4.15 ps at SS and hold +4.33 ps at FF in every mode; SIGNOFF PASS | runs release_a and signoff_p, runs/signoff_sixth.rst and runs/release_one.rst, 050ec2d (flow of d887043) on c7a4fd7 |
+| Port registers | within 30 ps of the mean arrival (specification section 8.3); sign-off holds them to 41.65 ps, 5 % of the period | 32.8 ps at SS, 20.2 ps at TT, 23.8 ps at FF (within sign-off's limit, over the specification's 30 ps at SS) | sign-off run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
+| Clock-pin slew | at most 60 ps at TT | 57.1 ps at an egress history register | sign-off run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
+| Clock skew and insertion | `clk` registers: skew 83 ps SS, 50 ps FF; insertion 450 ps SS, 280 ps FF; macros 50 to 100 ps SS, 30 to 50 ps FF early (specification 11.2.1) | routed: skew 86.7 ps SS, 44.2 ps FF; insertion up to 513.8 ps SS, 306.8 ps FF; macros 39.4 to 129.7 ps SS, 24.7 to 71.5 ps FF early. After the tree: skew 65.0 / 45.0 ps, insertion up to 525.2 / 331.8 ps | `make clock_report_route`, `make clock_report_tree` in run signoff_t (`make signoff`, clean checkout of 2746a37), layout of eco_192r (flow of 42a6454) on c7a4fd7 |
+| Routing, DRC, LVS, timing in every mode | clean | detailed route with no router violation after 9 passes (route_192r); sign-off routing (0 of 177,436 nets open, 0 shorts, 0 violations), DRC and LVS pass; setup +6.95 ps at SS and hold +3.35 ps at FF in every mode; SIGNOFF PASS | runs route_192r and signoff_t, runs/gate_cloning.rst and runs/signoff_cloned.rst, 2746a37 (flow of 42a6454) on c7a4fd7 |
 
 ## Open items
 
-- Macro clock buffer names. In the release layout `flow/cts.tcl` numbered
-  the ten macro clock buffers in the order of their macros' database
-  handles, which follow memory addresses, so two builds gave the same
-  buffers at the same places under other indexes. The present flow numbers
-  them by instance name; no second build of it has been compared.
+- Repeatability. In the release layout `flow/cts.tcl` numbered the ten
+  macro clock buffers in the order of their macros' database handles,
+  which follow memory addresses, so two builds gave the same buffers at
+  the same places under other indexes. The present flow numbers them by
+  instance name, and the tree stage run again from the same stitched
+  database gave the same tree, name for name (run cts_rep,
+  runs/signoff_cloned.rst); the stages after the tree and a build from an
+  empty folder have not been repeated with the present flow.
 - Scan-enable margin. The global-route repair splits scan-enable nets from
   a margin of 130 ps measured on the extraction of route_192j, where the
   wire resistance of these nets, not their capacitance, exceeds the
   estimate. The cause is not traced (runs/signoff_fifth.rst).
-- Port registers. Within sign-off's 41.65 ps at every corner (33.7 ps at
-  SS on the release layout, run signoff_p; 32.9 ps on that of eco_192n,
-  run signoff_o; 32.8 ps in the flow's ECO report of eco_192r), but over
-  the 30 ps that specification section 8.3 sets.
-- Clock tree. The budget of specification section 11.2.1 is missed. On
-  the routed layout of the present flow (run eco_192r) the `clk`
+- Port registers. Within sign-off's 41.65 ps at every corner (32.8 ps at
+  SS on the present layout, run signoff_t; 33.7 ps on the release layout,
+  run signoff_p; 32.9 ps on that of eco_192n, run signoff_o), but over the
+  30 ps that specification section 8.3 sets.
+- Clock-pin slew. 57.1 ps at TT on an egress history register under a
+  cloned gate (run signoff_t), within sign-off's 60 ps by 2.9 ps; the
+  release layout had 42.4 ps. The flow holds clock nets to 65 ps at SS
+  at the tree stage only, on estimated wires, and does not check them
+  after routing.
+- Clock tree. The budget of specification section 11.2.1 is missed, and
+  `make clock_report_tree` and `make clock_report_route` fail, the only
+  checks of `make signoff` that do. On the routed layout of the present
+  flow (run signoff_t, as in eco_192r) the `clk`
   registers skew by 86.7 ps at SS (budget 83) and 44.2 ps at FF (50),
   their insertion delay reaches 513.8 ps at SS (450) and 306.8 ps at FF
   (280), and the macros are 39.4 to 129.7 ps early at SS (50 to 100) and
@@ -194,20 +204,16 @@ run and the commit that made it.
   at SS) and six levels of the register tree. The macro taps are chosen
   at FF from the tree's nets and land 24.7 to 71.5 ps early against a
   target of 40 ps. Design review finding K1 stays open.
-- Scan shift simulation. On the final netlist of the release 4 of the 12
-  chains shift wrong in the zero-delay Icarus simulation (`make scan_shift`
-  in run signoff_p, as on eco_192k and eco_192n: chains 8 to 11, 1,225 to
-  1,252 of 4,997 output bits each,
-  their output fitting chains 1 to 6 flops shorter), while the chain check of the hand-off finds the netlist's
-  chains equal to the described ones and sign-off's hold is met on every
-  shift path. With 100 ps on every flip-flop and latch output in
-  the models (`make scan_shift_qdelay`) all 12 chains flush, so the
-  zero-delay run fails on races between tree branches in the simulator, not
-  on the chains. `make scan_shift` is kept as it is. On the netlists of
-  eco_192q and eco_192r, the routes of the present flow, all 12 chains
-  flush in the zero-delay run (`sim/scan_shift.py` on copies of their
-  final netlists, outside `make signoff`).
-- Hold margin. Hold is met at sign-off, by 4.33 ps at FF (run signoff_p);
+- Scan shift simulation. On the present layout every chain flushes in the
+  zero-delay Icarus simulation (`make scan_shift` in run signoff_t). On
+  the final netlist of the release 4 of the 12 chains shifted wrong there
+  (run signoff_p, as on eco_192k and eco_192n: chains 8 to 11, their
+  output fitting chains 1 to 6 flops shorter), while the hand-off's chain
+  check and sign-off's shift hold passed and all 12 chains flushed with
+  100 ps on every register output; the zero-delay run depends on races
+  between clock tree branches in the simulator, so a later layout can
+  fail it again.
+- Hold margin. Hold is met at sign-off, by 3.35 ps at FF (run signoff_t);
   the block keeps little margin for a top level whose flat timing reads hold inside the
   block worse than the block's own views do. No flat timing with a top was
   run.
@@ -215,11 +221,9 @@ run and the commit that made it.
   the placement density, so lanes overlap their neighbours' stripes
   (design review F4), and the ring-domain reset synchronizer at the south
   edge lengthens the last chain (F6).
-- Utilization. In the release layout the core is 51.3 percent full at
-  legal placement, over the window of 45 to 51 percent. The present flow
-  keeps BUFx16f and BUFx24 out of the legal-placement repair and buffers
-  the ports with BUFx2, and its legal placement is 50.8 percent full
-  (run back_192q), 0.2 points under the top of the window.
+- Utilization. The legal placement of the present flow is 50.8 percent
+  full, 0.2 points under the top of the floorplan check's window of 45 to
+  51 percent (run back_192q; the release layout had 51.3 percent).
 - Activity in the flow's IR estimate. `make ir` now reads the workload
   activity of every clock gate, macro pin and gate copy (design review
   finding K2, fixed; runs/ir_activity.rst), but 16 of the 212 copies'
@@ -238,8 +242,10 @@ run and the commit that made it.
   func.
 - Release. Release 1.0 rests on `make signoff` from a clean checkout of
   050ec2d (run signoff_p), whose flow inputs equal the release's; sign-off
-  was not run again on the release commit itself. `make signoff` ends with
-  an error there, because the project's checks listed above miss.
+  was not run again on the release commit itself. The present layout
+  (signoff_t) has not been released, and `signoff run --release` and
+  `signoff run --record` have not run on it, so runs/signoff.csv still
+  holds the figures of signoff_o.
 - Global-route repair. Its incremental routes see only the nets that it
   changed, so its overflow check counts those nets alone.
 - Size. The block synthesizes to 151,788 cells, 8 percent over the plan of
@@ -275,14 +281,16 @@ run and the commit that made it.
   see it, so sign-off still counts all four as survivors, within its limit.
 - RTL comparison. Sign-off's rtl check passes, but compares only with
   scan_en at 0 and not the scan outputs, and 118 of 90,961 compare points
-  rest on 20,000 random cycles rather than a proof (runs signoff_o and signoff_p).
+  rest on 20,000 random cycles rather than a proof (runs signoff_o and
+  signoff_p; 119 of 90,960 in signoff_t).
 - Idle cycles. At most one idle cycle between two beats of a packet is legal;
   two or more in a row end the packet as a protocol error (specification
   section 2.2). An upstream source that bunches its idle cycles is not served.
 - The map queue is shown free of overflow for bursts of early starts (bench
   run burst), not proved for every mix of traffic.
 - DRC runs on 114 of the die's 567 windows, which sign-off draws at random;
-  the other windows were not checked (runs signoff_o and signoff_p).
+  the other windows were not checked (runs signoff_o, signoff_p and
+  signoff_t).
 
 ## Tools
 
