@@ -68,8 +68,9 @@ The worst hold at FF is the delay-line write data
 ``u_ingress.dl_wdata[509]``, 32.8 ps early against a mean of 471.3 ps. The
 worst clock pin at TT is an egress history register
 (``g_history[6].source_data[68]``), 57.1 ps against the 60 ps limit: it
-lies under one of the cloned gates, and the margin is 2.9 ps where release
-1.0 kept 17.6 ps. The rtl check compares 119 of 90,960 points on 20,000
+lies under one of the cloned gates, on a leaf net whose BUFx12 drives 9
+registers spread over 59 by 32 um (read from the final database), and the
+margin is 2.9 ps where release 1.0 kept 17.6 ps. The rtl check compares 119 of 90,960 points on 20,000
 random cycles rather than by proof, and the DRC deck ran on 114 of the
 die's 567 windows.
 

@@ -49,8 +49,8 @@ The lock check is not applicable in the clone, which has no copy of the
 locked limits beside it; the committed limits in `signoff/` are unchanged
 since run signoff_o compared them with the lock.
 
-The project's own checks in the same run pass, but the clock budget:
-the four-state reset check, the netlist bench (8 runs), the TAP and MBIST
+In the same run every project check but the two clock budget reports
+passes: the four-state reset check, the netlist bench (8 runs), the TAP and MBIST
 runs (15 runs, doc/netlist_tests.txt), the scan shift simulation with the
 kit's zero-delay models (12 of 12 chains) and with 100 ps on register
 outputs, the floorplan check (utilization 50.8 percent), the SLVT count
@@ -184,7 +184,9 @@ run and the commit that made it.
   30 ps that specification section 8.3 sets.
 - Clock-pin slew. 57.1 ps at TT on an egress history register under a
   cloned gate (run signoff_t), within sign-off's 60 ps by 2.9 ps; the
-  release layout had 42.4 ps. The flow holds clock nets to 65 ps at SS
+  release layout had 42.4 ps. The register sits on a leaf net of a copy's
+  tree whose BUFx12 drives 9 registers spread over 59 by 32 um (read from
+  the final database). The flow holds clock nets to 65 ps at SS
   at the tree stage only, on estimated wires, and does not check them
   after routing.
 - Clock tree. The budget of specification section 11.2.1 is missed, and
