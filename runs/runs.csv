@@ -82,3 +82,4 @@ ir_t1,2026-12-25,2746a37 with flow/activity.py changed,192,flow IR estimate with
 ir_t2,2026-12-25,2746a37 with flow/activity.py and flow/ir.tcl changed,192,make ir with the copies read from their gates' workload signals (34233 pins; 848 copy pins; 134 mW; 97.7 mW in the solve; 16 of 212 copy outputs read another rate than their gate's),,,,,,,52502,1.95,ir_activity.rst
 signoff_t,2026-12-25,2746a37 (flow of 42a6454) on c7a4fd7,192,make signoff in a clean clone with the built folder of eco_192r (10791 s; sign-off 6159 s at every core: SIGNOFF PASS 28 checks; port registers 32.8 ps SS; clock-pin slew 57.1 ps TT; 169.8 mW; IR 1.55/1.68 %; own checks pass but clock_report_tree and clock_report_route (clk insertion 513.8 ps SS routed; skew 86.7 ps SS routed),,6.95,0,3.35,,0,52502,1.68,signoff_cloned.rst
 cts_rep,2026-12-25,2746a37 (flow of 42a6454) on c7a4fd7,192,tree stage repeated at 8 threads from the stitched database in a folder of its own (980 s): every instance name master location and connection equal to those of the tree of eco_192r,,,,,,,52502,,signoff_cloned.rst
+signoff_u,2026-12-25,f4ea998 (flow of 42a6454) on c7a4fd7,192,signoff run --record on the final database of eco_192r in the same clone (5958 s at every core): SIGNOFF PASS with the figures of signoff_t; runs/signoff.csv written,,6.95,0,3.35,,0,52502,1.68,signoff_cloned.rst

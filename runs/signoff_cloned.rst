@@ -129,12 +129,28 @@ and macro clock) are byte-identical; the setup and hold reports were not
 compared. The stages after the
 tree were not repeated.
 
+3. Figures recorded (run signoff_u)
+===================================
+
+``signoff run signoff/vireo_ehn.toml --record --out build/signoff/record``
+ran in the same clone at commit f4ea998 (no flow input changed, so the same
+database) from 21:43 to 23:23 UTC (5,958 s, every core) and wrote
+runs/signoff.csv, whose figures before were those of signoff_o::
+
+    PASS  slack        96 of 96 items passed, 2215 s
+    PASS  clocks       44 of 44 items passed, 5027 s
+    PASS  routing      6 of 6 items passed, 5958 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vireo_ehn: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals that of signoff_t but the RTL simulation time
+(setup 0.006952 ns, hold 0.003352 ns, 169.78 mW, 244,950 timed
+endpoints).
+
 Not done or not checked
 =======================
 
 - The layout was not rebuilt from an empty folder in the clone (see the
   introduction), and the detailed route has not been repeated.
-- ``signoff run --record`` was not run: runs/signoff.csv still holds the
-  figures of signoff_o.
 - The release run (``--release``) was not made on this database.
 - The DRC deck ran on 114 of 567 windows.

@@ -245,9 +245,9 @@ run and the commit that made it.
 - Release. Release 1.0 rests on `make signoff` from a clean checkout of
   050ec2d (run signoff_p), whose flow inputs equal the release's; sign-off
   was not run again on the release commit itself. The present layout
-  (signoff_t) has not been released, and `signoff run --release` and
-  `signoff run --record` have not run on it, so runs/signoff.csv still
-  holds the figures of signoff_o.
+  (signoff_t) has not been released, and `signoff run --release` has not
+  run on it. runs/signoff.csv holds its figures, written by `signoff run
+  --record` on the same database (run signoff_u, SIGNOFF PASS).
 - Global-route repair. Its incremental routes see only the nets that it
   changed, so its overflow check counts those nets alone.
 - Size. The block synthesizes to 151,788 cells, 8 percent over the plan of
