@@ -65,6 +65,7 @@ include flow/stages.mk
 include flow/back.mk
 include flow/route.mk
 include flow/clock.mk
+include flow/digest.mk
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
@@ -80,7 +81,7 @@ model:
 	$(PYTHON) model/test_model.py
 	rm -rf build/cases
 	$(PYTHON) model/gen_vectors.py --out build/cases
-	diff -r -x '*.pyc' -x 'scan_*' build/cases tests/cases
+	diff -r -x '*.pyc' -x 'scan_*' -x 'clock_*' build/cases tests/cases
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -88,7 +89,8 @@ function:
 early: $(FLOW_BUILD)/legal.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/legal.odb --out build/signoff/early
 
-ci: model function legalize check_floorplan slvt early four_state scan_case check_scan tap_mbist_rtl tap_mbist_read_held
+ci: model function legalize check_floorplan slvt early four_state scan_case check_scan tap_mbist_rtl tap_mbist_read_held \
+    clock_pending_case
 
 # ---------------------------------------------------------------------------
 # Netlist simulations

@@ -217,9 +217,16 @@ handoff: $(HANDOFF_VIEWS) handoff_scan_case
 
 # Every check runs even when an earlier one fails, and the target fails if
 # any did. SIGNOFF OPEN (every miss listed in signoff/pending) exits 0.
+# SIGNOFF_RELEASE=1 makes the sign-off run a release run (--release: the
+# release bars, under which a listed sign-off item fails too), so that one
+# run of sign-off serves make signoff and the release.
+SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS   := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+
 signoff: $(FLOW_BUILD)/final.gds handoff
 	@mkdir -p build/signoff; status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full > build/signoff/full.log 2>&1 || status=1; \
+	echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|SIGNOFF)" build/signoff/full.log; \
 	$(MAKE) -k four_state gate_bench tap_mbist SIM_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
