@@ -16,8 +16,9 @@ the IEEE 1149.1 TAP on ``tck``. What is seen at the ports and registers is
 specified in the Vireo-EHN interface, and the function in the Vireo-EHN
 specification. These notes give what the chip must provide around the block.
 
-The block is not signed off (section 8.2). Every figure below names the run
-that made it, and the runs are listed in the run table of the repository.
+The block is not signed off as the project defines it (section 8.2). Every
+figure below names the run that made it, and the runs are listed in the
+run table of the repository.
 
 The hand-off views are written by ``make handoff`` from the final database and
 are listed below. They are build products and are not kept in the repository.
@@ -616,16 +617,19 @@ starts a new packet at the next valid beat (Vireo-EHN specification, sections
 the parser ahead of the block must send each beat as soon as it holds one. A
 new packet must also start at least two cycles after the previous start.
 
-8.2  Open items
----------------
+8.2  Known limits
+-----------------
 
 The final database of the layout with clock gates cloned by region (run
 eco_192r) passes the full sign-off, every check that applies, in ``make
 signoff`` from a clean checkout of commit 2746a37 (run signoff_t, SIGNOFF
-PASS), as the database of release 1.0 did in run signoff_p. The block is
-not signed off as the project defines it, because the clock budget reports
-of the same run miss. The open items are listed below with the figure and
-the run that measured each.
+PASS), as the database of release 1.0 (commit 2685a5c) did in run
+signoff_p. The block is not signed off as the project defines it, because
+the project's own clock budget reports of the same run miss; each miss
+stands in ``signoff/pending`` with its figure. The known limits of the block
+and of its flow are listed below with the figure and the run that measured
+each. The runs are in the run table of the repository, and each run's record
+in its ``runs/`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -634,39 +638,102 @@ the run that measured each.
    * - Item
      - Figure
      - Run
-   * - Hold
-     - met in every mode and corner, by 3.35 ps at FF: little margin is
-       left for a top level whose flat timing reads hold inside the block
-       worse
-     - signoff_t
-   * - Port-register skew
-     - 32.8 ps from the mean at SS, within sign-off's 41.65 ps and over the
-       specification's 30 ps (33.7 ps on the layout of release 1.0)
-     - signoff_t, signoff_p
-   * - Clock-pin slew
-     - 57.1 ps at TT, within sign-off's 60 ps by 2.9 ps (42.4 ps on the
-       layout of release 1.0)
-     - signoff_t
    * - Clock budget
      - ``clk`` registers: routed skew 86.7 ps at SS and 44.2 ps at FF,
        insertion delay up to 513.8 ps at SS and 306.8 ps at FF, macros
-       39.4 to 129.7 ps early at SS, against specification section
-       11.2.1 (skew 83 / 50 ps, insertion 450 / 280 ps, macros 50 to 100
-       ps). The budget's skew is met after the tree (65.0 / 45.0 ps)
+       39.4 to 129.7 ps early at SS and 24.7 to 71.5 ps at FF, against
+       specification section 11.2.1 (skew 83 / 50 ps, insertion 450 /
+       280 ps, macros 50 to 100 ps at SS and 30 to 50 ps at FF). After the
+       tree the skew is met (65.0 / 45.0 ps) and the insertion delay
+       reaches 525.2 / 331.8 ps. Five tree trials found a floor of 448.5 ps
+       at SS set by egress registers behind one gate each across the die
+       height; cloning the gates by region removed it, and what is left is
+       the path from the ``clk`` pin on the south edge to the centre (about
+       152 ps at SS) and six levels of the register tree. A root trunk did
+       not shorten it. The macro taps, chosen at FF from the tree's nets,
+       land 24.7 to 71.5 ps early against a target of 40 ps. Design review
+       finding K1 stays open
      - signoff_t (``make clock_report_route``, ``make
-       clock_report_tree``), cts_b0 to cts_b4, back_192q, cts_z
+       clock_report_tree``); trials cts_b0 to cts_b4, clone_y with
+       back_192q, cts_z
+   * - Port-register skew
+     - 32.8 ps from the mean at SS (20.2 ps at TT, 23.8 ps at FF), within
+       sign-off's 41.65 ps and over the 30 ps of specification section 8.3
+       (33.7 ps on the layout of release 1.0, 32.9 ps on that of eco_192n)
+     - signoff_t, signoff_p, signoff_o
+   * - Hold margin
+     - met in every mode and corner, by 3.35 ps at FF, at the delay-line
+       write data ``u_ingress.dl_wkeep[61]`` into macro 8. A chip's flat
+       timing usually reads hold inside a block 4 to 6 ps worse than the
+       block's own sign-off, so the chip may see hold misses inside the
+       block that the block's views do not show. No flat timing with a top
+       was run
+     - signoff_t
+   * - Clock-pin slew
+     - 57.1 ps at TT at an egress history register under a cloned gate,
+       within sign-off's 60 ps by 2.9 ps (42.4 ps on the layout of release
+       1.0). The register sits on a leaf net of the copy's tree whose
+       ``BUFx12`` drives 9 registers spread over 59 by 32 um. The flow holds
+       clock nets to 65 ps at SS at the tree stage only, on estimated wires,
+       and does not check clock slew after routing
+     - signoff_t; leaf net read from the final database of eco_192r
+   * - Worst setup path
+     - met by 6.95 ps at SS in mode func; the path starts at the core reset
+       synchronizer (``u_core_reset.u_sync.q``) and ends at
+       ``u_rewriter.m_axis_tdata[70]``; the path was not read further
+     - signoff_t
+   * - Scan shift simulation
+     - every chain flushes on the present layout in the zero-delay Icarus
+       simulation and with 100 ps on every register output. On the final
+       netlist of release 1.0 four of the 12 chains shifted wrong with
+       zero-delay models (chains 8 to 11), while the hand-off's chain check,
+       sign-off's shift hold and the run with 100 ps passed: the zero-delay
+       run depends on races between clock tree branches in the simulator,
+       so a later layout can fail it again
+     - signoff_t, signoff_p
+   * - Scan-enable margin
+     - the global-route repair splits scan-enable nets from a margin of
+       130 ps measured on the extraction of route_192j, where the wire
+       resistance of these nets, not their capacitance, exceeds the
+       estimate. The cause is not traced
+     - route_192j
+   * - Capture mode
+     - the capture SDC holds ``rst_n`` at 1, so the reset bypass is not
+       timed at speed; patterns that assert a reset pin must capture at the
+       shift rate (specification section 8.3)
+     - signoff_n
+   * - Utilization
+     - the legal placement is 50.8 percent full, 0.2 points under the top
+       of the floorplan check's window of 45 to 51 percent (51.3 percent
+       on the layout of release 1.0)
+     - back_192q, signoff_t
+   * - Lane stripes
+     - a lane padded for placement needs more than its stripe at the
+       placement density, so lanes overlap their neighbours' stripes
+       (design review F4), and the ring-domain reset synchronizer at the
+       south edge lengthens the last chain (F6)
+     - place_f (runs/lane_placement.rst); design review F4, F6
+   * - Flow IR estimate
+     - ``make ir`` reads the workload activity of every clock gate, macro
+       pin and gate copy, but 16 of the 212 copies' outputs read a rate
+       other than their gate's in the timer though their signals are
+       equal; the cause is not traced. Sign-off's power and IR checks
+       simulate the final netlist and do not depend on it
+     - ir_t2
    * - ECO stage
-     - swaps threshold-voltage flavors and moves clock branches by flavor
-       swaps; a routed ECO that adds cells (``ECO_REPAIR=route``) has run
-       only on the kit's example design
+     - swaps threshold-voltage flavors only, which changes no wire; a
+       routed ECO that adds cells (``ECO_REPAIR=route``) has run only on
+       the kit's example design and would cost this block about two hours
+       at 12 threads
      - eco_192n, eco_192r
    * - Global-route repair
-     - its overflow check counts only the nets that it changed. No figure
-       measured.
+     - its incremental routes see only the nets that it changed, so its
+       overflow check counts those nets alone. No figure measured
      - none
    * - Size
-     - 151,788 synthesized cells, 3.0 times the planned 51,000 and within the
-       size limit
+     - 151,788 synthesized cells, 8 percent over the 140,000 that
+       specification section 11.1 plans and within the size limit of
+       210,000
      - synth_192h
    * - Mutants
      - four survive the bench: ``look_position[4]`` stuck at 0 in the egress
@@ -674,10 +741,12 @@ the run that measured each.
        walker's over-limit compare with no chunk decoded are settled by
        proofs under stated conditions (``make mutant_proofs``; the walker's
        on lane 0 alone, with the result table's queue taken as never
-       overflowing), as is the
-       BIST read enable stuck at 1, which the TAP and MBIST bench also
-       catches on the RTL (``make tap_mbist_read_held``)
-     - function_h, signoff_k
+       overflowing, and the four rules chained by argument, not by one
+       proof), as is the BIST read enable stuck at 1, which the TAP and
+       MBIST bench also catches on the RTL (``make tap_mbist_read_held``).
+       Sign-off's own bench does not see it and counts all four as
+       survivors, within its limit
+     - function_h, signoff_k, signoff_t
    * - RTL comparison
      - passes, but only with ``scan_en`` at 0 and without the scan outputs,
        and 119 of 90,960 compare points rest on 20,000 random cycles
@@ -687,7 +756,8 @@ the run that measured each.
        mix of traffic
      - bench run burst
    * - DRC coverage
-     - 114 of the die's 567 windows checked, the others not
+     - 114 of the die's 567 windows, which sign-off draws at random, are
+       checked, the others not
      - signoff_t
    * - Idle cycles
      - two idle cycles inside a packet end it (section 8.1)

@@ -219,18 +219,23 @@ handoff: $(HANDOFF_VIEWS) handoff_scan_case
 # any did. SIGNOFF OPEN (every miss listed in signoff/pending) exits 0.
 # SIGNOFF_RELEASE=1 makes the sign-off run a release run (--release: the
 # release bars, under which a listed sign-off item fails too), so that one
-# run of sign-off serves make signoff and the release.
+# run of sign-off serves make signoff and the release. The project's own
+# checks run beside the sign-off run, which reads the build folder in place
+# and writes only to build/signoff/full; its verdict is printed when it
+# ends.
 SIGNOFF_RELEASE ?=
 SIGNOFF_FLAGS   := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
 
 signoff: $(FLOW_BUILD)/final.gds handoff
 	@mkdir -p build/signoff; status=0; \
-	echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|SIGNOFF)" build/signoff/full.log; \
+	echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full (log build/signoff/full.log)"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) -k four_state gate_bench tap_mbist SIM_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan_shift_qdelay SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) -k check_floorplan slvt check_scan || status=1; \
 	$(MAKE) -k clock_report_tree clock_report_route || status=1; \
+	wait $$signoff_pid || status=1; \
+	echo "signoff run $(SIGNOFF_FLAGS) ended:"; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" build/signoff/full.log || status=1; \
 	exit $$status

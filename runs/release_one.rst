@@ -121,7 +121,7 @@ the 30 ps of specification section 8.3 at SS.
 3. The release commit
 =====================
 
-Release 1.0 is the commit that adds this record, tagged ``v1.0``. Against
+Release 1.0 is the commit that adds this record, 2685a5c. Against
 050ec2d it changes README.md, runs/ (this record, the clock tree trials of
 runs/clock_budget.rst and the run table), doc/layout.png (drawn from the
 GDS of release_a by ``make route_picture``), doc/netlist_tests.txt (the TAP
