@@ -726,6 +726,13 @@ in its ``runs/`` folder.
        the kit's example design and would cost this block about two hours
        at 12 threads
      - eco_192n, eco_192r
+   * - Repeatability
+     - two builds of the flow from empty folders gave byte-identical
+       databases from synthesis to the global-route repair. The detailed
+       route and the later stages ran in one of them only; its final
+       netlist equals that of eco_192r, whose locations and wires were not
+       kept for comparison
+     - empty_a, empty_b (runs/empty_build.rst)
    * - Global-route repair
      - its incremental routes see only the nets that it changed, so its
        overflow check counts those nets alone. No figure measured

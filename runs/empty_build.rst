@@ -108,14 +108,72 @@ the repaired tree of empty_a, first with an empty ``signoff/pending``, where
 it failed on the six ``clk`` misses as it must, then with the rows that list
 them, where it passed.
 
-3. Detailed route to the hand-off views (run empty_a)
+3. Detailed route to the final database (run empty_a)
 =====================================================
 
-(in progress)
+empty_a went on alone from the global-route repair. Slack is at SS for
+setup and FF for hold, on the extraction of the route:
+
+======================================  ====================  ====================
+Item                                    record (eco_192r)     empty_a
+======================================  ====================  ====================
+Detailed route, violations by pass      125,162 to 0 in 9     125,162, 31,736,
+                                                              28,999, 1,315, 80,
+                                                              13, 12, 12, 0
+Detailed route time, 12 threads         4,464 s               7,994 s
+Signal nets without wires               0                     0
+Extracted nets                          --                    177,438 (195 s)
+Port registers before the ECO           --                    35.0 ps, 5 branches
+                                                              moved
+Setup WNS / TNS before the ECO          -10.6 ps / --         -10.6 / -20.4 ps
+Flavor swaps, first / second round      38 / 0                38 / 0
+After the ECO: setup / hold             +5.7 / +3.3 ps        +5.7 / +3.3 ps
+Pins over the 320 ps slew limit         0                     0
+Port registers after the ECO            32.8 ps               32.8 ps
+SLVT share after the ECO                20.9 %                20.9 % (37,399 of
+                                                              178,688 cells)
+Final netlist (``final.v``), md5        cc9e4384881467c3      cc9e4384881467c3
+                                        5a03a5e0c684f9        5a03a5e0c684f9
+======================================  ====================  ====================
+
+The final netlist is byte-identical to the one that sign-off passed in run
+signoff_t (doc/netlist_tests.txt gives its md5): every instance, master and
+connection of the final database, fillers, decaps and taps aside, is that
+of eco_192r. The locations and wires of eco_192r were not kept and cannot be
+compared; sign-off's record check on this database (``make signoff``,
+still to run) compares its figures with those of signoff_u. The routed
+database's listing (``flow/db_digest.tcl`` on ``route.odb``: 382,384
+instances, 177,436 nets with guides and with wires, 152 s) has SHA-256
+c0a951cbb94a4ad8f5a0c810a376f98a273e7f8320975bc4714ec8129689f2ff, for a later
+build to compare with.
+
+4. Final database, GDS and hand-off views (run empty_a)
+=======================================================
+
+Finish (103 s), the GDS and the hand-off views followed (hand-off sessions
+slow 479 s, typical 239 s, fast 246 s, shift 161 s, capture 181 s, bist
+about 170 s). The hand-off's chain check passed (29,487 of 29,487 scan flops
+listed, 29,489 chain elements in the netlist) and failed, as it must, on the
+copy that lacks a flop of chain 5. ``make handoff`` ended without an error
+at 13:09 UTC, 5 h 31 min after the start, on a machine 1.6 to 1.8 times
+slower than the one that built eco_192r.
+
+``make route_picture`` drew the GDS of empty_a (signal shapes: M4 1,012,420,
+M5 306,538, M6 60,179, M7 15,965; 37 s). The PNG is byte-identical to
+doc/layout.png, which the same script drew from the GDS of eco_192r (md5
+9320ee4c7611d79e6576cb2622e6bd1b): the wire density of M4 to M7 and the
+macros agree to the picture's resolution of 800 by 793 pixels. This is the
+only comparison of locations and wires with eco_192r that its records
+allow.
 
 Not done or not checked
 =======================
 
 - empty_b stopped at the global-route repair: the detailed route, the ECO
-  and the later stages ran in empty_a alone.
-- ``make signoff`` and the release run have not run on this build.
+  and the later stages ran in empty_a alone, so two builds are compared
+  byte for byte only up to the repaired global route. After it, empty_a is
+  compared with the figures recorded for eco_192r and with its final
+  netlist's md5.
+- ``make signoff`` (with ``SIGNOFF_RELEASE=1``) has not run on this build;
+  the build folder is kept for it.
+- The listing of the final database was not written; the routed one was.

@@ -83,3 +83,5 @@ ir_t2,2026-12-25,2746a37 with flow/activity.py and flow/ir.tcl changed,192,make 
 signoff_t,2026-12-25,2746a37 (flow of 42a6454) on c7a4fd7,192,make signoff in a clean clone with the built folder of eco_192r (10791 s; sign-off 6159 s at every core: SIGNOFF PASS 28 checks; port registers 32.8 ps SS; clock-pin slew 57.1 ps TT; 169.8 mW; IR 1.55/1.68 %; own checks pass but clock_report_tree and clock_report_route (clk insertion 513.8 ps SS routed; skew 86.7 ps SS routed),,6.95,0,3.35,,0,52502,1.68,signoff_cloned.rst
 cts_rep,2026-12-25,2746a37 (flow of 42a6454) on c7a4fd7,192,tree stage repeated at 8 threads from the stitched database in a folder of its own (980 s): every instance name master location and connection equal to those of the tree of eco_192r,,,,,,,52502,,signoff_cloned.rst
 signoff_u,2026-12-25,f4ea998 (flow of 42a6454) on c7a4fd7,192,signoff run --record on the final database of eco_192r in the same clone (5958 s at every core): SIGNOFF PASS with the figures of signoff_t; runs/signoff.csv written,,6.95,0,3.35,,0,52502,1.68,signoff_cloned.rst
+empty_a,2026-12-26,5d28b62 (flow of 42a6454) on c7a4fd7,192,make handoff from an empty folder in a clean clone at the pinned thread counts (detailed route 125162 to 0 in 9 passes 7994 s; 38 and 0 flavor swaps; port registers 32.8 ps; SLVT 20.9 %): every database to the global-route repair byte-identical to empty_b; every stage figure equal to the record of eco_192r; final netlist md5 equal to that of eco_192r,151788,5.7,0,3.3,0,0,52502,,empty_build.rst
+empty_b,2026-12-26,5d28b62 (flow of 42a6454) on c7a4fd7,192,make groute from an empty folder in a clean clone beside empty_a (pinned threads): every database byte-identical to empty_a from synthesis to the global-route repair; figures equal to those of groute_192r,151788,6.51,0,12.51,0,,52502,,empty_build.rst

@@ -14,35 +14,39 @@ scripts, with scan chains, memory BIST and the TAP.
 ![Routed block](doc/layout.png)
 
 The routed block of run eco_192r (flow of commit 42a6454, RTL of c7a4fd7),
-drawn from its GDS by `make route_picture`: signal routing on M4 to M7 shaded
+drawn from its GDS by `make route_picture`; the GDS of its rebuild from an
+empty folder (run empty_a) draws the same file byte for byte: signal routing on M4 to M7 shaded
 by wire density, the power grid in grey, the ten delay-line macros and the
 die outlined in black.
 
 ## Status
 
-**The block is not signed off as the project defines it, which needs every
-check of `make signoff` to pass: sign-off gives SIGNOFF PASS on the present
-layout, but the project's two clock budget reports miss the `clk` budget of
-specification section 11.2.1.** In `make signoff` from a clean clone of
-commit 2746a37 (run signoff_t, runs/signoff_cloned.rst), on the layout of
-run eco_192r, `signoff run signoff/vireo_ehn.toml` ended with SIGNOFF PASS
-(28 checks; the lock check was not applicable in that clone), and every
-project check passed but `make clock_report_tree` and `make
-clock_report_route`. Their misses, and the port registers over the 30 ps of
-specification section 8.3, stand in `signoff/pending` with their figures;
-the clock reports pass a miss only while that file lists it. The known
+**The block is not signed off as the project defines it, which asks for
+SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
+`signoff/pending`: sign-off passes on the present layout, but the `clk`
+budget of specification section 11.2.1 and the port registers' 30 ps of
+section 8.3 are missed.** In `make signoff` from a clean clone of commit
+2746a37 (run signoff_t, runs/signoff_cloned.rst), on the layout of run
+eco_192r, `signoff run signoff/vireo_ehn.toml` ended with SIGNOFF PASS (28
+checks; the lock check was not applicable in that clone), and every project
+check passed but `make clock_report_tree` and `make clock_report_route`.
+Their misses and the port registers stand in `signoff/pending` with their
+figures, and the clock reports now pass a miss only while that file lists
+it, as the floorplan check does. The known
 limits of the block, each with its figure and run, are in section 8.2 of
 doc/integration.rst; the order of the layouts and their records are in
 runs/history.rst.
 
 **Release 1.1**, the present layout, is not cut yet. The flow of commit
-5d28b62, whose stage inputs are those that built eco_192r, is building it
-again from an empty folder at the pinned thread counts (run empty_a), and a
-second build from another empty folder (run empty_b) gave the same database,
-byte for byte, at every stage to the repaired global route
-(runs/empty_build.rst). `make signoff` with the release bars
-(`SIGNOFF_RELEASE=1`) from a clean checkout of the candidate, with the
-locked limits beside it, has not run yet.
+5d28b62, whose stage inputs are those that built eco_192r, built it again
+from an empty folder at the pinned thread counts (run empty_a,
+runs/empty_build.rst): every figure on the way equals the record of
+eco_192r, and the final netlist is byte-identical to the one that sign-off
+passed in signoff_t; its GDS and hand-off views are built. A second build from another empty folder (run empty_b)
+gave the same databases, byte for byte, at every stage to the repaired
+global route. `make signoff` with the release bars (`SIGNOFF_RELEASE=1`)
+from a clean checkout of the candidate, with the locked limits beside it,
+has not run yet.
 
 **Release 1.0** is commit 2685a5c. Its layout (run release_a) passed
 sign-off in `make signoff` (run signoff_p) and in the release run (run
