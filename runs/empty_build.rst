@@ -144,7 +144,9 @@ compared; sign-off's record check on this database (``make signoff``,
 still to run) compares its figures with those of signoff_u. The routed
 database's listing (``flow/db_digest.tcl`` on ``route.odb``: 382,384
 instances, 177,436 nets with guides and with wires, 152 s) has SHA-256
-c0a951cbb94a4ad8f5a0c810a376f98a273e7f8320975bc4714ec8129689f2ff, for a later
+c0a951cbb94a4ad8f5a0c810a376f98a273e7f8320975bc4714ec8129689f2ff, and that
+of the final database (``final.odb``, the same counts, 137 s) has
+534ec2a257b03a61a399d6abaed2058c1a1718600da9771d46f593e425d26856, for a later
 build to compare with.
 
 4. Final database, GDS and hand-off views (run empty_a)
@@ -176,4 +178,3 @@ Not done or not checked
   netlist's md5.
 - ``make signoff`` (with ``SIGNOFF_RELEASE=1``) has not run on this build;
   the build folder is kept for it.
-- The listing of the final database was not written; the routed one was.
