@@ -8,8 +8,12 @@
 # Case analysis
 # ---------------------------------------------------------------------------
 
-# Scan enable, also the SE pin of every clock gate
-set_case_analysis $scan_shift [get_ports scan_en]
+# Scan enable, also the SE pin of every clock gate. Shift mode leaves it
+# free, so that its paths to the SE pins are timed there against its budget,
+# with the functional paths at the shift clock beside them.
+if {!$scan_shift} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Test mode is bit 0 of the TAP scan-control register, held by the tester
 # through the TAP, so it is fixed at its flop output. That flop has only QN.
@@ -40,9 +44,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The delay-line macro has a typical view only
+# The delay-line macro has a typical view only. Its delays and its setup
+# and hold checks are derated by 10 percent. A check takes -cell_check, since
+# -cell_delay reaches only the delay arcs.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # ---------------------------------------------------------------------------
 # Port budgets
@@ -118,14 +126,11 @@ set reset_pins [get_ports {rst_n ring_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
-# TAP to core and core to TAP: MBIST start and done levels into their
-# synchronizers, and the fail bits, held until done is seen, into the TAP.
+# TAP to core and core to TAP: the MBIST start level, and the done, fail
+# and running levels, into their synchronizers.
 set tap_sync_pins  [get_pins -of_objects [get_cells {u_mbist.u_sync_*stage_q*0* u_tap.u_sync_*stage_q*0*}] -filter "lib_pin_name == D"]
-set mbist_held     [get_cells {u_mbist.fail_macro*}]
 set_max_delay $crossing_bound -ignore_clock_latency -to $tap_sync_pins
 set_false_path -hold -to $tap_sync_pins
-set_max_delay $crossing_bound -ignore_clock_latency -from $mbist_held -to [get_clocks tck]
-set_false_path -hold -from $mbist_held -to [get_clocks tck]
 
 # Ring to core and core to ring: request and acknowledge levels into their
 # synchronizers, the policy held in the ring's transfer register while the

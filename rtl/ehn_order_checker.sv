@@ -151,6 +151,10 @@ module ehn_order_checker
       decision = RSN_POLICY;
     end else if (frag_order) begin
       decision = RSN_FRAG_ORDER;
+    end else if (entry_plen == 16'd0) begin
+      // A jumbogram passes whole, because its Jumbo Payload option would
+      // still count the bytes of any removed header.
+      decision = RSN_JUMBO;
     end else begin
       decision = RSN_NONE;
     end
@@ -282,7 +286,7 @@ module ehn_order_checker
       map_next.run_nh_write  = run_valid;
       map_next.run_nh        = run_nh;
       map_next.fixed_nh      = fixed_nh;
-      map_next.plen_write    = stage_plen != 16'd0;
+      map_next.plen_write    = 1'b1;
       map_next.plen          = stage_plen - {7'd0, removed_words, 3'd0};
     end else begin
       map_next.pass = 1'b1;

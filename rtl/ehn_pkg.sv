@@ -43,6 +43,7 @@ package ehn_pkg;
   localparam logic [3:0] RSN_FRAG_ORDER    = 4'd7;
   localparam logic [3:0] RSN_POLICY        = 4'd8;
   localparam logic [3:0] RSN_PROTOCOL      = 4'd9;
+  localparam logic [3:0] RSN_JUMBO         = 4'd10;
 
   // Policy bits of one header type
   localparam int POL_REMOVE_PADDING = 0;

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// ehn_tap.sv    IEEE 1149.1 test access port and test registers
+// ehn_tap.sv    Test access port and test registers
 // ---------------------------------------------------------------------------
 
 module ehn_tap #(
@@ -89,24 +89,48 @@ module ehn_tap #(
   // Core-domain status
   // ---------------------------------------------------------------------------
 
-  logic       done_sync;
-  logic       running_sync;
-  logic [9:0] fail_view;
+  // Done and the fail bits cross as one word. The held status takes a word
+  // only when two successive synchronized samples agree, so a capture never
+  // pairs the done of one run with the fail bits of another, even when the
+  // core clears both at a run start or a core reset.
+  logic [10:0] status_core;
+  logic [10:0] status_sync;
+  logic [10:0] status_last;
+  logic [10:0] status_held;
+  logic        done_view;
+  logic        running_sync;
+  logic [9:0]  fail_view;
 
-  ehn_sync u_sync_mbist_done (
-    .clk (tck),
-    .d   (mbist_done),
-    .q   (done_sync)
-  );
+  assign status_core = {mbist_fail_macro, mbist_done};
+
+  for (genvar b = 0; b < 11; b++) begin : u_sync_status
+    ehn_sync u_bit (
+      .clk (tck),
+      .d   (status_core[b]),
+      .q   (status_sync[b])
+    );
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_last <= 11'd0;
+      status_held <= 11'd0;
+    end else begin
+      status_last <= status_sync;
+      if (status_sync == status_last) begin
+        status_held <= status_sync;
+      end
+    end
+  end
+
+  assign done_view = status_held[0];
+  assign fail_view = done_view ? status_held[10:1] : 10'd0;
 
   ehn_sync u_sync_mbist_running (
     .clk (tck),
     .d   (mbist_running),
     .q   (running_sync)
   );
-
-  // The fail flags are held while done is high, so they are read only then
-  assign fail_view = done_sync ? mbist_fail_macro : 10'd0;
 
   // ---------------------------------------------------------------------------
   // Instruction register
@@ -118,19 +142,22 @@ module ehn_tap #(
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_CAPTURE;
-      ir       <= IR_IDCODE;
-    end else begin
-      if (state == TEST_LOGIC_RESET) begin
-        ir <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        ir <= ir_shift;
-      end
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
 
-      if (state == CAPTURE_IR) begin
-        ir_shift <= IR_CAPTURE;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[3:1]};
-      end
+  // The update stage loads on the falling edge of tck, as IEEE 1149.1 asks,
+  // so an update or reset takes effect while tck is stopped low after it.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -148,7 +175,7 @@ module ehn_tap #(
     case (ir)
       IR_IDCODE:       dr_capture = IDCODE;
       IR_MBIST_CTRL:   dr_capture = {31'd0, mbist_start};
-      IR_MBIST_STATUS: dr_capture = {19'd0, fail_view, running_sync, |fail_view, done_sync};
+      IR_MBIST_STATUS: dr_capture = {19'd0, fail_view, running_sync, |fail_view, done_view};
       IR_SCAN_CTRL:    dr_capture = {31'd0, test_mode};
       default:         dr_capture = 32'd0;
     endcase
@@ -173,7 +200,7 @@ module ehn_tap #(
   end
 
   // Test-Logic-Reset clears the test registers as trst_n does
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start <= 1'b0;
       test_mode   <= 1'b0;

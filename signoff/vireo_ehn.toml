@@ -81,9 +81,9 @@ input_pct = [0, 25]
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_regs.core_ready", "u_core_regs.policy_ack", "u_core_regs.reload_req",
-          "u_core_regs.snap_ack", "u_mbist.done", "u_mbist.mbist_active",
+          "u_core_regs.snap_ack", "u_mbist.done", "u_mbist.fail_macro", "u_mbist.mbist_active",
           "u_ring_node.policy_req", "u_ring_node.snap_req", "u_tap.mbist_start"]
-reason = "handshake and status levels, each through a two-stage ehn_sync"
+reason = "handshake and status levels, each through a two-stage ehn_sync. The TAP takes done and the fail bits together only when two successive synchronized samples agree, and a fail bit changes only while done is 0 or in the cycle that clears done"
 
 [[crossing]]
 scheme = "reset"
@@ -106,10 +106,10 @@ from   = ["ring_rst_n"]
 reason = "in test mode the reset synchronizers are bypassed so that the tester controls every reset directly; the tester holds ring_rst_n static through capture. rst_n is held at 1 by case analysis in the capture SDC (specification 8.3), so it starts no crossing there"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["u_mbist.fail_macro"]
-to     = ["u_tap.dr_shift"]
-reason = "BIST fail bits, held once done is set and read only while the synchronized done is high"
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "the shift SDC leaves scan_en free so that its paths are timed, but the tester holds scan_en at 1 through shift, so every scan flop takes its SI pin and the reset pins, which bypass the synchronizers in test mode, reach no D input there"
 
 [[crossing]]
 scheme = "qualified"
