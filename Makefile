@@ -90,7 +90,7 @@ early: $(FLOW_BUILD)/legal.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/legal.odb --out build/signoff/early
 
 ci: model function legalize check_floorplan slvt early four_state scan_case check_scan tap_mbist_rtl tap_mbist_read_held \
-    clock_pending_case
+    clock_pending_case floorplan_pending_case
 
 # ---------------------------------------------------------------------------
 # Netlist simulations

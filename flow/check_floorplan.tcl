@@ -70,7 +70,7 @@ set core_height [um [$core dy]]
 # Outline
 set aspect [expr {$core_height / $core_width}]
 verdict "aspect ratio" [expr {abs($aspect - $target_aspect) <= 0.01}] \
-  [format "%.3f (core %.2f x %.2f um), target %.2f" $aspect $core_width $core_height $target_aspect]
+  [format "%.3f (core %.2f x %.2f um), target %.2f, within 0.01" $aspect $core_width $core_height $target_aspect]
 
 # Utilization, with taps and macros as cells
 set cell_area 0.0
@@ -140,14 +140,14 @@ foreach inst $macros {
     verdict "macro halo $name" 0 "no halo"
   } else {
     set smallest [um [tcl::mathfunc::min [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]]
-    verdict "macro halo $name" [expr {$smallest >= $min_halo}] [format "%.2f um at least" $smallest]
+    verdict "macro halo $name" [expr {$smallest >= $min_halo}] [format "%.2f um at least, target at least %.1f um" $smallest $min_halo]
   }
 }
 
 if {[llength $west_edges] == 5 && [llength $east_edges] == 5} {
   set channel_width [expr {[tcl::mathfunc::min {*}$east_edges] - [tcl::mathfunc::max {*}$west_edges]}]
   verdict "macro channel" [expr {$channel_width >= $channel_low && $channel_width <= $channel_high}] \
-    [format "%.2f um between the columns" $channel_width]
+    [format "%.2f um between the columns, target %.1f to %.1f um" $channel_width $channel_low $channel_high]
 } else {
   verdict "macro columns" 0 "[llength $west_edges] west and [llength $east_edges] east, five each expected"
 }

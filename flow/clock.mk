@@ -47,17 +47,25 @@ clock_report_ideal:
 
 # The decision on committed report lines (tests/cases/clock_*): the misses
 # pass with the rows that list them, and fail without a row, with a row for
-# an item that passes, and for a session that stopped with an error.
+# an item that passes, with rows whose figures are better than the measured
+# ones (an "at most" and an "at least" item), and for a session that
+# stopped with an error.
 CLOCK_CASES := tests/cases
 
 .PHONY: clock_pending_case
 
 clock_pending_case:
+	@mkdir -p $(LOG)
 	$(PYTHON) flow/clock_pending.py clock_report_tree $(CLOCK_CASES)/clock_pending_rows.txt \
 	  $(CLOCK_CASES)/clock_tree_slow.log:1 $(CLOCK_CASES)/clock_tree_fast.log:1
 	! $(PYTHON) flow/clock_pending.py clock_report_tree /dev/null \
 	  $(CLOCK_CASES)/clock_tree_slow.log:1 $(CLOCK_CASES)/clock_tree_fast.log:1
 	! $(PYTHON) flow/clock_pending.py clock_report_tree $(CLOCK_CASES)/clock_pending_passing_row.txt \
 	  $(CLOCK_CASES)/clock_tree_slow.log:1 $(CLOCK_CASES)/clock_tree_fast.log:1
+	! $(PYTHON) flow/clock_pending.py clock_report_tree $(CLOCK_CASES)/clock_pending_better_rows.txt \
+	  $(CLOCK_CASES)/clock_tree_slow.log:1 $(CLOCK_CASES)/clock_tree_fast.log:1 > $(LOG)/clock_pending_better.txt
+	cat $(LOG)/clock_pending_better.txt
+	grep -q "^FAIL clock_report_tree: FAIL clk registers insertion_max: 525.2 ps, .*worse than the 520.0 ps" $(LOG)/clock_pending_better.txt
+	grep -q "^FAIL clock_report_tree: FAIL clk macros early_min: 38.7 ps, .*worse than the 40.0 ps" $(LOG)/clock_pending_better.txt
 	! $(PYTHON) flow/clock_pending.py clock_report_tree $(CLOCK_CASES)/clock_pending_rows.txt \
 	  $(CLOCK_CASES)/clock_tree_slow.log:1 $(CLOCK_CASES)/clock_error.log:1

@@ -13,7 +13,10 @@ or when each budget line that fails is listed in PENDING by a row
 
     CHECK CLOCK KIND FIGURE CORNER: reason, with the best figure
 
-as check_floorplan treats its own miss. A session that cannot run is never
+as check_floorplan treats its own miss. The row's reason opens with the
+figure it excuses ("525.2 ps ..."), and a measured figure worse than the
+row's (above it for an "at most" budget, below it for "at least") fails, so
+a row never excuses more than its figure. A session that cannot run is never
 excused by a row: a log that is missing or has no budget line, a line
 "FAIL clock_report: ..." (the script's own error), an item with nothing
 measured, a line that does not parse, a non-zero status without a failing
@@ -28,6 +31,7 @@ import sys
 BUDGET = re.compile(
     r"^(PASS|FAIL) (\S+) (\S+) (\S+): (-?[0-9]+\.[0-9]) ps, "
     r"(at most|at least) ([0-9]+) ps at (slow|fast)$")
+ROW_FIGURE = re.compile(r"^(-?[0-9]+(?:\.[0-9]+)?) ps\b")
 
 
 def main(argv):
@@ -68,7 +72,7 @@ def main(argv):
             key = (clock, kind, figure, corner)
             if key in items:
                 errors.append(f"{log}: {' '.join(key)} is reported twice")
-            items[key] = (verdict, value, line)
+            items[key] = (verdict, float(value), match.group(6), line)
             budget_lines += 1
             failing += verdict == "FAIL"
         if budget_lines == 0:
@@ -90,19 +94,30 @@ def main(argv):
                                   f"'{check} CLOCK KIND FIGURE CORNER: reason'")
                     continue
                 key = (words[1], words[2], words[3], words[4][:-1])
-                rows[key] = number
+                figure = ROW_FIGURE.match(words[5] + " " + (words[6] if len(words) > 6 else ""))
+                if not figure:
+                    errors.append(f"{pending} line {number}: the reason of a {check} row "
+                                  f"must open with its figure in ps")
+                    continue
+                rows[key] = (number, float(figure.group(1)))
     except OSError as error:
         errors.append(f"cannot read {pending}: {error.strerror}")
 
     listed = 0
-    for key, (verdict, value, line) in sorted(items.items()):
+    for key, (verdict, value, sense, line) in sorted(items.items()):
         if verdict == "FAIL":
-            if key in rows:
-                listed += 1
-                print(f"listed: {line} ({pending} line {rows[key]})")
-            else:
+            if key not in rows:
                 errors.append(f"not listed in {pending}: {line}")
-    for key, number in sorted(rows.items(), key=lambda item: item[1]):
+                continue
+            number, row_value = rows[key]
+            worse = value > row_value if sense == "at most" else value < row_value
+            if worse:
+                errors.append(f"{line}: worse than the {row_value:.1f} ps of "
+                              f"{pending} line {number}")
+                continue
+            listed += 1
+            print(f"listed: {line} ({pending} line {number}, {row_value:.1f} ps)")
+    for key, (number, _) in sorted(rows.items(), key=lambda item: item[1][0]):
         if key not in items:
             errors.append(f"{pending} line {number} lists {' '.join(key)}, which no log reports")
         elif items[key][0] == "PASS":

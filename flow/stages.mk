@@ -68,15 +68,36 @@ $(FLOW_BUILD)/reports/ir.txt: $(call src,flow/ir.tcl flow/common.tcl $(FUNC_SDC)
 	cmp $(FLOW_BUILD)/reports/power_sources.toml signoff/vireo_ehn.power.toml || \
 	  (echo "ir: signoff/vireo_ehn.power.toml does not match this placement's bumps"; exit 1)
 
-# Floorplan targets. A miss passes only while signoff/pending lists it under
-# the key check_floorplan, with its figure, as sign-off treats its own rows.
-$(FLOW_BUILD)/reports/check_floorplan.txt: $(call src,flow/check_floorplan.tcl flow/common.tcl) $(FLOW_BUILD)/legal.odb
-	$(OPENROAD) -log $(LOG)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || \
-	  (grep -E "^(PASS|FAIL|check_floorplan)" $(LOG)/check_floorplan.log; \
-	   grep -q "^check_floorplan " signoff/pending || exit 1; \
-	   echo "check_floorplan: the miss above is listed in signoff/pending")
+# Floorplan targets. flow/floorplan_pending.py decides: a miss passes only
+# while signoff/pending lists its item with a figure no better than the
+# measured one, as sign-off treats its own rows.
+FLOORPLAN_PENDING ?= signoff/pending
+
+$(FLOW_BUILD)/reports/check_floorplan.txt: $(call src,flow/check_floorplan.tcl flow/floorplan_pending.py flow/common.tcl) \
+    $(FLOW_BUILD)/legal.odb
+	$(OPENROAD) -log $(LOG)/check_floorplan.log flow/check_floorplan.tcl > /dev/null; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_floorplan)" $(LOG)/check_floorplan.log; \
+	  $(PYTHON) flow/floorplan_pending.py $(LOG)/check_floorplan.log:$$status $(FLOORPLAN_PENDING)
 	grep -E "^(PASS|FAIL|check_floorplan)" $(LOG)/check_floorplan.log > $@
-	cat $@
+
+# The decision on committed log lines (tests/cases/floorplan_*): a
+# utilization miss passes with a row of its figure, and fails without a row,
+# with a row of a better figure, with a row for an item that passes, and on
+# a log whose check stopped before its closing count.
+FLOORPLAN_CASES := tests/cases
+
+.PHONY: floorplan_pending_case
+
+floorplan_pending_case:
+	@mkdir -p $(LOG)
+	$(PYTHON) flow/floorplan_pending.py $(FLOORPLAN_CASES)/floorplan_miss.log:1 $(FLOORPLAN_CASES)/floorplan_rows.txt
+	! $(PYTHON) flow/floorplan_pending.py $(FLOORPLAN_CASES)/floorplan_miss.log:1 /dev/null
+	! $(PYTHON) flow/floorplan_pending.py $(FLOORPLAN_CASES)/floorplan_miss.log:1 \
+	  $(FLOORPLAN_CASES)/floorplan_better_row.txt > $(LOG)/floorplan_pending_better.txt
+	cat $(LOG)/floorplan_pending_better.txt
+	grep -q "^FAIL check_floorplan: FAIL utilization: 51.3 percent.*worse than the figure 51.1" $(LOG)/floorplan_pending_better.txt
+	! $(PYTHON) flow/floorplan_pending.py $(FLOORPLAN_CASES)/floorplan_miss.log:1 $(FLOORPLAN_CASES)/floorplan_passing_row.txt
+	! $(PYTHON) flow/floorplan_pending.py $(FLOORPLAN_CASES)/floorplan_stopped.log:1 $(FLOORPLAN_CASES)/floorplan_rows.txt
 
 # SLVT share of the placed cells
 $(FLOW_BUILD)/reports/slvt.txt: $(call src,flow/count_slvt.tcl flow/common.tcl) $(FLOW_BUILD)/legal.odb
