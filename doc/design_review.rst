@@ -449,8 +449,8 @@ review. Synthesis, the tree and sign-off were not run on the split netlist.
      - workload, random, directed; sign-off timing in every mode for the
        gating check of each gate
    * - Scan shift and capture
-     - Every new gate has its SE pin on ``scan_en``, which the shift SDC
-       holds at 1, so every gated clock runs in shift. In capture
+     - Every new gate has its SE pin on ``scan_en``, which the tester
+       holds at 1 in shift, so every gated clock runs in shift. In capture
        ``scan_en`` is 0 and the functional enables apply. All word gates
        are on ``clk``, so no lockup latch is needed between them, and a
        shift path between two word trees is a hold path of one clock, as

@@ -12,9 +12,9 @@ Vireo-EHN integration notes
 Vireo-EHN is handed to the chip as a hard block of 205.20 um by 265.68 um in
 ASAP7. Signals are routed on M1 to M7, and M8 and M9 carry only the power
 grid. The packet path runs on ``clk``, the register ring on ``ring_clk`` and
-the IEEE 1149.1 TAP on ``tck``. What is seen at the ports and registers is
-specified in the Vireo-EHN interface, and the function in the Vireo-EHN
-specification. These notes give what the chip must provide around the block.
+the TAP on ``tck``. What is seen at the ports and registers is specified in the
+Vireo-EHN interface, and the function in the Vireo-EHN specification. These
+notes give what the chip must provide around the block.
 
 The block is not signed off as the project defines it (section 8.2). Every
 figure below names the run that made it, and the runs are listed in the
@@ -128,11 +128,17 @@ minimum delay is 0 on every port.
      - ``ring_clk``
      - out
      - 45 percent of the ``ring_clk`` period, as ``ring_in``
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - ``clk``
      - in
      - half the ``clk`` period, 416.5 ps in func, capture and bist and
        5.0 ns in shift
+   * - ``scan_en``
+     - ``clk``
+     - in
+     - 5.0 ns in shift (half the shift period), to the SE pins of the scan
+       flip-flops and clock gates. Held at 0 by case analysis in func,
+       capture and bist and not timed there
    * - ``scan_out``
      - ``clk``
      - out
@@ -298,20 +304,22 @@ named in the last column running.
 
 The block is brought up in the steps below.
 
-#. Assert ``trst_n``, or hold ``tms`` high for five rising edges of ``tck``,
-   before ``rst_n`` and ``ring_rst_n`` are released. ``test_mode`` comes up
-   unknown, and while it is 1 it bypasses the reset synchronizers and enables
-   ``scan_out``. A TAP reset clears it.
+#. Before ``rst_n`` and ``ring_rst_n`` are released, reset the TAP with
+   ``trst_n``, or with ``tms`` high for five rising edges of ``tck`` and the
+   falling edge that follows the fifth. Test-Logic-Reset then holds
+   ``test_mode`` and the BIST start level at 0 and IDCODE in the instruction
+   register. ``test_mode`` comes up unknown, and while it is 1 it bypasses the
+   reset synchronizers and enables ``scan_out``.
 #. With ``clk`` and ``ring_clk`` running, assert ``rst_n`` and ``ring_rst_n``
    in any order and with any overlap, each for at least its minimum length.
 #. Release them in either order. The block ends in the same state either way
    (Vireo-EHN specification, section 6.4).
 #. After the later release the core loads its policy copy from the ring
    registers and sets core ready, bit 0 of the ring register ``status``
-   (0x08). With the ring already running this takes at most 64 ``ring_clk``
-   cycles from the release of ``rst_n``. Packets that start before it are
-   dropped whole and not counted, and so is every packet that starts within
-   4 ``clk`` cycles of the release of ``rst_n``.
+   (0x08). This takes at most 64 ``ring_clk`` cycles from the later of the
+   two releases. Packets that start before it are dropped whole and not
+   counted, and so is every packet that starts within 4 ``clk`` cycles of the
+   release of ``rst_n``.
 #. Start traffic once core ready reads 1. Policy may be written over the ring
    at any time after the ring reset, and a write applies to packets that start
    after its response.
@@ -478,8 +486,10 @@ glitch power is left out. The parts are the run's figures by group.
 7.1  TAP and identification code
 --------------------------------
 
-The block contains a complete IEEE 1149.1 TAP on its own pins (Vireo-EHN
-interface, section 4). ``tdo`` changes on the falling edge of ``tck`` and is
+The block contains a TAP on its own pins (Vireo-EHN interface, section 4).
+Its state machine, instruction register, BYPASS and IDCODE follow IEEE
+1149.1. It has no boundary-scan register and no EXTEST, SAMPLE or PRELOAD
+instruction. ``tdo`` changes on the falling edge of ``tck`` and is
 driven to 0 outside Shift-IR and Shift-DR. It has no output enable, so the
 ``tdo`` pins of several instances cannot share one wire. The chip either
 connects the instances in series, with ``tdo`` of one instance to ``tdi`` of
@@ -541,7 +551,8 @@ tester must do the following.
   instruction 1010, data bit 1) and keep the TAP out of Test-Logic-Reset
   until the test ends, because a TAP reset clears ``test_mode``.
 * Drive ``scan_en`` high for shift and low for capture. It is also the SE pin
-  of every clock gate, so gated clocks run in shift.
+  of every clock gate, so gated clocks run in shift. Its paths are timed only
+  in shift, against the budget of section 2.2.
 * Drive ``clk`` and ``ring_clk`` from one 100 MHz clock in shift.
 * Hold ``rst_n`` and ``ring_rst_n`` high through the load and the capture
   pulses of every at-speed pattern. In test mode they reach every synchronous
@@ -568,8 +579,9 @@ significant bit first. The procedure is listed below.
      - TAP action
      - Effect
    * - 1
-     - Reset the TAP with ``trst_n``, or with ``tms`` high for five ``tck``
-       edges, then go to Run-Test/Idle.
+     - Reset the TAP with ``trst_n``, or with ``tms`` high for five rising
+       edges of ``tck`` and the falling edge that follows the fifth, then go
+       to Run-Test/Idle.
      - IDCODE is selected, and the start level and ``test_mode`` are 0.
    * - 2
      - Shift 1000 (MBIST_CTRL) into the instruction register, then shift 1
@@ -591,16 +603,44 @@ significant bit first. The procedure is listed below.
      - The start level is 0, which arms the core for the next run.
 
 The first bit out of ``tdo`` in step 4 is done. Poll done rather than running,
-because the two pass through separate synchronizers, so one capture at the end
-of a run can read both as 0. The fail bits read 0 until done reads 1. Bit 1 of
-the ring register ``status`` shows the same running state to software.
+because running reaches the TAP before done, so one capture at the end of a
+run can read both as 0. A capture that reads done 1 reads the fail bits of
+that run, and the fail bits read 0 until then (Vireo-EHN interface, section
+4.2). Bit 1 of the ring register ``status`` shows the same running state to
+software. A core reset during a run stops it and clears its status.
 
-The bench run mbist measured 1,834 ``clk`` cycles from BIST running set to
-BIST running cleared, with traffic running at the start, against a limit of
-4,000 (run signoff_t). That is 1.53 us, or about 38
-periods of ``tck``. The wait for the packet in progress to leave the block is
-part of the run and lasts as long as that packet. A core reset during a run
-stops it and clears its status.
+The limit of 4,000 ``clk`` cycles counts from the end of the wait for an empty
+pipeline, when the controller takes the macros, to done, and a run takes 1,796
+of them (Vireo-EHN specification, section 8.2). The wait lasts until the
+packet in progress has left the block, plus eight cycles. The benches measure
+the spans below, which include more than the limit counts. The bench run mbist
+and the TAP and MBIST runs each fail if their span exceeds 4,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - ``clk`` cycles
+     - From
+     - To
+     - Run
+   * - 1,792
+     - first operation at macro 0
+     - last operation at macro 0, inclusive
+     - ``make tap_mbist``, signoff_t
+   * - 1,834
+     - first ring read of ``status`` with BIST running 1, started with
+       traffic running
+     - first ring read with BIST running 0
+     - bench run mbist, signoff_t
+   * - 1,777
+     - the ``tck`` rising edge that leaves Update-DR with the start level 1
+     - the last MBIST_STATUS capture that reads done 0
+     - ``make tap_mbist``, signoff_t
+   * - 2,161
+     - the same edge
+     - the first MBIST_STATUS capture that reads done 1
+     - ``make tap_mbist``, signoff_t
 
 8  Known limits
 ===============
@@ -626,10 +666,13 @@ signoff`` from a clean checkout of commit 2746a37 (run signoff_t, SIGNOFF
 PASS), as the database of release 1.0 (commit 2685a5c) did in run
 signoff_p. The block is not signed off as the project defines it, because
 the project's own clock budget reports of the same run miss; each miss
-stands in ``signoff/pending`` with its figure. The known limits of the block
-and of its flow are listed below with the figure and the run that measured
-each. The runs are in the run table of the repository, and each run's record
-in its ``runs/`` folder.
+stands in ``signoff/pending`` with its figure. Run signoff_t timed the macro's
+setup and hold checks at the library's 50 ps and held ``scan_en`` constant in
+every mode. The present constraints time those checks as 55 ps and time
+``scan_en`` in shift, and no layout has been timed with them. The known limits
+of the block and of its flow are listed below with the figure and the run that
+measured each. The runs are in the run table of the repository, and each run's
+record in its ``runs/`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -658,16 +701,16 @@ in its ``runs/`` folder.
        back_192q, cts_z
    * - Port-register skew
      - 32.8 ps from the mean at SS (20.2 ps at TT, 23.8 ps at FF), within
-       sign-off's 41.65 ps and over the 30 ps of specification section 8.3
+       sign-off's 41.65 ps and over the 30 ps of specification section 9.4
        (33.7 ps on the layout of release 1.0, 32.9 ps on that of eco_192n)
      - signoff_t, signoff_p, signoff_o
    * - Hold margin
      - met in every mode and corner, by 3.35 ps at FF, at the delay-line
-       write data ``u_ingress.dl_wkeep[61]`` into macro 8. A chip's flat
-       timing usually reads hold inside a block 4 to 6 ps worse than the
-       block's own sign-off, so the chip may see hold misses inside the
-       block that the block's views do not show. No flat timing with a top
-       was run
+       write data ``u_ingress.dl_wkeep[61]`` into macro 8, with the macro's
+       hold check not derated. A chip's flat timing usually reads hold
+       inside a block 4 to 6 ps worse than the block's own sign-off, so the
+       chip may see hold misses inside the block that the block's views do
+       not show. No flat timing with a top was run
      - signoff_t
    * - Clock-pin slew
      - 57.1 ps at TT at an egress history register under a cloned gate,

@@ -228,8 +228,9 @@ The test ports are listed below.
    * - ``scan_en``
      - in
      - 1
-     - static in a mode
-     - scan shift enable, also SE of every clock gate
+     - ``clk``
+     - scan shift enable, also SE of every clock gate, 1 through shift and 0
+       otherwise
    * - ``scan_in``
      - in
      - 12
@@ -288,16 +289,18 @@ as listed below.
    * - request, hop count not 0
      - forwarded with the hop count less one
    * - request, hop count 0
-     - executed here and replaced by its response with hop count 0
+     - executed here and replaced by its response with hop count 0. A
+       response carries the request's address.
    * - response
      - forwarded unchanged
    * - request, hop count 0, while a response is delayed
      - forwarded unchanged
 
 A response is delayed only for a policy write or a snapshot request while the
-core acts on it, for at most 64 ``ring_clk`` cycles. The delayed response
-leaves in the first cycle in which no arriving frame is sent. The ring master
-keeps at most one request outstanding.
+core acts on it. The core acts on it within 64 ``ring_clk`` cycles of the edge
+that takes the request, and the response then leaves in the first cycle in
+which no arriving frame is sent. The ring master keeps at most one request
+outstanding.
 
 3  Registers
 ============
@@ -508,8 +511,11 @@ reset clears them to 0.
 4.1  Instructions
 -----------------
 
-The TAP follows IEEE 1149.1. The instruction register has 4 bits, captures
-0001 and is shifted least significant bit first. The instructions are listed
+The state machine, the instruction register, BYPASS and IDCODE follow IEEE
+1149.1. The block has no boundary-scan register and no EXTEST, SAMPLE or
+PRELOAD instruction, and ``tdo`` is driven to 0 outside Shift-IR and
+Shift-DR. The instruction register has 4 bits, captures 0001 and is shifted
+least significant bit first. The instructions are listed
 below, and any other code selects BYPASS.
 
 .. list-table::
@@ -541,8 +547,12 @@ below, and any other code selects BYPASS.
      - 1
      - captures and updates ``test_mode``
 
-Data registers shift least significant bit first. The update stage is loaded on
-the rising edge of ``tck`` that leaves Update-DR or Update-IR.
+Data registers shift least significant bit first. The instruction register,
+the BIST start level and ``test_mode`` are loaded on the falling edge of
+``tck`` in Update-IR or Update-DR. Test-Logic-Reset selects IDCODE and clears
+the start level and ``test_mode`` on the falling edge too, so an update or a
+reset takes effect while ``tck`` is stopped low after it. ``trst_n`` sets the
+same values asynchronously.
 
 4.2  Data registers
 -------------------
@@ -580,7 +590,7 @@ The MBIST_STATUS register holds the fields below.
      - Meaning
    * - [0]
      - done
-     - the last run has finished, synchronized from the core
+     - the last run has finished, from the held status
    * - [1]
      - fail
      - any macro failed, 0 while done is 0
@@ -593,7 +603,21 @@ The MBIST_STATUS register holds the fields below.
        ``tuser``), 0 while done is 0
 
 MBIST_CTRL bit 0 is the start level. A run starts when the core sees the level
-high after it has seen it low (specification, section 8.1). Done and the fail bits are cleared when a run starts and by a core reset.
+high after it has seen it low (specification, section 8.1). Done and the fail
+bits are cleared in the core when a run starts and by a core reset.
+
+Done and the ten fail bits each pass a two-stage synchronizer on ``tck``, and
+the TAP takes the eleven bits into a held status only when two successive
+synchronized samples agree. MBIST_STATUS shows the held done and, while it is
+1, the held fail bits, so a capture that reads done 1 reads the fail bits of
+that run. A change in the core reaches the held status at the fourth or fifth
+rising edge of ``tck`` after it. A done pulse shorter than a ``tck`` period
+is never shown. A run that ends while another start waits gives such a pulse,
+and the TAP then shows the next run's result. After a core reset the TAP shows
+the last run's done and fail bits until the cleared values reach the held
+status. Running passes a synchronizer of its own and reaches the TAP at the
+second or third rising edge.
+
 SCAN_CTRL bit 0 is ``test_mode``, which bypasses the reset synchronizers and
 enables ``scan_out``. It must be 0 in functional operation.
 
@@ -613,13 +637,15 @@ specification, section 6.
      - While asserted
      - After release
    * - ``rst_n``
-     - No beat is accepted and ``m_axis_tvalid`` is 0, so a leaving packet
-       ends without ``tlast``. Ring accesses to core state give ERROR
+     - From the fifth ``clk`` edge after ``rst_n`` falls, ``m_axis_tvalid``
+       is 0, and a packet that starts after the fall is dropped. A leaving
+       packet ends without ``tlast``. Ring accesses to core state give ERROR
        (section 3.4).
      - A packet that starts before the policy reload completes is dropped
        whole, and so is any packet that starts in the first 4 ``clk`` cycles.
-       With the ring running the reload completes within 64 ``ring_clk``
-       cycles, and the next packet start is accepted.
+       The reload completes within 64 ``ring_clk`` cycles of the later of the
+       releases of ``rst_n`` and ``ring_rst_n``, and the next packet start is
+       accepted.
    * - ``ring_rst_n``
      - Frames are dropped without a response and ``ring_out_valid`` is 0.
        The streams run on.
@@ -664,9 +690,10 @@ address or resource, or states that the order is free.
        next cycle is accepted, unless a BIST run has closed the ingress.
    * - Policy transfer at the end of a ring reset against packet starts
      - Packets use the core's old copy until the core has loaded the reset
-       values. No response marks that point, and core ready stays 1
-       throughout. A master that needs a known point writes a policy
-       register after the ring reset and waits for the response.
+       values. The core loads them within 64 ``ring_clk`` cycles of the
+       release of ``ring_rst_n``. No response marks that point, and core
+       ready stays 1 throughout. A master that needs a known point writes a
+       policy register after the ring reset and waits for the response.
    * - Writes to two policy registers in turn
      - Each write is transferred on its own. A packet that starts between the
        two responses may use the new value of the first register with the old
@@ -687,20 +714,25 @@ address or resource, or states that the order is free.
        at the first packet start after done, if the core is ready.
    * - BIST start during a run
      - A level held high has no effect. A level that falls and rises again
-       during the run starts one more run when the first ends.
+       during the run starts one more run when the first ends. The first
+       run's done then lasts one ``clk`` cycle and is not shown, and
+       MBIST_STATUS shows the second run's result (section 4.2).
    * - BIST start while the core waits for its policy reload
      - The run starts once the pipeline is empty, and the reload goes on. The
        ingress opens at the first packet start after both are done.
    * - Policy write or snapshot during a BIST run
      - Handled as at any other time.
    * - MBIST_STATUS capture as a run ends
-     - Done and running reach the TAP through separate synchronizers, so one
-       capture can read both as 1 or both as 0. The fail bits read 0 until
-       done reads 1 and hold from then on. A run has ended when done reads
-       1.
+     - Running reaches the TAP before done (section 4.2), so one capture can
+       read both as 0. The fail bits read 0 until done reads 1 and hold from
+       then on. A run has ended when done reads 1.
    * - Core reset during a BIST run
      - The run stops and its status is cleared. A start level that is still
        high starts no run until it has been seen low.
+   * - Core reset after a BIST run
+     - Done and the fail bits are cleared in the core. MBIST_STATUS shows the
+       run's done and fail bits until the cleared values reach the held
+       status (section 4.2), and 0 from then on.
    * - TAP reset during a BIST run
      - The run completes, and its status stays readable. The cleared start
        level arms the core for a later start. Test-Logic-Reset reached with

@@ -28,7 +28,8 @@ from its packet, and builds each output beat from a bank holding the packet's
 head and a short history of read beats. Every extension header and the 40-byte
 fixed header are whole multiples of 8 bytes, so every move is made in 8-byte
 words. Per-type policy and five counters are reached over a register ring on
-its own clock, and an IEEE 1149.1 TAP controls memory BIST and scan.
+its own clock, and a test access port (TAP, section 8.1) controls memory BIST
+and scan.
 
 The main figures of the block are listed below.
 
@@ -132,6 +133,9 @@ and the first that applies ends the walk and gives the pass reason.
    Fragment header. If any header after index f is a Hop-by-Hop or Routing
    header, the packet passes with FRAG_ORDER, because it would have to sort
    ahead of the Fragment header (RFC 8200 section 4.5).
+#. If plen is zero, the packet passes with JUMBO, because the Jumbo Payload
+   option of a jumbogram counts every extension header (RFC 2675 section 2)
+   and would be wrong after a removal.
 
 A packet with a protocol error in its head window passes with PROTOCOL, which
 takes precedence over every reason above (section 4). A passed packet leaves
@@ -179,7 +183,11 @@ The pass reason is carried in ``m_axis_tuser[59:56]`` with the codes below.
      - a header type with policy bit ``pass`` set
    * - 9
      - PROTOCOL
-     - protocol error in the head window, or no free parse lane (section 4)
+     - protocol error in the head window, or a busy parse lane, which no
+       traffic can cause (section 4)
+   * - 10
+     - JUMBO
+     - payload length 0 (a jumbogram, RFC 2675)
 
 3.3  Policy
 -----------
@@ -280,8 +288,7 @@ after the walked chain, unchanged. The following fields are rewritten.
 * Byte 0 of every sorted header becomes the type of the header that follows it
   in the output chain. The last sorted header gets 44 when the headers from
   index f follow, and the upper-layer value otherwise.
-* When plen is not zero, bytes 4 and 5 become plen less the removed bytes. A
-  payload length of zero (a jumbogram, RFC 2675) stays zero.
+* Bytes 4 and 5 become plen less the removed bytes.
 
 Headers from index f on are never changed. A packet is modified when its output
 bytes differ from its input bytes, which happens exactly when a header was
@@ -372,16 +379,21 @@ and status field follow sections 3.8 and 3.9 with L as received, but its
 ``tdata`` is not specified. In both cases the protocol-error bit is set on its
 last output beat.
 
-In legal traffic a parse lane is always free when a packet arrives (section
-5.5). A packet that finds its lane busy, which only error traffic can cause,
-takes no lane and passes with PROTOCOL, but is not counted as a protocol error
-on that account. After every protocol error the block resumes cleanly at the
-next packet start.
+Every packet other than an early start finds its parse lane free, whatever
+traffic came before, because such packets start at least two cycles apart and
+the lane timing of section 5.5 releases every lane before its next turn. A
+packet that found its lane busy would take no lane and pass with PROTOCOL,
+without a count as a protocol error on that account. No traffic, legal or
+not, can cause this. The outcome is a safeguard, and the lane-busy assertion
+treats it as a fault. After every protocol error the block resumes cleanly at
+the next packet start.
 
-The block does not check ``tkeep``. A ``tkeep`` that is not contiguous, or is
-zero on a last beat, gives unspecified output data for that packet, while
-framing and every later packet are unaffected. Packets that the ingress does
-not accept (sections 6 and 8.2) are not counted, and neither are their errors.
+The block does not check ``tkeep``. For a packet whose ``tkeep`` is not
+contiguous, or is zero on a last beat, the output in the packet's own output
+cycles (data, ``tkeep``, ``tlast`` and status) and its counts other than
+``packets`` are not specified. Framing and every later packet are unaffected.
+Packets that the ingress does not accept (sections 6 and 8.2) are not counted,
+and neither are their errors.
 
 5  Pipeline
 ===========
@@ -576,7 +588,8 @@ It must find the lane released with one cycle to spare, which gives
 2 (``LANES`` - 1) >= B. At 192 bytes B is 8 and ``LANES`` is 5, with no cycle
 left over. At 256 bytes B would be 9 and ``LANES`` 6.
 
-A lane-busy assertion fails if a packet of legal traffic finds its lane busy.
+A lane-busy assertion fails if any packet other than an early start finds its
+lane busy.
 
 5.6  Sizes that follow from the window
 --------------------------------------
@@ -701,11 +714,11 @@ release, the remaining beats of a packet that started before the release are
 dropped. The core raises its reload
 request, and the ingress stays closed until the core has loaded its policy copy
 from the ring registers. It then opens at the next packet start. If the ring is
-in reset, the reload waits for it and the ingress stays closed. When the ring
-is running the reload completes within 64 ``ring_clk`` cycles of the release of
-``rst_n``. A packet that starts before the reload completes is dropped whole,
-which is always the case for a packet that starts within 4 ``clk`` cycles of
-the release.
+in reset, the reload waits for it and the ingress stays closed. The reload
+completes within 64 ``ring_clk`` cycles of the later of the releases of
+``rst_n`` and ``ring_rst_n``. A packet that starts before the reload completes
+is dropped whole, which is always the case for a packet that starts within 4
+``clk`` cycles of the release.
 
 A BIST start level that is still high after a core reset does not start a run.
 The core must first see the level low after its reset, and only then does a
@@ -723,7 +736,8 @@ copy, and its counters keep their values.
 After release the node takes frames from the fifth ``ring_clk`` rising edge
 after ``ring_rst_n`` rises, and may take one at the fourth. The transfer engine
 sends the reset values of the policy registers to the core, and packets that
-start after the core has loaded them use them.
+start after the core has loaded them use them. The core loads them within 64
+``ring_clk`` cycles of the release of ``ring_rst_n``.
 
 6.4  Both resets together
 -------------------------
@@ -755,15 +769,17 @@ The ring node on ``ring_clk`` registers every frame and sends it on
 ``ring_out`` one cycle later. A request with a nonzero hop count is forwarded
 with the count decremented by one. A request with hop count 0 is executed and
 replaced by its response, which has hop count 0, the response opcode, the
-status and the read data or the written data. Responses are forwarded
-unchanged. A frame is taken in every cycle in which ``ring_in_valid`` is high.
+status, the request's address and the read data or the written data.
+Responses are forwarded unchanged. A frame is taken in every cycle in which
+``ring_in_valid`` is high.
 
 The ring master keeps at most one request outstanding. A policy write or a
-snapshot request is answered only when the core has acted on it, at most 64
-``ring_clk`` cycles later. Frames that arrive while a response is delayed are
-forwarded, and a request with hop count 0 among them is forwarded unchanged,
-because the node executes one request at a time. The delayed response leaves
-in the first cycle in which no arriving frame is sent.
+snapshot request is answered only when the core has acted on it. The core acts
+on it within 64 ``ring_clk`` cycles of the edge that takes the request, and the
+response then leaves in the first cycle in which no arriving frame is sent.
+Frames that arrive while a response is delayed are forwarded, and a request
+with hop count 0 among them is forwarded unchanged, because the node executes
+one request at a time.
 
 7.2  Frame
 ----------
@@ -861,8 +877,11 @@ the cycle of the copy is not in the snapshot, and it appears in the next one.
 8.1  TAP
 --------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-0001. Its instructions are listed below, and any other code selects BYPASS.
+The TAP's state machine, instruction register, BYPASS and IDCODE follow
+IEEE 1149.1. The block has no boundary-scan register and no EXTEST, SAMPLE or
+PRELOAD instruction, and it drives ``tdo`` to 0 outside Shift-IR and Shift-DR.
+The instruction register has 4 bits and captures 0001. The instructions are
+listed below, and any other code selects BYPASS.
 
 .. list-table::
    :header-rows: 1
@@ -898,17 +917,23 @@ field 0). The manufacturer field is the ``MANUFACTURER`` parameter of the TAP
 (``ehn_tap``), so a chip that needs its own JEDEC code synthesizes the block
 again with it set. The delivered netlist and layout carry 0. ``tdi`` and ``tms`` are
 sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling edge.
-The update stage of a data register or the instruction register is loaded on
-the rising edge of ``tck`` that leaves Update-DR or Update-IR, which gives the
-same behaviour at the pins as a load on the falling edge. MBIST_STATUS is capture
-only.
+The instruction register, the BIST start level and ``test_mode`` are loaded on
+the falling edge of ``tck`` in Update-IR and Update-DR, and Test-Logic-Reset
+sets them to IDCODE, 0 and 0 on the falling edge as well. An update or a reset
+therefore takes effect while ``tck`` is stopped low after it. ``trst_n`` sets
+the same values asynchronously. MBIST_STATUS is capture only.
 
-The core synchronizes the start level. After a core reset it must see the
-level low ("armed"), and a high level while armed and idle starts one run and
-disarms it. A level that falls and rises again during a run arms the core
-again, so one more run starts when the first ends. The core holds
-its BIST status stable, the done bit is synchronized back, and the TAP captures
-the fail bits only once it sees done. While done is 0 the fail bits read 0.
+The core synchronizes the start level. A level that is high for at least two
+``clk`` cycles is seen. A shorter one, which only ``trst_n`` can make, may
+start no run. After a core reset the core must see the level low ("armed"),
+and a high level while armed and idle starts one run and disarms it. A level
+that falls and rises again during a run arms the core again, so one more run
+starts when the first ends. The first run's done then lasts one ``clk``
+cycle, too short for the TAP to show, so the TAP shows the second run's
+result. Done and the ten fail bits cross to ``tck`` together and are taken
+into a held status only when two successive samples agree, so a capture never
+reads done with the fail bits of another run (Vireo-EHN interface, section
+4.2). While done is 0 the fail bits read 0.
 
 8.2  Memory BIST
 ----------------
@@ -957,11 +982,15 @@ all ones unless a mask is given.
      - 1,792
 
 In the write-mask pass, 0 and 1 are words of all zeros and all ones. The
-macros are tested in parallel at one operation a cycle, so the run takes
-about 1,800 core cycles from the first write to done, against a limit of 4,000
-core cycles. The figure is the 1,792 operations above, plus the read pipeline
-and the final compare. It does not include the wait for the pipeline to empty,
-which lasts until the packet in progress has left.
+macros are tested in parallel at one operation a cycle. The limit of 4,000
+core cycles counts from the cycle in which the controller takes the macros, at
+the end of the wait for an empty pipeline, to the cycle in which it sets done.
+A run takes 1,796 of them. The 1,792 operations reach the macros in
+consecutive cycles, the first two cycles after the takeover, and done follows
+three cycles after the last, once its read has been compared. The wait before
+the takeover lasts until the packet in progress has left and the pipeline has
+then been empty for eight cycles, so it depends on the traffic and is not
+counted.
 
 8.3  Scan
 ---------
@@ -1069,33 +1098,39 @@ Each mode is set in its own SDC by case analysis, as listed below.
      - 40 ns
      - 0
      - 0
-     - functional paths, BIST select 0
+     - every path, BIST select free
    * - shift
      - 10 ns
      - 10 ns
      - 40 ns
+     - free
      - 1
-     - 1
-     - scan chains, ``clk`` and ``ring_clk`` from one tester clock
+     - scan chains, ``scan_en`` to the SE pins, and the functional paths at
+       the shift clock, with ``clk`` and ``ring_clk`` from one tester clock
    * - capture
      - 0.833 ns
      - 4.0 ns
      - 40 ns
      - 0
      - 1
-     - functional paths; ``rst_n`` held at 1, ``ring_rst_n`` direct
+     - every path, BIST select free, with ``rst_n`` held at 1 and
+       ``ring_rst_n`` direct
    * - bist
      - 0.833 ns
      - 4.0 ns
      - 40 ns
      - 0
      - 0
-     - macro paths with BIST select 1
+     - every path, BIST select free, as in func
 
-In shift, ``clk`` and ``ring_clk`` are timed together, and the lockup latches
-cover the crossings of the chains. The functional crossings between the ring
-and the core keep their bound and have no hold check in shift too, because
-every scan flip-flop takes its SI input there. Setup uncertainty is 3 percent of each
+The func and bist constraints are the same, and neither sets the BIST select.
+``scan_en`` is held at 0 by case analysis in func, capture and bist. Its paths
+to the SE pins of the scan flip-flops and clock gates are therefore timed in
+shift only, against its budget of 5.0 ns, half the shift period. In shift,
+``clk`` and ``ring_clk`` are timed together, and the lockup latches cover the
+crossings of the chains. The functional crossings between the ring and the
+core keep their bound and have no hold check in shift too, because every scan
+flip-flop takes its SI input there. Setup uncertainty is 3 percent of each
 period and hold uncertainty is 8 ps.
 
 9.3  Crossings
@@ -1103,8 +1138,9 @@ period and hold uncertainty is 8 ps.
 
 Every crossing is listed below. Crossings are bounded with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never
-with clock groups. Each bounded data path is set to one period of its
-receiving clock, because its request level reaches the receiving logic through
+with clock groups. Each bounded path is set to one ``clk`` period (0.833 ns,
+10 ns in shift), the shortest period of the clocks it joins. A held data path
+needs no more, because its request level reaches the receiving logic through
 two flip-flops, so the data has settled at least one period before it is used.
 
 .. list-table::
@@ -1119,8 +1155,7 @@ two flip-flops, so the data has settled at least one period before it is used.
      - four-phase handshake, each level through ``ehn_sync`` (two stages)
    * - policy bits (12)
      - ring, core
-     - held in the transfer register while the request is high, max delay
-       0.833 ns
+     - held in the transfer register while the request is high
    * - reload request
      - core, ring
      - level through ``ehn_sync``
@@ -1129,26 +1164,27 @@ two flip-flops, so the data has settled at least one period before it is used.
      - four-phase handshake, each level through ``ehn_sync``
    * - snapshot registers (5 x 32)
      - core, ring
-     - held while the acknowledge is high, max delay 4.0 ns
+     - held while the acknowledge is high
    * - core ready, BIST running
      - core, ring
      - levels through ``ehn_sync``
    * - BIST start
      - ``tck``, core
      - level through ``ehn_sync``
-   * - BIST done
+   * - BIST done and fail bits (11)
+     - core, ``tck``
+     - each bit through ``ehn_sync``, taken into the TAP's held status when
+       two successive samples agree
+   * - BIST running
      - core, ``tck``
      - level through ``ehn_sync``
-   * - BIST fail bits (11)
-     - core, ``tck``
-     - held once done is set, max delay 40 ns
    * - ``test_mode``
      - ``tck``, core and ring
      - static within a mode, set by case analysis
    * - ``rst_n``, ``ring_rst_n``
      - pins, both domains
-     - three-flop ``ehn_reset_sync`` in each domain, the pin to the first
-       stage not timed
+     - three-flop ``ehn_reset_sync`` in each domain, with no hold check. In
+       shift the tester holds ``scan_en`` at 1, so the pins reach no D input
    * - ``trst_n``
      - pin, TAP
      - asynchronous reset, recovery and removal timed
@@ -1213,11 +1249,11 @@ next device samples it on the following rising edge.
 The macros' clock pins are clocked early by 40 ps at the FF corner (about
 80 ps at SS). The amount is sized at FF because buffer delays there are about
 half those at SS, and hold at the macro inputs is checked at FF. The macro
-needs 55 ps of hold (50 ps derated by 10 percent, estimate) plus 8 ps of
-uncertainty, and with the early clock 23 ps remains for the data path, which
-one hold buffer a macro input covers. At SS the early clock leaves about 670 ps
-for the write and address paths and brings the read data 80 ps earlier for
-the rotator.
+needs 55 ps of hold (its 50 ps check derated by 10 percent in the constraints,
+estimate) plus 8 ps of uncertainty, and with the early clock 23 ps remains for
+the data path, which one hold buffer a macro input covers. At SS the early
+clock leaves about 670 ps for the write and address paths and brings the read
+data 80 ps earlier for the rotator.
 
 10  Floorplan
 =============
@@ -1548,7 +1584,9 @@ the pipeline. Macro figures rest on a typical-only model and are estimates.
      - 
 
 Setup and hold are checked at SS, 0.63 V, 100 C with OCV, and hold at FF as
-well. SLVT cells are held to 35 percent of all cells.
+well. The constraints derate cell and net delays by 5 percent, and the macro's
+delays and its setup and hold checks by 10 percent, so the macro's 50 ps checks
+are timed as 55 ps. SLVT cells are held to 35 percent of all cells.
 
 11.2.1  Clock skew and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1735,5 +1773,5 @@ the workload's activity, so the 3 mW figure rests on the macro estimate alone.
 11.4  Test time
 ---------------
 
-The BIST takes about 1,800 cycles against its limit of 4,000 (section 8.2).
-A scan load of about 2,000 shift cycles takes about 20 us at 100 MHz.
+A BIST run takes 1,796 of the 4,000 core cycles that section 8.2 allows.
+A scan load of 2,458 shift cycles, the longest chain, takes 24.6 us at 100 MHz.

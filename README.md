@@ -1,13 +1,15 @@
 # Vireo-EHN
 
 Vireo-EHN is the IPv6 extension-header normalizer of one 400GbE port. It takes
-a 512-bit AXI4-Stream at 1.2 GHz, walks each packet's chain of Hop-by-Hop,
+a 512-bit AI4-Stream at 1.2 GHz, walks each packet's chain of Hop-by-Hop,
 Destination Options, Routing and Fragment headers, removes padding-only and
 repeated headers, sorts the rest into the order of RFC 8200 section 4.1 and
 rewrites the next-header fields and the payload length, with a constant
 latency of 32 cycles. A delay line of ten 64 x 64 register-file macros holds
 every beat while the chain is parsed. Per-type policy and counters sit on a
-register ring, and an IEEE 1149.1 TAP runs the memory BIST and sets test mode.
+register ring, and a TAP runs the memory BIST and sets test mode. Its state
+machine, instruction register, BYPASS and IDCODE follow IEEE 1149.1, and it
+has no boundary-scan register.
 The block is implemented in ASAP7 with the project's own Yosys and OpenROAD
 scripts, with scan chains, memory BIST and the TAP.
 
@@ -25,7 +27,7 @@ die outlined in black.
 SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
 `signoff/pending`: sign-off passes on the present layout, but the `clk`
 budget of specification section 11.2.1 and the port registers' 30 ps of
-section 8.3 are missed.** In `make signoff` from a clean clone of commit
+section 9.4 are missed.** In `make signoff` from a clean clone of commit
 2746a37 (run signoff_t, runs/signoff_cloned.rst), on the layout of run
 eco_192r, `signoff run signoff/vireo_ehn.toml` ended with SIGNOFF PASS (28
 checks; the lock check was not applicable in that clone), and every project
@@ -72,7 +74,7 @@ Unless said otherwise, figures are from sign-off run signoff_t (`make signoff`, 
 | Hold, every mode | met at FF | +3.35 ps | signoff_t |
 | Data-pin slew | at most 320 ps at SS | 288 ps | signoff_t |
 | Clock-pin slew | at most 60 ps at TT | 57.1 ps | signoff_t |
-| Port registers | within 30 ps of the mean arrival (section 8.3); sign-off's limit 41.65 ps | 32.8 ps at SS (listed miss) | signoff_t |
+| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 32.8 ps at SS (listed miss) | signoff_t |
 | Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | routed skew 86.7 / 44.2 ps, insertion 513.8 / 306.8 ps, macros 39.4 to 129.7 / 24.7 to 71.5 ps (listed misses) | `make clock_report_route`, signoff_t |
 | Power at TT, workload | no limit (the IR drop limit applies at this power) | 169.8 mW | signoff_t |
 | Static IR drop | at most 2.4 % | 1.55 % VDD, 1.68 % VSS | signoff_t |
@@ -80,7 +82,7 @@ Unless said otherwise, figures are from sign-off run signoff_t (`make signoff`, 
 | Utilization, aspect ratio | 46 %, 1.3 | 50.8 % at legal placement (check window 45 to 51 %), 1.301 | `make check_floorplan`, signoff_t |
 | SLVT share | at most 35 % | 21.5 % of placed cells | `make slvt`, signoff_t |
 | Cells | 140,000 planned, size limit 210,000 | 151,788 synthesized | synth_192h, 45d1f00 |
-| MBIST | within 4,000 cycles | 1,834 cycles; through the TAP done within 1,777 to 2,161 | `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), signoff_t |
+| MBIST | within 4,000 cycles from the end of the wait for an empty pipeline to done (specification section 8.2) | 1,834 cycles from the first ring read of BIST running 1 to the first of 0, wait included. Through the TAP, done read 0 at 1,777 and 1 at 2,161 cycles after the `tck` edge that leaves Update-DR of the start | `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), signoff_t |
 | Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops | route_third, 45d1f00 |
 | Scan shift simulation | every chain flushes | 12 of 12 chains, zero-delay and with 100 ps on register outputs | `make scan_shift`, `make scan_shift_qdelay`, signoff_t |
 | Four-state reset check | no unknown control output | passes on the final netlist | `make four_state`, signoff_t |
