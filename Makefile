@@ -81,7 +81,7 @@ model:
 	$(PYTHON) model/test_model.py
 	rm -rf build/cases
 	$(PYTHON) model/gen_vectors.py --out build/cases
-	diff -r -x '*.pyc' -x 'scan_*' -x 'clock_*' build/cases tests/cases
+	diff -r -x '*.pyc' -x 'scan_*' -x 'clock_*' -x 'floorplan_*' build/cases tests/cases
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -127,9 +127,11 @@ scan_case:
 	$(PYTHON) sim/scan_shift.py $(SCAN_CASE) --chains tests/cases/scan_pair.json --work build/sim/scan_pair
 	! $(PYTHON) sim/scan_shift.py $(SCAN_CASE) --chains tests/cases/scan_pair_swapped.json --work build/sim/scan_pair_swapped
 
-# BYPASS, IDCODE and BIST runs, with a stuck cell planted in macros 6 and 9.
-# The same build must then fail a run that plants the cell in macro 6 and
-# expects macro 5, on the status read.
+# BYPASS, IDCODE and BIST runs, with a stuck cell planted in macros 6 and 9,
+# and two runs on the status crossing with the cell in macro 6: chained runs
+# with tck restarted across the end of the first, and captures on the tck
+# edges after a core reset. The same build must then fail a run that plants
+# the cell in macro 6 and expects macro 5, on the status read.
 TAP_MBIST_WORK := build/sim/tap_mbist
 
 tap_mbist: $(SIM_NETLIST)

@@ -27,10 +27,11 @@ REASON_NOT_IPV6      = 6
 REASON_FRAG_ORDER    = 7
 REASON_POLICY        = 8
 REASON_PROTOCOL      = 9
+REASON_JUMBO         = 10
 
 REASON_NAMES = (
     "NONE", "AH", "ESP", "FRAG_NONFIRST", "TOO_MANY",
-    "TRUNCATED", "NOT_IPV6", "FRAG_ORDER", "POLICY", "PROTOCOL",
+    "TRUNCATED", "NOT_IPV6", "FRAG_ORDER", "POLICY", "PROTOCOL", "JUMBO",
 )
 
 REMOVE_PADDING = 1
@@ -227,6 +228,11 @@ def analyze(packet_bytes, policy=RESET_POLICY, window_bytes=256):
         if any(h.kind in (NH_HBH, NH_RT) for h in headers[split + 1:]):
             return passed(REASON_FRAG_ORDER, headers, upper, end)
 
+    # Jumbogram pass. Its Jumbo Payload option counts every extension
+    # header, so removing one would leave that length wrong.
+    if payload_length == 0:
+        return passed(REASON_JUMBO, headers, upper, end)
+
     # Padding removal, then slots and repeats
     kept = []
     removed = []
@@ -273,11 +279,9 @@ def _rebuild(data, chain):
 
     # Payload length
     removed_bytes = sum(header.size for header in chain.removed)
-    payload_length = data[4] * 256 + data[5]
-    if payload_length != 0:
-        payload_length -= removed_bytes
-        output[4] = payload_length >> 8
-        output[5] = payload_length & 0xFF
+    payload_length = data[4] * 256 + data[5] - removed_bytes
+    output[4] = payload_length >> 8
+    output[5] = payload_length & 0xFF
     return bytes(output), removed_bytes
 
 

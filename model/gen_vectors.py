@@ -7,7 +7,9 @@
 Case sets:
   workload     back-to-back two-beat packets, eight headers each to reorder
   random       random legal chains, sizes, idle cycles and gaps, reasons 0 to 7
-  directed     fragments, scanner states, window limits, lane sequence, idles
+               and JUMBO
+  directed     fragments, scanner states, window limits, lane sequence, idles,
+               a jumbogram of 1,028 beats
   protocol     gap cuts, early starts and missing tlast, each then good packets
   burst        one run of early starts longer than the map queue
   policy       HBH pass, DST padding kept, RT and FRAG repeats kept
@@ -24,9 +26,9 @@ import time
 from ehn_model import (
     Beat, NH_AH, NH_DST, NH_ESP, NH_FRAG, NH_HBH, NH_RT, REASON_NAMES,
     REASON_AH, REASON_ESP, REASON_FRAG_NONFIRST, REASON_FRAG_ORDER,
-    REASON_NONE, REASON_NOT_IPV6, REASON_POLICY, REASON_PROTOCOL,
-    REASON_TOO_MANY, REASON_TRUNCATED, RESET_POLICY, analyze, keep_mask,
-    run_stream,
+    REASON_JUMBO, REASON_NONE, REASON_NOT_IPV6, REASON_POLICY,
+    REASON_PROTOCOL, REASON_TOO_MANY, REASON_TRUNCATED, RESET_POLICY,
+    analyze, keep_mask, run_stream,
 )
 
 NH_TCP      = 6
@@ -660,10 +662,10 @@ def set_directed(window_bytes):
         ipv6_packet(rng, [routing(rng), fragment(rng), routing(rng, 3),
                           fragment(rng), hbh(rng)]),
         REASON_NONE, 1)
-    add("jumbogram with padding removed",
+    add("jumbogram with a padding-only DST passes whole",
         ipv6_packet(rng, [jumbo_hbh(rng), dst(rng, 2, True), routing(rng)],
                     length=300, payload_length=0),
-        REASON_NONE, 1)
+        REASON_JUMBO, 0)
     add("trailing bytes past the payload length",
         ipv6_packet(rng, [dst(rng), hbh(rng)], NH_UDP, length=200,
                     payload_length=64),
@@ -758,7 +760,8 @@ def set_directed(window_bytes):
                                           length=12 * 64),
         REASON_NONE, 1)
 
-    # One-beat packets of 40 to 63 bytes
+    # One-beat packets of 40 to 63 bytes. The 40-byte packet has payload
+    # length 0, so it passes as a jumbogram.
     for length in range(40, 64):
         if length < 48:
             headers, modified = [], 0
@@ -766,9 +769,10 @@ def set_directed(window_bytes):
             headers, modified = [dst(rng, 1, True)], 1
         else:
             headers, modified = [dst(rng), hbh(rng)], 1
+        reason = REASON_JUMBO if length == 40 else REASON_NONE
         add(f"{length}-byte packet",
             ipv6_packet(rng, headers, NH_NONE, length=length),
-            REASON_NONE, modified, gap=1)
+            reason, modified, gap=1)
     for length in (41, 47):
         add(f"{length}-byte packet, DST past the end",
             ipv6_packet(rng, [dst(rng)], NH_NONE, length=length),
@@ -838,6 +842,20 @@ def set_directed(window_bytes):
             add("long PadN jumps two chunks",
                 ipv6_packet(rng, long_padn_chain(rng, first_word)),
                 REASON_NONE, 1, gap=stream.legal_gap(rng.randint(0, 2)))
+
+    # Jumbogram of 1,028 beats. Its padding-only DST must stay, because the
+    # Jumbo Payload length of 65,704 counts it.
+    jumbo_option = bytes([0xC2, 4]) + (65_704).to_bytes(4, "big")
+    padn = bytes([1, 28]) + bytes(28)
+    jumbogram = ipv6_packet(rng, [hbh(rng, 1, area=jumbo_option),
+                                  dst(rng, 4, area=padn)],
+                            NH_TCP, length=65_744, payload=b"",
+                            payload_length=0)
+    assert len(jumbogram) == 64 * 1027 + 16
+    add("65,744-byte jumbogram, beats back to back", jumbogram,
+        REASON_JUMBO, 0)
+    add("65,744-byte jumbogram, one idle cycle between beats", jumbogram,
+        REASON_JUMBO, 0, idles=range(1, 1028))
 
     return stream, RESET_POLICY, cases
 
@@ -1170,10 +1188,10 @@ def main():
             if any(not record.result.modified for record in result.packets):
                 raise SystemExit("workload: packet left unmodified")
         if name == "random":
-            check_reasons(name, result, range(REASON_POLICY))
+            check_reasons(name, result, [*range(REASON_POLICY), REASON_JUMBO])
         if name == "directed":
             check_directed(result, cases)
-            check_reasons(name, result, range(REASON_POLICY))
+            check_reasons(name, result, [*range(REASON_POLICY), REASON_JUMBO])
         if name in ("protocol", "burst"):
             check_protocol(name, stream, result, events)
         if name in POLICY_SETS:

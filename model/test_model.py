@@ -155,10 +155,39 @@ def test_jumbogram_repeat():
     routing_b = bytes.fromhex("3b00fd0100000000")
     packet = fixed(0, 0) + hbh_jumbo + routing_a + routing_b + bytes(16)
     result = normalize(packet, [0, 0], window_bytes=256)
-    expected = (fixed(0, 0) + hbh_jumbo
-                + bytes.fromhex("3b00fd0000000000") + bytes(16))
-    assert result.data == expected
-    assert (result.modified, result.removed) == (1, 1)
+    assert result.data == packet
+    assert (result.reason, result.modified, result.removed) == (10, 0, 0)
+    assert result.tusers == [10 << 56, 10 << 56]
+    assert result.keeps == [FULL_KEEP, 0xFFFF]
+
+
+def test_jumbogram_reasons():
+    hbh_jumbo = bytes.fromhex("3c00c20400000000")
+    dst_pad   = bytes.fromhex("0600010400000000")
+    upper     = bytes(8)
+    packet = fixed(0, 0) + hbh_jumbo + dst_pad + upper
+    result = normalize(packet, [USER_IN], window_bytes=256)
+    assert result.data == packet
+    assert (result.reason, result.modified, result.removed) == (10, 0, 0)
+    assert result.tusers == [0x0AAB_CDEF_0123_4567]
+
+    # Jumbogram without extension headers
+    bare = fixed(0, 6) + upper
+    assert normalize(bare, [0], window_bytes=256).reason == 10
+
+    # Earlier reasons take precedence
+    policy = normalize(packet, [0], policy=(7, 3, 2, 2), window_bytes=256)
+    assert (policy.reason, policy.modified) == (8, 0)
+    esp = fixed(0, 60) + bytes.fromhex("3200010400000000") + bytes(16)
+    assert normalize(esp, [0], window_bytes=256).reason == 2
+    cut = normalize(packet, [0], window_bytes=256, cut=True)
+    assert cut.reason == 9
+
+    # With a payload length the padding goes and the length drops by 8
+    sized = fixed(24, 0) + bytes.fromhex("3c00050200000100") + dst_pad + upper
+    normal = normalize(sized, [0], window_bytes=256)
+    assert normal.data == fixed(16, 0) + bytes.fromhex("0600050200000100") + upper
+    assert (normal.reason, normal.modified, normal.removed) == (0, 1, 1)
 
 
 def test_policy_bits():

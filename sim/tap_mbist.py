@@ -27,14 +27,22 @@ def macro_instance(index):
 # Each run: bench test, planted cell (macro, address, bit, value) or None,
 # and the macro whose fail bit must be the only one set
 RUNS = {
-    "tap":               ("tap",   None,              None),
-    "mbist_pass":        ("mbist", None,              None),
-    "mbist_stuck0":      ("mbist", (6, 37, 21, 0),    6),
-    "mbist_stuck1":      ("mbist", (6, 37, 21, 1),    6),
-    "mbist_stuck1_last": ("mbist", (9, 63, 63, 1),    9),
-    "mbist_expect_miss": ("mbist", (6, 37, 21, 0),    5),
+    "tap":               ("tap",           None,           None),
+    "mbist_pass":        ("mbist",         None,           None),
+    "mbist_stuck0":      ("mbist",         (6, 37, 21, 0), 6),
+    "mbist_stuck1":      ("mbist",         (6, 37, 21, 1), 6),
+    "mbist_stuck1_last": ("mbist",         (9, 63, 63, 1), 9),
+    "mbist_expect_miss": ("mbist",         (6, 37, 21, 0), 5),
+    "mbist_restart":     ("mbist_restart", (6, 37, 21, 0), 6),
+    "mbist_reset":       ("mbist_reset",   (6, 37, 21, 0), 6),
 }
-DEFAULT_RUNS = ["tap", "mbist_pass", "mbist_stuck0", "mbist_stuck1", "mbist_stuck1_last"]
+DEFAULT_RUNS = ["tap", "mbist_pass", "mbist_stuck0", "mbist_stuck1", "mbist_stuck1_last",
+                "mbist_restart", "mbist_reset"]
+
+# Repetitions in the bench: pairs of runs in mbist_restart, and tck edges
+# after the core reset in mbist_reset
+RESTART_PAIRS  = 10
+RESET_CAPTURES = 6
 
 
 def fail(message):
@@ -90,8 +98,37 @@ def judge(run, output, code):
         if len([line for line in lines if line.startswith("BYPASS ")]) != 2:
             problems.append("expected two BYPASS scans")
 
+    figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", output, re.M))
+    if test in ("mbist_restart", "mbist_reset"):
+        if figures.get("mbist_same_address_cycles") != "0":
+            problems.append(f"FIGURE mbist_same_address_cycles {figures.get('mbist_same_address_cycles')}, "
+                            "expected 0")
+
+    if test == "mbist_restart":
+        if figures.get("mbist_restart_runs") != str(2 * RESTART_PAIRS):
+            problems.append(f"FIGURE mbist_restart_runs {figures.get('mbist_restart_runs')}, "
+                            f"expected {2 * RESTART_PAIRS}")
+        if figures.get("mbist_restart_done_shown") != "0":
+            problems.append(f"done read between two runs in {figures.get('mbist_restart_done_shown')} "
+                            "captures, expected 0")
+        sampled = figures.get("mbist_restart_pulse_sampled", "")
+        if not sampled.isdigit() or int(sampled) == 0:
+            problems.append(f"FIGURE mbist_restart_pulse_sampled '{sampled}': no tck edge sampled the end "
+                            "of a run")
+        aims = [line for line in lines if line.startswith("AIM offset ")]
+        if len(aims) != RESTART_PAIRS:
+            problems.append(f"{len(aims)} captures aimed at the end of a run, expected {RESTART_PAIRS}")
+
+    if test == "mbist_reset":
+        if figures.get("mbist_reset_captures") != str(RESET_CAPTURES):
+            problems.append(f"FIGURE mbist_reset_captures {figures.get('mbist_reset_captures')}, "
+                            f"expected {RESET_CAPTURES}")
+        captures = re.findall(r"^RESET capture on tck edge (\d+) ", output, re.M)
+        if captures != [str(index) for index in range(1, RESET_CAPTURES + 1)]:
+            problems.append(f"captures after the core reset on tck edges {captures}, "
+                            f"expected 1 to {RESET_CAPTURES}")
+
     if test == "mbist":
-        figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", output, re.M))
         cycles = figures.get("mbist_done_after_max")
         status = figures.get("mbist_status")
         if cycles is None:
@@ -226,7 +263,7 @@ def main():
                 code = -1
             (work / f"{name}.log").write_text(output)
 
-            if RUNS[run][0] == "mbist":
+            if RUNS[run][0].startswith("mbist"):
                 count = same_address_count(output)
                 if count is None:
                     same_address_missing += 1
@@ -235,7 +272,8 @@ def main():
                     same_address_runs += 1
 
             for line in output.splitlines():
-                if line.startswith(("MACRO FAULT", "IDCODE", "BYPASS", "STATUS", "CHECK", "SAME_ADDRESS")) \
+                if line.startswith(("MACRO FAULT", "IDCODE", "BYPASS", "STATUS", "CHECK", "SAME_ADDRESS",
+                                    "RESTART", "RESET")) \
                         or re.match(r"^FIGURE mbist_(done_after|operation|first)", line):
                     print(f"  {name}: {line}")
             problems = judge(run, output, code)

@@ -10,13 +10,19 @@ module tap_mbist_tb;
   // Constants
   // =========================================================================
 
-  localparam int MACROS          = 10;
-  localparam int RING_HALF_PS    = 2000;
-  localparam int TCK_HALF_PS     = 20000;
-  localparam int MBIST_LIMIT     = 4000;
-  localparam int MBIST_WRITES    = 1024;
-  localparam int MBIST_READS     = 768;
-  localparam int RESET_NS        = 200;
+  localparam int MACROS            = 10;
+  localparam int RING_HALF_PS      = 2000;
+  localparam int TCK_HALF_PS       = 20000;
+  localparam int MBIST_LIMIT       = 4000;
+  localparam int MBIST_WRITES      = 1024;
+  localparam int MBIST_READS       = 768;
+  localparam int MBIST_OPERATIONS  = MBIST_WRITES + MBIST_READS;
+  localparam int RESET_NS          = 200;
+  localparam int CORE_RESET_MIN    = 20;
+  localparam int STATUS_POLL_EDGES = 17;
+  localparam int RESTART_OFFSETS   = 10;
+  localparam int RESET_CAPTURES    = 6;
+  localparam int RESET_SHOWN_EDGES = 5;
 
   localparam bit [3:0]  IR_IDCODE       = 4'b0001;
   localparam bit [3:0]  IR_MBIST_CTRL   = 4'b1000;
@@ -136,6 +142,7 @@ module tap_mbist_tb;
 
   real clk_high_ns;
   real clk_low_ns;
+  bit  tck_running;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -163,6 +170,8 @@ module tap_mbist_tb;
   task automatic run_tck(real phase_ns);
     #(phase_ns);
     forever begin
+      if (!tck_running)
+        wait (tck_running);
       tck = 1'b1;
       #(TCK_HALF_PS / 1000.0);
       tck = 1'b0;
@@ -188,6 +197,22 @@ module tap_mbist_tb;
     bit out;
     repeat (count)
       tap_step(1'b0, 1'b0, out);
+  endtask
+
+  // tck stops low after its next falling edge, and restarts with a rising
+  // edge at the moment of tck_start
+  task automatic tck_stop();
+    @(negedge tck);
+    tck_running = 1'b0;
+    #(TCK_HALF_PS / 1000.0);
+  endtask
+
+  task automatic tck_start(bit tms_value);
+    tms         = tms_value;
+    tdi         = 1'b0;
+    tck_running = 1'b1;
+    @(posedge tck);
+    edge_cycle  = cycle;
   endtask
 
   task automatic tap_trst();
@@ -492,6 +517,305 @@ module tap_mbist_tb;
   endtask
 
   // =========================================================================
+  // Runs: status across a second run and across a core reset
+  // =========================================================================
+
+  int capture_operations;
+
+  function automatic int macro_operations();
+    return writes[0] + reads[0];
+  endfunction
+
+  function automatic bit [9:0] planted_fail();
+    return 10'(1 << expect_macro);
+  endfunction
+
+  function automatic void clear_operation_counts();
+    for (int m = 0; m < MACROS; m++) begin
+      writes[m]          = 0;
+      reads[m]           = 0;
+      first_operation[m] = -1;
+      last_operation[m]  = -1;
+      same_address[m]    = 0;
+    end
+  endfunction
+
+  // Done must come with exactly the planted macro's fail bit, and no fail
+  // bit may read without done
+  function automatic void check_pairing(bit [12:0] status, string context_name);
+    if (status[0] && (status[12:3] !== planted_fail() || status[1] !== 1'b1))
+      fail($sformatf("%s: MBIST_STATUS %b reads done with fail %b, fail macros %b, expected fail 1, fail macros %b",
+                     context_name, status, status[1], status[12:3], planted_fail()));
+    if (!status[0] && (status[12:3] !== 10'd0 || status[1] !== 1'b0))
+      fail($sformatf("%s: MBIST_STATUS %b reads fail bits without done", context_name, status));
+  endfunction
+
+  // Select-DR through the 13-bit status scan to Update-DR
+  task automatic status_from_select(output bit [12:0] status);
+    bit out;
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    capture_cycle      = edge_cycle;
+    capture_operations = macro_operations();
+    for (int i = 0; i < 13; i++) begin
+      tap_step(i == 12, 1'b0, out);
+      status[i] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+  endtask
+
+  // One read from Update-DR or Run-Test/Idle, with no idle state between reads
+  task automatic status_poll(output bit [12:0] status);
+    bit out;
+    tap_step(1'b1, 1'b0, out);
+    status_from_select(status);
+  endtask
+
+  task automatic set_start(bit level);
+    bit [127:0] captured;
+    tap_data(128'(level), 1, captured);
+  endtask
+
+  // Operation counts and the same-address count over every run
+  task automatic check_operations(int runs);
+    int bound;
+    int same_address_total;
+    bound              = 0;
+    same_address_total = 0;
+    for (int m = 0; m < MACROS; m++) begin
+      bound              += (monitor_bound[m] == 1);
+      same_address_total += same_address[m];
+      if (writes[m] != runs * MBIST_WRITES || reads[m] != runs * MBIST_READS)
+        fail($sformatf("macro %0d: %0d writes and %0d reads in %0d runs, expected %0d and %0d", m,
+                       writes[m], reads[m], runs, runs * MBIST_WRITES, runs * MBIST_READS));
+    end
+    if (bound != MACROS)
+      fail($sformatf("same-address check not made: monitor bound once at %0d of %0d macros", bound, MACROS));
+    else
+      $display("FIGURE mbist_same_address_cycles %0d", same_address_total);
+    if (same_address_total != 0)
+      fail($sformatf("%0d cycles in which a macro read and wrote one address", same_address_total));
+  endtask
+
+  function automatic int tck_cycles();
+    return int'($ceil(2.0 * TCK_HALF_PS / 1000.0 / period_ns));
+  endfunction
+
+  // Each repetition starts a run and lowers and raises the start level
+  // during it, so a second run starts one core cycle after the first sets
+  // done. The core holds done for that one cycle only. tck is stopped before
+  // the first run's last macro operation and restarted 'offset' core cycles
+  // after it, so that over the repetitions one tck edge samples the done
+  // pulse. Running is low in that same cycle, so an aimed capture that reads
+  // running 0 shows that the pulse was sampled. Reads follow back to back
+  // until the second run's done.
+  task automatic run_mbist_restart();
+    bit [12:0] status;
+    bit        ended;
+    int        runs;
+    int        target;
+    int        captures;
+    int        shown;
+    int        sampled;
+    int        polls;
+    int        poll_limit;
+    bit        out;
+
+    if (expect_macro < 0) begin
+      fail("this run needs a planted cell and +expect_fail=MACRO");
+      return;
+    end
+    tap_trst();
+    tap_idle(2);
+    read_status(status);
+    if (status !== 13'd0)
+      fail($sformatf("MBIST_STATUS %b before the start, expected 0", status));
+
+    clear_operation_counts();
+    counting   = 1'b1;
+    runs       = 0;
+    captures   = 0;
+    shown      = 0;
+    sampled    = 0;
+    poll_limit = 2 * MBIST_LIMIT / (STATUS_POLL_EDGES * tck_cycles()) + 2;
+    for (int offset = 0; offset < RESTART_OFFSETS; offset++) begin
+
+      // First run, armed again for a second
+      tap_instruction(IR_MBIST_CTRL);
+      set_start(1'b0);
+      set_start(1'b1);
+      set_start(1'b0);
+      set_start(1'b1);
+      runs   = runs + 2;
+      target = MBIST_OPERATIONS * (runs - 1);
+
+      // Reads while more than one read remains before the first run's end
+      tap_instruction(IR_MBIST_STATUS);
+      while (target - macro_operations() > (STATUS_POLL_EDGES + 2) * tck_cycles()) begin
+        status_poll(status);
+        captures++;
+        check_pairing(status, $sformatf("offset %0d, first run", offset));
+        if (status[0])
+          fail($sformatf("offset %0d: done read during the first run", offset));
+      end
+
+      // Capture aimed at the end of the first run
+      tck_stop();
+      if (macro_operations() >= target) begin
+        fail($sformatf("offset %0d: first run ended before tck stopped", offset));
+        tck_running = 1'b1;
+        return;
+      end
+      while (macro_operations() < target)
+        @(negedge clk);
+      repeat (offset)
+        @(negedge clk);
+      tck_start(1'b1);
+      status_from_select(status);
+      captures++;
+      $display("AIM offset %0d: edge %0d core cycles after the last operation, capture reads %b",
+               offset, offset, status);
+      check_pairing(status, $sformatf("offset %0d, capture at the end of the first run", offset));
+      if (!status[2])
+        sampled++;
+      if (status[0]) begin
+        shown++;
+        fail($sformatf("offset %0d: done of the first run read after the second run started (MBIST_STATUS %b)",
+                       offset, status));
+      end
+
+      // Back-to-back reads through the second run
+      ended = 1'b0;
+      polls = 0;
+      while (!ended && polls < poll_limit) begin
+        status_poll(status);
+        captures++;
+        polls++;
+        check_pairing(status, $sformatf("offset %0d, second run", offset));
+        if (status[0]) begin
+          ended = 1'b1;
+          if (capture_operations < target + MBIST_OPERATIONS) begin
+            shown++;
+            fail($sformatf("offset %0d: done read %0d operations before the second run's end",
+                           offset, target + MBIST_OPERATIONS - capture_operations));
+          end
+        end
+      end
+      if (!ended)
+        fail($sformatf("offset %0d: second run's done not read in %0d reads", offset, polls));
+      tap_step(1'b0, 1'b0, out);
+    end
+    counting = 1'b0;
+
+    check_operations(runs);
+    $display("FIGURE mbist_restart_runs %0d", runs);
+    $display("FIGURE mbist_restart_captures %0d", captures);
+    $display("FIGURE mbist_restart_done_shown %0d", shown);
+    $display("FIGURE mbist_restart_pulse_sampled %0d", sampled);
+    $display("RESTART %0d runs in %0d pairs, %0d captures, %0d aimed captures read running 0, %0d read done between the runs",
+             runs, RESTART_OFFSETS, captures, sampled, shown);
+    if (sampled == 0)
+      fail("no aimed capture read running 0, so no tck edge sampled the end of a run");
+
+    tap_instruction(IR_MBIST_CTRL);
+    set_start(1'b0);
+  endtask
+
+  // Each repetition ends a failed run, stops tck, resets the core and
+  // restarts tck so that the status capture falls on tck edge 'edge_index'
+  // after the restart. The TAP may show the run's done and fail bits until
+  // the cleared values reach the held status by the fifth edge, and never
+  // done without the fail bits.
+  task automatic run_mbist_reset();
+    bit [12:0] status;
+    bit        out;
+    bit        ended;
+    int        polls;
+    int        poll_limit;
+    bit        steps [$];
+    int        parked;
+
+    if (expect_macro < 0) begin
+      fail("this run needs a planted cell and +expect_fail=MACRO");
+      return;
+    end
+    tap_trst();
+    tap_idle(2);
+    clear_operation_counts();
+    counting   = 1'b1;
+    poll_limit = 2 * MBIST_LIMIT / (STATUS_POLL_EDGES * tck_cycles()) + 2;
+    for (int edge_index = 1; edge_index <= RESET_CAPTURES; edge_index++) begin
+
+      // A failed run, read to its end
+      tap_instruction(IR_MBIST_CTRL);
+      set_start(1'b0);
+      set_start(1'b1);
+      tap_instruction(IR_MBIST_STATUS);
+      ended = 1'b0;
+      polls = 0;
+      while (!ended && polls < poll_limit) begin
+        status_poll(status);
+        polls++;
+        check_pairing(status, $sformatf("edge %0d, run", edge_index));
+        ended = status[0];
+      end
+      if (!ended) begin
+        fail($sformatf("edge %0d: done not read in %0d reads", edge_index, polls));
+        return;
+      end
+      tap_step(1'b0, 1'b0, out);
+
+      // Park in Run-Test/Idle, Select-DR or Capture-DR
+      steps.delete();
+      for (int i = 3; i < edge_index; i++)
+        steps.push_back(1'b0);
+      steps.push_back(1'b1);
+      steps.push_back(1'b0);
+      steps.push_back(1'b0);
+      parked = (edge_index < 3) ? 3 - edge_index : 0;
+      for (int i = 0; i < parked; i++)
+        tap_step(steps[i], 1'b0, out);
+      tck_stop();
+
+      // Core reset with tck stopped
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (CORE_RESET_MIN + 4)
+        @(negedge clk);
+      rst_n = 1'b1;
+
+      // Restart; the capture falls on edge 'edge_index'
+      tck_start(steps[parked]);
+      for (int i = parked + 1; i < steps.size(); i++)
+        tap_step(steps[i], 1'b0, out);
+      for (int i = 0; i < 13; i++) begin
+        tap_step(i == 12, 1'b0, out);
+        status[i] = out;
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      $display("RESET capture on tck edge %0d after the core reset reads %b", edge_index, status);
+      check_pairing(status, $sformatf("capture on tck edge %0d after a core reset", edge_index));
+      if (edge_index > RESET_SHOWN_EDGES && status !== 13'd0)
+        fail($sformatf("capture on tck edge %0d after a core reset reads %b, expected 0 after edge %0d",
+                       edge_index, status, RESET_SHOWN_EDGES));
+
+      // Cleared once the TAP has seen the reset
+      read_status(status);
+      if (status !== 13'd0)
+        fail($sformatf("edge %0d: MBIST_STATUS %b a full read after the core reset, expected 0",
+                       edge_index, status));
+    end
+    counting = 1'b0;
+
+    check_operations(RESET_CAPTURES);
+    $display("FIGURE mbist_reset_captures %0d", RESET_CAPTURES);
+
+    tap_instruction(IR_MBIST_CTRL);
+    set_start(1'b0);
+  endtask
+
+  // =========================================================================
   // Main
   // =========================================================================
 
@@ -526,6 +850,7 @@ module tap_mbist_tb;
     clk         = 1'b0;
     ring_clk    = 1'b0;
     tck         = 1'b0;
+    tck_running = 1'b1;
     clk_high_ns = real'(int'(period_ns * 1000.0) / 2) / 1000.0;
     clk_low_ns  = period_ns - clk_high_ns;
 
@@ -533,15 +858,17 @@ module tap_mbist_tb;
       run_clk(real'(1 + random32() % 833) / 1000.0);
       run_ring_clk(real'(1 + random32() % 4000) / 1000.0);
       run_tck(real'(1 + random32() % 40000) / 1000.0);
-      watchdog(100000.0);
+      watchdog((test_name == "mbist_restart") ? 300000.0 : 100000.0);
     join_none
 
     $display("test %s seed %0d period %0.3f ns expect_fail %s", test_name, seed, period_ns, expect_text);
     power_on();
     case (test_name)
-      "tap":   run_tap();
-      "mbist": run_mbist();
-      default: fail($sformatf("unknown test %s", test_name));
+      "tap":           run_tap();
+      "mbist":         run_mbist();
+      "mbist_restart": run_mbist_restart();
+      "mbist_reset":   run_mbist_reset();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("SUMMARY test %s: %0d errors", test_name, error_count);

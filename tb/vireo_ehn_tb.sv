@@ -1087,6 +1087,22 @@ module vireo_ehn_tb;
       tap_step(1'b0, 1'b0, out);
   endtask
 
+  // tck stops low after its next falling edge. tck_restart gives a rising
+  // edge at once, with tms set beforehand.
+  task automatic tck_stop();
+    @(negedge tck);
+    tck_running = 1'b0;
+    #(TCK_HALF_PS / 1000.0);
+  endtask
+
+  task automatic tck_restart(bit tms_value);
+    tms         = tms_value;
+    tdi         = 1'b0;
+    tck_running = 1'b1;
+    @(posedge tck);
+    #1;
+  endtask
+
   // From Run-Test/Idle through Shift-IR and back
   task automatic tap_shift_ir(bit [3:0] value, output bit [3:0] captured);
     bit out;
@@ -2116,6 +2132,92 @@ module vireo_ehn_tb;
       fail($sformatf("%s: ingress did not reopen after MBIST", context_name));
   endtask
 
+  // Start level written in Update-DR, then tck held low after the falling
+  // edge there. The update stage loads on that edge, so the run starts with
+  // tck stopped.
+  task automatic mbist_start_tck_stopped();
+    bit        out;
+    bit [63:0] captured;
+    bit [12:0] status;
+    longint    running_seen;
+    longint    done_seen;
+
+    tap_instruction(IR_MBIST_CTRL);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b1, out);
+    tap_step(1'b1, 1'b0, out);
+    tck_stop();
+    wait_mbist_running(1'b1, 600, running_seen);
+    if (running_seen < 0)
+      fail("MBIST running not read within 600 core cycles with tck stopped after Update-DR");
+
+    // Finish the run, then the start level low again
+    tck_restart(1'b0);
+    wait_mbist_running(1'b0, 2 * MBIST_LIMIT, done_seen);
+    if (done_seen < 0)
+      fail("MBIST started with tck stopped did not finish");
+    tap_mbist_status(status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[2] !== 1'b0 || status[12:3] !== 10'd0)
+      fail($sformatf("MBIST started with tck stopped: MBIST_STATUS %b, expected done and pass", status));
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(64'd0, 1, captured);
+  endtask
+
+  // Test mode and the start level set, BYPASS loaded, then five tms ones
+  // from Shift-DR or Pause-DR with tck held low after the falling edge in
+  // Test-Logic-Reset. test_mode must clear on that edge, so scan_out stays
+  // low while scan_in toggles.
+  task automatic tms_reset_tck_stopped(bit from_pause);
+    string     where_from;
+    bit        out;
+    bit [63:0] captured;
+    int        wrong;
+
+    where_from = from_pause ? "Pause-DR" : "Shift-DR";
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(64'd1, 1, captured);
+    scan_check_enable = 1'b0;
+    tap_instruction(IR_SCAN_CTRL);
+    tap_shift_dr(64'd1, 1, captured);
+    tap_instruction(IR_BYPASS);
+
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    if (from_pause) begin
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+    end
+    repeat (5)
+      tap_step(1'b1, 1'b0, out);
+    tck_stop();
+
+    wrong = 0;
+    repeat (200) begin
+      @(negedge clk);
+      if (scan_out !== 12'd0)
+        wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("five tms ones from %s, tck stopped in Test-Logic-Reset: scan_out not 0 in %0d of 200 cycles",
+                     where_from, wrong));
+
+    // After the restart: IDCODE selected, start level and test mode clear
+    tck_restart(1'b0);
+    scan_check_enable = 1'b1;
+    tap_check_idcode($sformatf("IDCODE after five tms ones from %s", where_from));
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(64'd0, 1, captured);
+    if (captured[0] !== 1'b0)
+      fail($sformatf("start level %b after Test-Logic-Reset from %s", captured[0], where_from));
+    tap_instruction(IR_SCAN_CTRL);
+    tap_shift_dr(64'd0, 1, captured);
+    if (captured[0] !== 1'b0)
+      fail($sformatf("test_mode %b after Test-Logic-Reset from %s", captured[0], where_from));
+  endtask
+
   task automatic run_mbist();
     bit [12:0] status;
     bit [63:0] captured;
@@ -2125,6 +2227,7 @@ module vireo_ehn_tb;
     tap_mbist_status(status);
     if (status[2] !== 1'b0 || status[1] !== 1'b0)
       fail($sformatf("MBIST_STATUS %b before any start", status));
+    mbist_start_tck_stopped();
     mbist_start_and_check("first run");
 
     // Core reset with tck stopped and start still high: no second run
@@ -2152,6 +2255,22 @@ module vireo_ehn_tb;
     mbist_start_and_check("second run");
     tap_instruction(IR_MBIST_CTRL);
     tap_shift_dr(64'd0, 1, captured);
+
+    // Test-Logic-Reset by tms with tck stopped. The start levels there can
+    // chain two runs with one idle cycle between them, so running must read
+    // 0 twice, 100 cycles apart.
+    tms_reset_tck_stopped(1'b0);
+    tms_reset_tck_stopped(1'b1);
+    for (int i = 0; i < 2; i++) begin
+      wait_mbist_running(1'b0, 3 * MBIST_LIMIT, seen);
+      clk_cycles(100);
+    end
+    wait_mbist_running(1'b0, 10, seen);
+    if (seen < 0)
+      fail("MBIST runs started before Test-Logic-Reset did not finish");
+    tap_mbist_status(status);
+    if (status[0] !== 1'b1 || status[12:1] !== 12'd0)
+      fail($sformatf("MBIST_STATUS %b after the runs around Test-Logic-Reset, expected done and pass", status));
   endtask
 
   // =========================================================================
