@@ -24,7 +24,8 @@ late-branch move on hold and slew were also worked through, without a fault
 that could be shown. A split of the egress window's clock gates by word,
 proposed after RTL freeze, was reviewed in the same way (G1 and G2) and
 withdrawn, and the flow's cloning of clock gates by placed region that
-replaced it was then reviewed (section 6). A serious finding breaks the function or a target in
+replaced it was then reviewed (section 6). Faults found after layout are
+listed in section 7. A serious finding breaks the function or a target in
 ordinary use, and a minor one breaks a narrower case.
 
 Each finding names the testbench run or the flow run that covers it. The
@@ -776,3 +777,70 @@ Routing, ``make clock_report_tree``, the zero-delay and delayed scan shift
 simulations and every sign-off check had not run on the cloned netlist when
 this review was written. The tree figures above come from the stage logs
 and from review reads on placement parasitics before the repair.
+
+7  Faults found in the laid-out design
+======================================
+
+The faults below were found in the design of release 1.0 after layout, each
+with a failing case, and were repaired in the RTL, the constraints or the
+project's checks. The repaired design needs a new layout. Each fault has a
+test that fails on the design before the repair and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A jumbogram (payload length 0) with a padding-only Destination
+       Options header was normalized, and its Jumbo Payload option still
+       counted the removed 32 bytes (RFC 2675 section 2).
+     - Serious
+     - Fixed. A packet with payload length 0 that gets no other pass
+       reason passes unchanged with reason JUMBO (specification sections
+       3.1 and 3.2).
+     - directed (65,744-byte jumbogram), random, the model's self-check
+   * - L2
+     - The TAP loaded its instruction register, the BIST start level and
+       ``test_mode`` on the rising edge of ``tck`` that leaves Update-IR,
+       Update-DR or Test-Logic-Reset. With ``tck`` stopped low after five
+       ``tms`` ones, ``test_mode`` stayed 1 and the reset synchronizers
+       stayed bypassed in functional operation.
+     - Serious
+     - Fixed. They load on the falling edge of ``tck`` in those states
+       (specification section 8.1).
+     - mbist (start and Test-Logic-Reset with ``tck`` stopped)
+   * - L3
+     - MBIST_STATUS could read done 1 with the fail bits of another run: a
+       done of one cycle before a waiting run, caught by the TAP's
+       synchronizer, or the two ``tck`` edges after a core reset.
+     - Serious
+     - Fixed. Done and the fail bits cross together and are held only when
+       two successive synchronized samples agree (interface section 4.2).
+     - ``make tap_mbist_rtl`` and ``make tap_mbist`` runs mbist_restart and
+       mbist_reset
+   * - L4
+     - The macro's setup and hold checks were timed at the library's 50 ps,
+       because ``-cell_delay`` derates delay arcs only.
+     - Serious
+     - Fixed. ``-cell_check`` derates them to 55 ps in every mode.
+     - sign-off timing in every mode on the new layout
+   * - L5
+     - ``scan_en`` was held by case analysis in every mode, so its paths to
+       the SE pins were timed in none.
+     - Minor
+     - Fixed. The shift SDC leaves it free and times it against its 5.0 ns
+       budget.
+     - sign-off timing in shift on the new layout
+   * - L6
+     - A row of ``signoff/pending`` excused more than its item: any
+       ``check_floorplan`` row passed every floorplan miss, and a clock
+       budget row passed any figure.
+     - Minor
+     - Fixed. Each row is matched to its item, and a measured figure worse
+       than the row's fails.
+     - ``make floorplan_pending_case``, ``make clock_pending_case``
