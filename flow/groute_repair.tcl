@@ -248,6 +248,17 @@ if {$repair_level eq "timing"} {
   # hold buffers on one option-scanner path and took setup from -67.5 to
   # -271.6 ps on the placement of the gather band.
   repair_timing -hold -hold_margin 15
+
+  # Sign-off times scan_en in shift, with the same input delays against the
+  # same clock trees. Its short branches by the port missed hold there
+  # against late register clocks (-28.8 ps at FF after the tree of run
+  # back_192s, 47 pins under 15 ps). With its case lifted, hold repair pads
+  # those branches. The setup that this session reads on scan_en is not the
+  # shift mode's (416.5 ps of budget against 5.0 ns), hence the flag.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 15 -allow_setup_violations
+  report_checks -path_delay min -from [get_ports scan_en] -format end -group_path_count 5 > $reports/groute_scan_enable_hold.txt
+  set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -verbose -congestion_report_file $reports/groute_congestion_timing.rpt
