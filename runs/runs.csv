@@ -85,3 +85,10 @@ cts_rep,2026-12-25,2746a37 (flow of 42a6454) on c7a4fd7,192,tree stage repeated 
 signoff_u,2026-12-25,f4ea998 (flow of 42a6454) on c7a4fd7,192,signoff run --record on the final database of eco_192r in the same clone (5958 s at every core): SIGNOFF PASS with the figures of signoff_t; runs/signoff.csv written,,6.95,0,3.35,,0,52502,1.68,signoff_cloned.rst
 empty_a,2026-12-26,5d28b62 (flow of 42a6454) on c7a4fd7,192,make handoff from an empty folder in a clean clone at the pinned thread counts (detailed route 125162 to 0 in 9 passes 7994 s; 38 and 0 flavor swaps; port registers 32.8 ps; SLVT 20.9 %): every database to the global-route repair byte-identical to empty_b; every stage figure equal to the record of eco_192r; final netlist md5 equal to that of eco_192r,151788,5.7,0,3.3,0,0,52502,,empty_build.rst
 empty_b,2026-12-26,5d28b62 (flow of 42a6454) on c7a4fd7,192,make groute from an empty folder in a clean clone beside empty_a (pinned threads): every database byte-identical to empty_a from synthesis to the global-route repair; figures equal to those of groute_192r,151788,6.51,0,12.51,0,,52502,,empty_build.rst
+function_s,2026-12-27,0d7a08d,192,signoff run --only lock design bench coverage mutants on the repaired RTL (lock 2 of 2; bench 17 of 17; coverage 99.7 / 97.9 %; mutants 27 of 30 and 19 of 20; 880 s for the mutants),,,,,,,,,repair_layout.rst
+synth_192s,2026-12-27,35cc3ed,192,synthesis of the repaired RTL (523 s; netlist md5 4cce80440b3f13534c1cbf6e6334bee6),152149,,,,,,,,repair_layout.rst
+four_state_s,2026-12-27,0d7a08d,192,make four_state on the synthesis netlist of synth_192s (no unknown control output after reset),,,,,,,,,repair_layout.rst
+tap_192s,2026-12-27,0d7a08d,192,make tap_mbist on the synthesis netlist of synth_192s (21 runs pass with mbist_restart and mbist_reset; the expected miss fails),,,,,,,,,repair_layout.rst
+back_192s,2026-12-27,35cc3ed,192,floorplan to the repair after the tree (utilization 50.8 percent; SLVT 22.2 percent; branch target 493.0 / 299.4 ps; 9 hold buffers; clk insertion 547.8 / 332.3 ps SS / FF; skew 79.4 / 43.4 ps; clock-pin slew 36.8 ps TT),,-38.4,-0.23,14.4,,,52502,,repair_layout.rst
+cross_s,2026-12-27,0d7a08d,192,signoff run --only crossings on the legal placement of back_192s (15 of 15 items in every mode),,,,,,,52502,,repair_layout.rst
+early_s,2026-12-27,0d7a08d,192,make early on the legal placement of back_192s (sdc 40 of 40; constrained 33 of 33; exceptions 3 of 3; placement 2 of 2),,,,,,,52502,,repair_layout.rst

@@ -15,7 +15,8 @@ scripts, with scan chains, memory BIST and the TAP.
 
 ![Routed block](doc/layout.png)
 
-The routed block of run eco_192r (flow of commit 42a6454, RTL of c7a4fd7),
+The routed block of run eco_192r (flow of commit 42a6454, RTL of c7a4fd7,
+before the repairs of this commit),
 drawn from its GDS by `make route_picture`; the GDS of its rebuild from an
 empty folder (run empty_a) draws the same file byte for byte: signal routing on M4 to M7 shaded
 by wire density, the power grid in grey, the ten delay-line macros and the
@@ -25,53 +26,57 @@ die outlined in black.
 
 **The block is not signed off as the project defines it, which asks for
 SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
-`signoff/pending`: sign-off passes on the present layout, but the `clk`
-budget of specification section 11.2.1 and the port registers' 30 ps of
-section 9.4 are missed.** In `make signoff` from a clean clone of commit
-2746a37 (run signoff_t, runs/signoff_cloned.rst), on the layout of run
-eco_192r, `signoff run signoff/vireo_ehn.toml` ended with SIGNOFF PASS (28
-checks; the lock check was not applicable in that clone), and every project
-check passed but `make clock_report_tree` and `make clock_report_route`.
-Their misses and the port registers stand in `signoff/pending` with their
-figures, and the clock reports now pass a miss only while that file lists
-it, as the floorplan check does. The known
-limits of the block, each with its figure and run, are in section 8.2 of
-doc/integration.rst; the order of the layouts and their records are in
-runs/history.rst.
+`signoff/pending`. The RTL and constraints of this commit have not been
+laid out to the end or through sign-off.** They repair six faults found
+after layout (section 7 of doc/design_review.rst): a normalized jumbogram
+kept a Jumbo Payload Length that counted removed headers (such packets now
+pass with reason JUMBO), the TAP loaded its update stage on the rising edge
+of `tck`, MBIST_STATUS could pair done with another run's fail bits, the
+macro's setup and hold checks were timed at 50 ps instead of 55 ps,
+`scan_en` was timed in no mode, and a row of `signoff/pending` could excuse
+more than its figure. Each fault has a test that fails on the design before
+the repair and passes after it. On the repaired RTL, sign-off's lock,
+design, bench, coverage and mutant checks pass (run function_s), and the
+crossing check passes in every mode on the new legal placement.
+LAYOUT_PROGRESS The record is runs/repair_layout.rst.
 
-**Release 1.1**, the present layout, is not cut yet. The flow of commit
-5d28b62, whose stage inputs are those that built eco_192r, built it again
-from an empty folder at the pinned thread counts (run empty_a,
-runs/empty_build.rst): every figure on the way equals the record of
-eco_192r, and the final netlist is byte-identical to the one that sign-off
-passed in signoff_t; its GDS and hand-off views are built. A second build from another empty folder (run empty_b)
-gave the same databases, byte for byte, at every stage to the repaired
-global route. `make signoff` with the release bars (`SIGNOFF_RELEASE=1`)
-from a clean checkout of the candidate, with the locked limits beside it,
-has not run yet.
+The layout picture and the layout figures below are those of run eco_192r,
+the design before the repairs, on which `make signoff` from a clean clone
+of 2746a37 (run signoff_t, runs/signoff_cloned.rst) ended with SIGNOFF
+PASS under the earlier constraints, and every project check passed but the
+two clock reports. Under the present constraints its worst hold path, into
+macro 8 at +3.35 ps, would read about -1.65 ps. The known limits of the
+block, each with its figure and run, are in section 8.2 of
+doc/integration.rst, and the order of the layouts in runs/history.rst.
 
 **Release 1.0** is commit 2685a5c. Its layout (run release_a) passed
 sign-off in `make signoff` (run signoff_p) and in the release run (run
 release_p), both SIGNOFF PASS with setup +4.15 ps at SS and hold +4.33 ps at
-FF (runs/release_one.rst). On that layout the zero-delay scan shift
-simulation fails 4 of 12 chains, the floorplan check misses (51.3 percent
-against at most 51) and both clock reports miss (routed skew 97.4 / 56.7 ps,
-insertion 591.0 / 372.8 ps at SS / FF).
+FF (runs/release_one.rst). It has the six faults above. On that layout the
+zero-delay scan shift simulation fails 4 of 12 chains, the floorplan check
+misses (51.3 percent against at most 51) and both clock reports miss
+(routed skew 97.4 / 56.7 ps, insertion 591.0 / 372.8 ps at SS / FF). The
+layout of eco_192r was built again from an empty folder with the same
+result byte for byte (runs/empty_build.rst); no release was cut from it.
 
 ## Targets
 
 Each figure names its run and commit; runs are listed in runs/runs.csv.
-Unless said otherwise, figures are from sign-off run signoff_t (`make signoff`, clean clone of 2746a37 with the built folder of eco_192r), on the layout of eco_192r.
+Figures of function_s, synth_192s and back_192s are of the repaired design
+of this commit. Unless said otherwise, the others are from sign-off run
+signoff_t (`make signoff`, clean clone of 2746a37 with the built folder of
+eco_192r), on the layout of eco_192r, the design before the repairs, timed
+with the macro checks at 50 ps and `scan_en` in no mode.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, signoff_t |
-| Latency | 32 cycles for every beat | checked on every output beat | bench, every vector run, signoff_t |
-| Bench runs | all pass | 17 of 17 items of sign-off's bench check | signoff_t |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | signoff_t |
-| Coverage | 90 % of lines and branches | 99.7 % lines, 96.8 % branches | signoff_t |
+| Throughput | at least 614 Gb/s | 614.6 Gb/s | bench `test=workload`, function_s |
+| Latency | 32 cycles for every beat | checked on every output beat | bench, every vector run, function_s |
+| Bench runs | all pass | 17 of 17 items of sign-off's bench check | function_s |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | function_s |
+| Coverage | 90 % of lines and branches | 99.7 % lines, 97.9 % branches | function_s |
 | Setup, every mode | met at SS | +6.95 ps | signoff_t |
-| Hold, every mode | met at FF | +3.35 ps | signoff_t |
+| Hold, every mode | met at FF | +3.35 ps with the macro's hold check at 50 ps; about -1.65 ps at the specification's 55 ps | signoff_t |
 | Data-pin slew | at most 320 ps at SS | 288 ps | signoff_t |
 | Clock-pin slew | at most 60 ps at TT | 57.1 ps | signoff_t |
 | Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 32.8 ps at SS (listed miss) | signoff_t |
@@ -79,13 +84,13 @@ Unless said otherwise, figures are from sign-off run signoff_t (`make signoff`, 
 | Power at TT, workload | no limit (the IR drop limit applies at this power) | 169.8 mW | signoff_t |
 | Static IR drop | at most 2.4 % | 1.55 % VDD, 1.68 % VSS | signoff_t |
 | Routing, DRC, LVS | clean | 0 of 177,436 nets open, DRC and LVS pass (DRC on 114 of 567 windows) | signoff_t |
-| Utilization, aspect ratio | 46 %, 1.3 | 50.8 % at legal placement (check window 45 to 51 %), 1.301 | `make check_floorplan`, signoff_t |
-| SLVT share | at most 35 % | 21.5 % of placed cells | `make slvt`, signoff_t |
-| Cells | 140,000 planned, size limit 210,000 | 151,788 synthesized | synth_192h, 45d1f00 |
+| Utilization, aspect ratio | 46 %, 1.3 | 50.8 % at legal placement (check window 45 to 51 %), 1.301 | `make check_floorplan`, back_192s |
+| SLVT share | at most 35 % | 22.2 % of placed cells at legal placement (21.5 % on eco_192r) | `make slvt`, back_192s |
+| Cells | 140,000 planned, size limit 210,000 | 152,149 synthesized | synth_192s, 35cc3ed |
 | MBIST | within 4,000 cycles from the end of the wait for an empty pipeline to done (specification section 8.2) | 1,834 cycles from the first ring read of BIST running 1 to the first of 0, wait included. Through the TAP, done read 0 at 1,777 and 1 at 2,161 cycles after the `tck` edge that leaves Update-DR of the start | `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), signoff_t |
-| Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops | route_third, 45d1f00 |
+| Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops | back_192s, 35cc3ed |
 | Scan shift simulation | every chain flushes | 12 of 12 chains, zero-delay and with 100 ps on register outputs | `make scan_shift`, `make scan_shift_qdelay`, signoff_t |
-| Four-state reset check | no unknown control output | passes on the final netlist | `make four_state`, signoff_t |
+| Four-state reset check | no unknown control output | passes on the synthesis netlist | `make four_state`, four_state_s |
 
 ## Tools
 
@@ -108,8 +113,10 @@ four-state reset check on the synthesis netlist, the shift simulation of a
 small two-chain case (which must pass, and fail with two cells out of
 order), the scan-chain check on the stitched database, the TAP and MBIST
 runs on the RTL and on a copy whose BIST read enable is held at 1 (which
-must fail), and the clock reports' decision on committed report lines
-(which must fail without the rows that list the misses).
+must fail), and the decisions of the clock reports and of the floorplan
+check on committed report lines (which must fail without the rows that
+list the misses, and with rows whose figures are better than the measured
+ones).
 
 `make signoff` continues from the placement to GDS and the hand-off views,
 runs the full `signoff run signoff/vireo_ehn.toml` (with `SIGNOFF_RELEASE=1`,
