@@ -61,12 +61,12 @@ Figure                           Time, s      eco_192r lineage            repair
 synthesized cells                523          151,788                     152,149
 scan flops, chains               22           29,487 in 12                29,487 in 12
 legal placement: utilization     665          50.8 %                      50.8 %
-legal placement: setup / hold                 not in the record               -24.2 / +12.6 ps (SS)
+legal placement: setup / hold                 not in the record           -24.2 / +12.6 ps (SS)
 SLVT share                                    21.5 %                      22.2 %
 tree: branch target, SS / FF     2,389        489.8 / 297.4 ps            493.0 / 299.4 ps
 repair: setup WNS / TNS, SS      949          -28.8 / -244.2 ps           -38.4 / -227.8 ps
 repair: hold WNS, SS / FF                     +19.1 / +5.3 ps             +26.6 / +14.4 ps
-repair: worst clock-pin slew, TT              51.3 ps                     36.8 ps
+repair: clock-pin slew, TT                    51.3 ps                     36.8 ps
 ===============================  ===========  ==========================  ==========================
 
 The times are this build's, on the same kind of machine as runs empty_a
@@ -75,14 +75,14 @@ function checks ran beside it.
 
 Clock report after the tree (``make clock_report_tree``, run back_192s):
 
-===================================  ============  ============  ============
-Item                                 eco_192r      back_192s     budget
-===================================  ============  ============  ============
-clk insertion, SS / FF               525.2 / 331.8 547.8 / 332.3 450 / 280
-clk skew, SS / FF                    65.0 / 45.0   79.4 / 43.4   83 / 50
-clk macros early, min, SS / FF       38.7 / 25.0   37.1 / 29.4   50 / 30
-clk macros early, max, SS / FF       124.6 / 67.0  89.7 / 46.9   100 / 50
-===================================  ============  ============  ============
+=================================  ==============  ==============  ========
+Item                               eco_192r        back_192s       budget
+=================================  ==============  ==============  ========
+clk insertion, SS / FF             525.2 / 331.8   547.8 / 332.3   450 / 280
+clk skew, SS / FF                  65.0 / 45.0     79.4 / 43.4     83 / 50
+clk macros early, min, SS / FF     38.7 / 25.0     37.1 / 29.4     50 / 30
+clk macros early, max, SS / FF     124.6 / 67.0    89.7 / 46.9     100 / 50
+=================================  ==============  ==============  ========
 
 The four misses stand in ``signoff/pending`` with these figures, and the
 clock report passes with them. Before the rows were changed it failed as
