@@ -67,6 +67,11 @@ tree: branch target, SS / FF     2,389        489.8 / 297.4 ps            493.0 
 repair: setup WNS / TNS, SS      949          -28.8 / -244.2 ps           -38.4 / -227.8 ps
 repair: hold WNS, SS / FF                     +19.1 / +5.3 ps             +26.6 / +14.4 ps
 repair: clock-pin slew, TT                    51.3 ps                     36.8 ps
+global route: overflow           1,599        0                           0
+clock nets routed again          443          no overflow                 no overflow
+groute repair: buffers           1,540        1,407 in 708 nets           1,485 in 759 nets
+groute repair: hold buffers                   363                         294, and 1 on scan_en
+groute repair: setup / hold                   +6.51 / +12.51 ps           +6.55 / +15.00 ps
 ===============================  ===========  ==========================  ==========================
 
 The times are this build's, on the same kind of machine as runs empty_a
@@ -100,7 +105,11 @@ the port: -30.2 ps at SS and -28.8 ps at FF at the SE pins of
 after the mean arrival that the input delay counts from. 47 SE pins read
 under 15 ps. The flow held ``scan_en`` constant, so nothing repaired them.
 The global-route repair now lifts the case on ``scan_en`` after the
-functional hold repair and repairs hold once more (commit 4093ab9).
+functional hold repair and repairs hold once more (commit 4093ab9). In run
+groute_192s that step found 37 endpoints and inserted one hold buffer, and
+the closest SE pins from ``scan_en`` then read +35.0 ps of hold on the
+global-route estimate (``build/flow/reports/groute_scan_enable_hold.txt``).
+Sign-off's shift timing on the extracted layout has not run.
 
 4. Build notes
 ==============

@@ -92,3 +92,4 @@ tap_192s,2026-12-27,0d7a08d,192,make tap_mbist on the synthesis netlist of synth
 back_192s,2026-12-27,35cc3ed,192,floorplan to the repair after the tree (utilization 50.8 percent; SLVT 22.2 percent; branch target 493.0 / 299.4 ps; 9 hold buffers; clk insertion 547.8 / 332.3 ps SS / FF; skew 79.4 / 43.4 ps; clock-pin slew 36.8 ps TT),,-38.4,-0.23,14.4,,,52502,,repair_layout.rst
 cross_s,2026-12-27,0d7a08d,192,signoff run --only crossings on the legal placement of back_192s (15 of 15 items in every mode),,,,,,,52502,,repair_layout.rst
 early_s,2026-12-27,0d7a08d,192,make early on the legal placement of back_192s (sdc 40 of 40; constrained 33 of 33; exceptions 3 of 3; placement 2 of 2),,,,,,,52502,,repair_layout.rst
+groute_192s,2026-12-27,4093ab9,192,global route (no overflow) clock nets routed again and the global-route repair with the scan_en hold step (1485 buffers in 759 nets; 294 hold buffers and 1 on scan_en; 12 port buffers; 77 scan-enable nets split),,6.55,0,15.0,0,,52502,,repair_layout.rst
