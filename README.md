@@ -38,7 +38,12 @@ more than its figure. Each fault has a test that fails on the design before
 the repair and passes after it. On the repaired RTL, sign-off's lock,
 design, bench, coverage and mutant checks pass (run function_s), and the
 crossing check passes in every mode on the new legal placement.
-LAYOUT_PROGRESS The record is runs/repair_layout.rst.
+The repaired design has been laid out to the repaired global route (runs
+synth_192s, back_192s and groute_192s): no overflow, setup +6.55 ps and
+hold +15.00 ps on the global-route estimate, with the macro checks derated
+and the `scan_en` branches repaired for hold in shift. Detailed routing,
+the ECO, the GDS, sign-off and the project's layout checks have not run on
+it. The record is runs/repair_layout.rst.
 
 The layout picture and the layout figures below are those of run eco_192r,
 the design before the repairs, on which `make signoff` from a clean clone
