@@ -111,7 +111,27 @@ the closest SE pins from ``scan_en`` then read +35.0 ps of hold on the
 global-route estimate (``build/flow/reports/groute_scan_enable_hold.txt``).
 Sign-off's shift timing on the extracted layout has not run.
 
-4. Build notes
+4. Detailed route
+=================
+
+Run route_192s is ``make route`` from the repaired global route at 12
+threads, started at 04:01 UTC. It ran three passes in 2 h 15 min and was
+stopped unfinished with the session; route_192r's passes are given for
+comparison.
+
+=====  ============  ============
+Pass   route_192r    route_192s
+=====  ============  ============
+1      125,162       124,831
+2      31,736        33,938
+3      28,999        29,985
+4      1,315         not run
+=====  ============  ============
+
+The ECO, the GDS, ``make signoff`` and the clock report on the routed
+database have not run on the repaired design.
+
+5. Build notes
 ==============
 
 While the tree ran, a ``make check_floorplan`` started the first stages

@@ -93,3 +93,4 @@ back_192s,2026-12-27,35cc3ed,192,floorplan to the repair after the tree (utiliza
 cross_s,2026-12-27,0d7a08d,192,signoff run --only crossings on the legal placement of back_192s (15 of 15 items in every mode),,,,,,,52502,,repair_layout.rst
 early_s,2026-12-27,0d7a08d,192,make early on the legal placement of back_192s (sdc 40 of 40; constrained 33 of 33; exceptions 3 of 3; placement 2 of 2),,,,,,,52502,,repair_layout.rst
 groute_192s,2026-12-27,4093ab9,192,global route (no overflow) clock nets routed again and the global-route repair with the scan_en hold step (1485 buffers in 759 nets; 294 hold buffers and 1 on scan_en; 12 port buffers; 77 scan-enable nets split),,6.55,0,15.0,0,,52502,,repair_layout.rst
+route_192s,2026-12-27,4093ab9,192,detailed route from groute_192s at 12 threads (three passes 124831 33938 29985 in 2 h 15 min; stopped unfinished with the session),,,,,,,52502,,repair_layout.rst

@@ -41,9 +41,11 @@ crossing check passes in every mode on the new legal placement.
 The repaired design has been laid out to the repaired global route (runs
 synth_192s, back_192s and groute_192s): no overflow, setup +6.55 ps and
 hold +15.00 ps on the global-route estimate, with the macro checks derated
-and the `scan_en` branches repaired for hold in shift. Detailed routing,
-the ECO, the GDS, sign-off and the project's layout checks have not run on
-it. The record is runs/repair_layout.rst.
+and the `scan_en` branches repaired for hold in shift. Its detailed route
+(run route_192s) ran three passes (124,831, 33,938 and 29,985 violations,
+close to those of route_192r) and was stopped unfinished. The ECO, the GDS,
+sign-off and the project's layout checks have not run on it. The record is
+runs/repair_layout.rst.
 
 The layout picture and the layout figures below are those of run eco_192r,
 the design before the repairs, on which `make signoff` from a clean clone
