@@ -25,9 +25,13 @@ commit and main figures.
    release run (release_one.rst). Release 1.0 is commit 2685a5c.
 6. Clock tree trials against the budget of specification section 11.2.1
    (clock_budget.rst).
-7. The present layout, with clock gates cloned by region (gate_cloning.rst),
+7. The layout of eco_192r, with clock gates cloned by region (gate_cloning.rst),
    its ``make signoff`` with a copied build folder (signoff_cloned.rst), and
    its build from an empty folder (empty_build.rst).
+8. The design with the repairs of the TAP update edge, the BIST status
+   crossing and jumbograms, and the derated macro checks and timed
+   ``scan_en``, laid out to a detailed route in progress
+   (repair_layout.rst).
 
 Other records: first synthesis (synth_first.rst), placement trials
 (place_first.rst to place_third.rst), global-route trials (groute_first.rst,
