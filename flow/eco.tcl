@@ -317,13 +317,17 @@ if {$eco_step eq "setup"} {
       incr port_stuck
       continue
     }
-    # No port register of the branch may leave the window on the other side
+    # No port register of the branch may leave the window on the other
+    # side. A move shorter than the need leaves the branch's registers
+    # beyond the window on their own side, nearer the mean: that move is
+    # kept.
     set other_side 0
     foreach inst $registers {
       set name [get_full_name $inst]
       if {![dict exists $mids $name]} continue
       set offset [expr {[dict get $mids $name] - $mean + ($direction eq "faster" ? -$move : $move)}]
-      if {abs($offset) > $eco_port_limit} {
+      if {($direction eq "faster" && $offset < -$eco_port_limit)
+          || ($direction eq "slower" && $offset > $eco_port_limit)} {
         set other_side 1
       }
     }

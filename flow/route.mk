@@ -80,9 +80,10 @@ $(FLOW_BUILD)/eco.odb: $(call src,flow/eco_route.tcl flow/common.tcl flow/rc_est
 else
 # One corner a session, as sign-off times the block: candidates at the
 # slow corner, the hold guard at the fast corner, the swaps, then the
-# timing before and after at each corner (two sessions side by side). Two
-# rounds: the second starts from the first's result (eco_1.odb), since a
-# swap's gain is an estimate.
+# timing before and after at each corner (two sessions side by side).
+# Three rounds, each from the last one's result (eco_1.odb, eco_2.odb),
+# since a swap's gain is an estimate: a branch move of one round can leave
+# an endpoint a fraction of a ps short, which only a later round reaches.
 ECO_RUN = $(OPENROAD) -log $(LOG)/$(1)_$(2).log flow/eco.tcl > /dev/null
 
 define eco_round
@@ -105,8 +106,11 @@ $(FLOW_BUILD)/eco_1.odb: $(call src,flow/eco.tcl flow/eco_vt.tcl flow/common.tcl
                          $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
 	$(call eco_round,eco_1,route.odb)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_1.odb
-	$(call eco_round,eco,eco_1.odb)
+$(FLOW_BUILD)/eco_2.odb: $(FLOW_BUILD)/eco_1.odb
+	$(call eco_round,eco_2,eco_1.odb)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_2.odb
+	$(call eco_round,eco,eco_2.odb)
 endif
 
 # Final database, DEF and netlist
