@@ -660,19 +660,20 @@ new packet must also start at least two cycles after the previous start.
 8.2  Known limits
 -----------------
 
-The final database of the layout with clock gates cloned by region (run
-eco_192r) passes the full sign-off, every check that applies, in ``make
-signoff`` from a clean checkout of commit 2746a37 (run signoff_t, SIGNOFF
-PASS), as the database of release 1.0 (commit 2685a5c) did in run
-signoff_p. The block is not signed off as the project defines it, because
-the project's own clock budget reports of the same run miss; each miss
-stands in ``signoff/pending`` with its figure. Run signoff_t timed the macro's
-setup and hold checks at the library's 50 ps and held ``scan_en`` constant in
-every mode. The present constraints time those checks as 55 ps and time
-``scan_en`` in shift, and no layout has been timed with them. The known limits
-of the block and of its flow are listed below with the figure and the run that
-measured each. The runs are in the run table of the repository, and each run's
-record in its ``runs/`` folder.
+The final database of the present design (run eco_192t, the repaired RTL
+of commit 35cc3ed with the flow of commit 5864306) has been built to GDS
+and hand-off views, but ``make signoff`` has not run on it: sign-off's
+timing and electrical checks (run slack_t) and the project's four-state
+check, netlist bench and zero-delay scan shift simulation have run on it,
+and its clock report misses as listed in ``signoff/pending``. Sign-off's
+clock, IR-drop, routing and power checks were last run on the layout of
+run eco_192r, the design before the repairs, in ``make signoff`` from a
+clean checkout of commit 2746a37 (run signoff_t, SIGNOFF PASS, with the
+macro's checks at 50 ps and ``scan_en`` held constant). The block is not
+signed off as the project defines it. The known limits of the block and of
+its flow are listed below with the figure and the run that measured each;
+a figure of signoff_t is of the earlier layout. The runs are in the run
+table of the repository, and each run's record in its ``runs/`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -682,36 +683,43 @@ record in its ``runs/`` folder.
      - Figure
      - Run
    * - Clock budget
-     - ``clk`` registers: routed skew 86.7 ps at SS and 44.2 ps at FF,
-       insertion delay up to 513.8 ps at SS and 306.8 ps at FF, macros
-       39.4 to 129.7 ps early at SS and 24.7 to 71.5 ps at FF, against
+     - ``clk`` registers: routed skew 101.2 ps at SS and 55.1 ps at FF,
+       insertion delay up to 536.3 ps at SS and 321.7 ps at FF, macros
+       32.5 to 95.8 ps early at SS and 27.3 to 50.3 ps at FF, against
        specification section 11.2.1 (skew 83 / 50 ps, insertion 450 /
        280 ps, macros 50 to 100 ps at SS and 30 to 50 ps at FF). After the
-       tree the skew is met (65.0 / 45.0 ps) and the insertion delay
-       reaches 525.2 / 331.8 ps. Five tree trials found a floor of 448.5 ps
-       at SS set by egress registers behind one gate each across the die
-       height; cloning the gates by region removed it, and what is left is
-       the path from the ``clk`` pin on the south edge to the centre (about
-       152 ps at SS) and six levels of the register tree. A root trunk did
-       not shorten it. The macro taps, chosen at FF from the tree's nets,
-       land 24.7 to 71.5 ps early against a target of 40 ps. Design review
+       tree the skew is met (79.4 / 43.4 ps) and the insertion delay
+       reaches 547.8 / 332.3 ps. Routed, the mean arrival falls by 16.6 ps
+       at SS and the earliest gate's registers by 33.3 ps, which widens
+       the skew; this is not traced to its nets. Five tree trials found a
+       floor of 448.5 ps at SS set by egress registers behind one gate each
+       across the die height; cloning the gates by region removed it, and
+       what is left is the path from the ``clk`` pin on the south edge to
+       the centre (about 152 ps at SS) and six levels of the register tree.
+       A root trunk did not shorten it. The macro taps, chosen at FF from
+       the tree's nets, land early against a target of 40 ps. Design review
        finding K1 stays open
-     - signoff_t (``make clock_report_route``, ``make
+     - eco_192t (``make clock_report_route``), back_192s (``make
        clock_report_tree``); trials cts_b0 to cts_b4, clone_y with
        back_192q, cts_z
    * - Port-register skew
-     - 32.8 ps from the mean at SS (20.2 ps at TT, 23.8 ps at FF), within
-       sign-off's 41.65 ps and over the 30 ps of specification section 9.4
-       (33.7 ps on the layout of release 1.0, 32.9 ps on that of eco_192n)
-     - signoff_t, signoff_p, signoff_o
+     - 38.4 ps from the mean at SS on the ECO's timing, within sign-off's
+       41.65 ps and over the 30 ps of specification section 9.4. The three
+       leaf branches of the ingress user-data registers arrive 37.0 to 38.4
+       ps early with their one buffer at the slowest flavor; the ECO stage
+       moves branches by flavor swaps only. Sign-off's clocks check has not
+       measured this layout (32.8 ps on that of eco_192r)
+     - eco_192t; signoff_t
    * - Hold margin
-     - met in every mode and corner, by 3.35 ps at FF, at the delay-line
-       write data ``u_ingress.dl_wkeep[61]`` into macro 8, with the macro's
-       hold check not derated. A chip's flat timing usually reads hold
-       inside a block 4 to 6 ps worse than the block's own sign-off, so the
-       chip may see hold misses inside the block that the block's views do
-       not show. No flat timing with a top was run
-     - signoff_t
+     - met in every mode and corner, by 3.48 ps at FF, from
+       ``u_egress_window.g_history[6].source_data[446]`` to
+       ``history_words[3518]``, with the macro's hold check derated to 55
+       ps (the closest macro pin, write data of macro 8, by 14.1 ps). A
+       chip's flat timing usually reads hold inside a block 4 to 6 ps worse
+       than the block's own sign-off, so the chip may see hold misses inside
+       the block that the block's views do not show. No flat timing with a
+       top was run
+     - slack_t
    * - Clock-pin slew
      - 57.1 ps at TT at an egress history register under a cloned gate,
        within sign-off's 60 ps by 2.9 ps (42.4 ps on the layout of release
@@ -721,10 +729,10 @@ record in its ``runs/`` folder.
        and does not check clock slew after routing
      - signoff_t; leaf net read from the final database of eco_192r
    * - Worst setup path
-     - met by 6.95 ps at SS in mode func; the path starts at the core reset
-       synchronizer (``u_core_reset.u_sync.q``) and ends at
-       ``u_rewriter.m_axis_tdata[70]``; the path was not read further
-     - signoff_t
+     - met by 6.06 ps at SS in mode func, from
+       ``u_egress_window.history_select[49]`` to
+       ``u_gather.gather_data[497]``; the path was not read further
+     - slack_t
    * - Scan shift simulation
      - every chain flushes on the present layout in the zero-delay Icarus
        simulation and with 100 ps on every register output. On the final

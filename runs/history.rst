@@ -30,8 +30,9 @@ commit and main figures.
    its build from an empty folder (empty_build.rst).
 8. The design with the repairs of the TAP update edge, the BIST status
    crossing and jumbograms, and the derated macro checks and timed
-   ``scan_en``, laid out to a detailed route in progress
-   (repair_layout.rst).
+   ``scan_en``, laid out to GDS and hand-off views (run eco_192t), with
+   sign-off's timing and electrical checks on its final database (run
+   slack_t) and ``make signoff`` not yet run (repair_layout.rst).
 
 Other records: first synthesis (synth_first.rst), placement trials
 (place_first.rst to place_third.rst), global-route trials (groute_first.rst,

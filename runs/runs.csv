@@ -94,3 +94,6 @@ cross_s,2026-12-27,0d7a08d,192,signoff run --only crossings on the legal placeme
 early_s,2026-12-27,0d7a08d,192,make early on the legal placement of back_192s (sdc 40 of 40; constrained 33 of 33; exceptions 3 of 3; placement 2 of 2),,,,,,,52502,,repair_layout.rst
 groute_192s,2026-12-27,4093ab9,192,global route (no overflow) clock nets routed again and the global-route repair with the scan_en hold step (1485 buffers in 759 nets; 294 hold buffers and 1 on scan_en; 12 port buffers; 77 scan-enable nets split),,6.55,0,15.0,0,,52502,,repair_layout.rst
 route_192s,2026-12-27,4093ab9,192,detailed route from groute_192s at 12 threads (three passes 124831 33938 29985 in 2 h 15 min; stopped unfinished with the session),,,,,,,52502,,repair_layout.rst
+route_192t,2026-12-27,4093ab9,192,detailed route from groute_192s at 12 threads (nine passes 124831 to 0 in 8193 s; no signal net without wires; extraction 176862 nets),,,,,,0,52502,,repair_layout.rst
+eco_192t,2026-12-27,5864306,192,ECO in three rounds on route_192t (23 flavor swaps; port registers 45.1 to 38.4 ps at SS) then final database GDS and hand-off views (chain check 29487 of 29487),178121,4.8,0,3.4,,,52502,,repair_layout.rst
+slack_t,2026-12-27,5864306,192,signoff run --only slack electrical on the final database of eco_192t (func shift capture bist at SS TT FF),,6.06,0,3.48,,,52502,,repair_layout.rst

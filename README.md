@@ -15,46 +15,60 @@ scripts, with scan chains, memory BIST and the TAP.
 
 ![Routed block](doc/layout.png)
 
-The routed block of run eco_192r (flow of commit 42a6454, RTL of c7a4fd7,
-before the repairs of this commit),
-drawn from its GDS by `make route_picture`; the GDS of its rebuild from an
-empty folder (run empty_a) draws the same file byte for byte: signal routing on M4 to M7 shaded
-by wire density, the power grid in grey, the ten delay-line macros and the
-die outlined in black.
+The routed block of run eco_192t (the repaired design of this commit: RTL
+of 35cc3ed, flow of 5864306), drawn from its GDS by `make route_picture`:
+signal routing on M4 to M7 shaded by wire density, the power grid in grey,
+the ten delay-line macros and the die outlined in black.
 
 ## Status
 
 **The block is not signed off as the project defines it, which asks for
 SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
-`signoff/pending`. The RTL and constraints of this commit have not been
-laid out to the end or through sign-off.** They repair six faults found
-after layout (section 7 of doc/design_review.rst): a normalized jumbogram
-kept a Jumbo Payload Length that counted removed headers (such packets now
-pass with reason JUMBO), the TAP loaded its update stage on the rising edge
-of `tck`, MBIST_STATUS could pair done with another run's fail bits, the
-macro's setup and hold checks were timed at 50 ps instead of 55 ps,
-`scan_en` was timed in no mode, and a row of `signoff/pending` could excuse
-more than its figure. Each fault has a test that fails on the design before
-the repair and passes after it. On the repaired RTL, sign-off's lock,
-design, bench, coverage and mutant checks pass (run function_s), and the
-crossing check passes in every mode on the new legal placement.
-The repaired design has been laid out to the repaired global route (runs
-synth_192s, back_192s and groute_192s): no overflow, setup +6.55 ps and
-hold +15.00 ps on the global-route estimate, with the macro checks derated
-and the `scan_en` branches repaired for hold in shift. Its detailed route
-(run route_192s) ran three passes (124,831, 33,938 and 29,985 violations,
-close to those of route_192r) and was stopped unfinished. The ECO, the GDS,
-sign-off and the project's layout checks have not run on it. The record is
-runs/repair_layout.rst.
+`signoff/pending`. The design of this commit has been laid out to GDS and
+hand-off views, but `make signoff` has not run on that layout.** The RTL
+and constraints repair six faults found after layout (section 7 of
+doc/design_review.rst): a normalized jumbogram kept a Jumbo Payload Length
+that counted removed headers (such packets now pass with reason JUMBO), the
+TAP loaded its update stage on the rising edge of `tck`, MBIST_STATUS could
+pair done with another run's fail bits, the macro's setup and hold checks
+were timed at 50 ps instead of 55 ps, `scan_en` was timed in no mode, and a
+row of `signoff/pending` could excuse more than its figure. Each fault has a
+test that fails on the design before the repair and passes after it.
 
-The layout picture and the layout figures below are those of run eco_192r,
-the design before the repairs, on which `make signoff` from a clean clone
-of 2746a37 (run signoff_t, runs/signoff_cloned.rst) ended with SIGNOFF
-PASS under the earlier constraints, and every project check passed but the
-two clock reports. Under the present constraints its worst hold path, into
-macro 8 at +3.35 ps, would read about -1.65 ps. The known limits of the
-block, each with its figure and run, are in section 8.2 of
-doc/integration.rst, and the order of the layouts in runs/history.rst.
+What has run on the repaired design (record: runs/repair_layout.rst):
+
+- sign-off's lock, design, bench, coverage and mutant checks pass on the
+  RTL (run function_s); the crossing check passes in every mode on the
+  legal placement;
+- the layout runs synth_192s, back_192s, groute_192s, route_192t (detailed
+  route, nine passes to no violation) and eco_192t (ECO in three rounds,
+  final database, GDS and hand-off views; the flow's timing reads setup
+  +4.8 ps at SS and hold +3.4 ps at FF);
+- sign-off's timing and electrical checks pass on the final database in
+  every mode and corner (run slack_t, `signoff run --only
+  slack,electrical`: 96 of 96 and 25 of 25 items): setup +6.06 ps at SS,
+  hold +3.48 ps at FF with the macro's checks at 55 ps, `scan_en` in shift
+  setup +1.23 ns and hold +10.7 ps; data-pin slew at most 311.6 ps at SS;
+- on the final netlist, the four-state reset check, the netlist bench, the
+  TAP and MBIST runs (21 of 21, and the run that expects the wrong macro
+  fails as it must) and the zero-delay scan shift simulation (12 of 12
+  chains) pass;
+- the clock report on the routed database misses the clock budget of
+  specification section 11.2.1 as before, by more: routed `clk` skew 101.2
+  ps at SS and 55.1 ps at FF, insertion 536.3 / 321.7 ps, macros 32.5 to
+  95.8 / 27.3 to 50.3 ps early; each miss is listed in `signoff/pending`.
+
+Not run on this layout: `make signoff`, and so sign-off's clock, IR-drop,
+routing (DRC, LVS), power and record checks, the scan shift simulation with
+register output delays, and the release run. The port-register skew is
+38.4 ps at SS on the ECO's timing, within sign-off's 41.65 ps and over the
+specification's 30 ps (listed).
+
+The known limits of the block, each with its figure and run, are in
+section 8.2 of doc/integration.rst, and the order of the layouts in
+runs/history.rst. The layout of eco_192r, the design before the repairs,
+passed `make signoff` from a clean clone of 2746a37 (run signoff_t,
+runs/signoff_cloned.rst) with SIGNOFF PASS under the earlier constraints.
 
 **Release 1.0** is commit 2685a5c. Its layout (run release_a) passed
 sign-off in `make signoff` (run signoff_p) and in the release run (run
@@ -69,11 +83,13 @@ result byte for byte (runs/empty_build.rst); no release was cut from it.
 ## Targets
 
 Each figure names its run and commit; runs are listed in runs/runs.csv.
-Figures of function_s, synth_192s and back_192s are of the repaired design
-of this commit. Unless said otherwise, the others are from sign-off run
-signoff_t (`make signoff`, clean clone of 2746a37 with the built folder of
-eco_192r), on the layout of eco_192r, the design before the repairs, timed
-with the macro checks at 50 ps and `scan_en` in no mode.
+Figures of function_s, synth_192s, back_192s, eco_192t and slack_t are of
+the repaired design of this commit (slack_t is `signoff run --only
+slack,electrical` on the final database of eco_192t, not a sign-off). The
+others are from sign-off run signoff_t (`make signoff`, clean clone of
+2746a37 with the built folder of eco_192r), on the layout of eco_192r, the
+design before the repairs, timed with the macro checks at 50 ps and
+`scan_en` in no mode; they have not been measured on the present layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -82,22 +98,22 @@ with the macro checks at 50 ps and `scan_en` in no mode.
 | Bench runs | all pass | 17 of 17 items of sign-off's bench check | function_s |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | function_s |
 | Coverage | 90 % of lines and branches | 99.7 % lines, 97.9 % branches | function_s |
-| Setup, every mode | met at SS | +6.95 ps | signoff_t |
-| Hold, every mode | met at FF | +3.35 ps with the macro's hold check at 50 ps; about -1.65 ps at the specification's 55 ps | signoff_t |
-| Data-pin slew | at most 320 ps at SS | 288 ps | signoff_t |
+| Setup, every mode | met at SS | +6.06 ps (worst mode func, also capture and bist); `scan_en` in shift +1.23 ns | slack_t |
+| Hold, every mode | met at FF | +3.48 ps, with the macro's hold check at 55 ps (macro pins +14.1 ps); `scan_en` in shift +10.7 ps at SS, +28.8 ps at FF | slack_t |
+| Data-pin slew | at most 320 ps at SS | 311.6 ps | slack_t |
 | Clock-pin slew | at most 60 ps at TT | 57.1 ps | signoff_t |
-| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 32.8 ps at SS (listed miss) | signoff_t |
-| Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | routed skew 86.7 / 44.2 ps, insertion 513.8 / 306.8 ps, macros 39.4 to 129.7 / 24.7 to 71.5 ps (listed misses) | `make clock_report_route`, signoff_t |
+| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 38.4 ps at SS on the ECO's timing (listed miss); 32.8 ps in signoff_t | eco_192t |
+| Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | routed skew 101.2 / 55.1 ps, insertion 536.3 / 321.7 ps, macros 32.5 to 95.8 / 27.3 to 50.3 ps (listed misses) | `make clock_report_route`, eco_192t |
 | Power at TT, workload | no limit (the IR drop limit applies at this power) | 169.8 mW | signoff_t |
 | Static IR drop | at most 2.4 % | 1.55 % VDD, 1.68 % VSS | signoff_t |
 | Routing, DRC, LVS | clean | 0 of 177,436 nets open, DRC and LVS pass (DRC on 114 of 567 windows) | signoff_t |
 | Utilization, aspect ratio | 46 %, 1.3 | 50.8 % at legal placement (check window 45 to 51 %), 1.301 | `make check_floorplan`, back_192s |
-| SLVT share | at most 35 % | 22.2 % of placed cells at legal placement (21.5 % on eco_192r) | `make slvt`, back_192s |
+| SLVT share | at most 35 % | 22.2 % of placed cells at legal placement (back_192s); 21.5 % of cells after the ECO | `make slvt`, back_192s; eco_192t |
 | Cells | 140,000 planned, size limit 210,000 | 152,149 synthesized | synth_192s, 35cc3ed |
-| MBIST | within 4,000 cycles from the end of the wait for an empty pipeline to done (specification section 8.2) | 1,834 cycles from the first ring read of BIST running 1 to the first of 0, wait included. Through the TAP, done read 0 at 1,777 and 1 at 2,161 cycles after the `tck` edge that leaves Update-DR of the start | `make gate_bench`, `make tap_mbist` (doc/netlist_tests.txt), signoff_t |
+| MBIST | within 4,000 cycles from the end of the wait for an empty pipeline to done (specification section 8.2) | 1,830 cycles from the first ring read of BIST running 1 to the first of 0, wait included (1,834 in signoff_t). Through the TAP, done read 0 at 1,777 and 1 at 2,161 cycles after the `tck` edge that leaves Update-DR of the start (signoff_t) | `make gate_bench` on the final netlist of eco_192t; `make tap_mbist` (doc/netlist_tests.txt), signoff_t |
 | Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops | back_192s, 35cc3ed |
-| Scan shift simulation | every chain flushes | 12 of 12 chains, zero-delay and with 100 ps on register outputs | `make scan_shift`, `make scan_shift_qdelay`, signoff_t |
-| Four-state reset check | no unknown control output | passes on the synthesis netlist | `make four_state`, four_state_s |
+| Scan shift simulation | every chain flushes | 12 of 12 chains, zero-delay (eco_192t); with 100 ps on register outputs in signoff_t only | `make scan_shift` on the final netlist of eco_192t |
+| Four-state reset check | no unknown control output | passes on the final netlist | `make four_state`, eco_192t |
 
 ## Tools
 
