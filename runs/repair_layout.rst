@@ -256,9 +256,9 @@ tap_mbist                        pass    21 runs, among them mbist_restart and
 
 Not run on this layout: ``make signoff`` (and so sign-off's clock, IR
 drop, power, routing, DRC, LVS and record checks), ``scan_shift_qdelay``,
-``check_floorplan``, ``slvt`` and ``check_scan`` on the final build (started
-after the simulations, not ended when this was written), and the release
-run.
+and the release run. ``make check_floorplan slvt check_scan`` found their
+results current from the build of back_192s (nothing to be done), and
+``make clock_report_tree`` passes with its four misses listed.
 
 7. Build notes
 ==============
