@@ -660,12 +660,13 @@ new packet must also start at least two cycles after the previous start.
 8.2  Known limits
 -----------------
 
-The final database of the present design (run eco_192t, the repaired RTL
-of commit 35cc3ed with the flow of commit 5864306) has been built to GDS
-and hand-off views, but ``make signoff`` has not run on it: sign-off's
+The layout of the present design and flow (the repaired RTL of commit
+35cc3ed) is built to the repair after the tree (run back_192v); its route,
+ECO, final database and ``make signoff`` have not run. The first layout of
+the repaired RTL (run eco_192t, with the flow of commit 5864306, whose tree
+and ECO stages differ) was built to GDS and hand-off views: sign-off's
 timing and electrical checks (run slack_t) and the project's four-state
-check, netlist bench and zero-delay scan shift simulation have run on it,
-and its clock report misses as listed in ``signoff/pending``. Sign-off's
+check, netlist bench and zero-delay scan shift simulation ran on it. Sign-off's
 clock, IR-drop, routing and power checks were last run on the layout of
 run eco_192r, the design before the repairs, in ``make signoff`` from a
 clean checkout of commit 2746a37 (run signoff_t, SIGNOFF PASS, with the
@@ -683,32 +684,35 @@ table of the repository, and each run's record in its ``runs/`` folder.
      - Figure
      - Run
    * - Clock budget
-     - ``clk`` registers: routed skew 101.2 ps at SS and 55.1 ps at FF,
-       insertion delay up to 536.3 ps at SS and 321.7 ps at FF, macros
-       32.5 to 95.8 ps early at SS and 27.3 to 50.3 ps at FF, against
-       specification section 11.2.1 (skew 83 / 50 ps, insertion 450 /
-       280 ps, macros 50 to 100 ps at SS and 30 to 50 ps at FF). After the
-       tree the skew is met (79.4 / 43.4 ps) and the insertion delay
-       reaches 547.8 / 332.3 ps. Routed, the mean arrival falls by 16.6 ps
-       at SS and the earliest gate's registers by 33.3 ps, which widens
-       the skew; this is not traced to its nets. Five tree trials found a
+     - ``clk`` registers after the tree of the present layout: insertion
+       delay up to 525.1 ps at SS and 325.7 ps at FF, skew 59.3 / 36.8 ps,
+       macros 57.5 to 78.9 ps early at SS and 29.0 to 46.5 ps at FF,
+       against specification section 11.2.1 (skew 83 / 50 ps, insertion
+       450 / 280 ps, macros 50 to 100 ps at SS and 30 to 50 ps at FF). Not
+       yet measured routed on this layout; the routed database of eco_192t
+       read skew 101.2 / 55.1 ps, insertion 536.3 / 321.7 ps and macros
+       32.5 to 95.8 / 27.3 to 50.3 ps early, and the causes of that
+       regression and their mends are in the run record of the repaired
+       tree. The latest registers after the tree, those of the egress
+       queue 4 header gate, hang below the tree net of two macro taps,
+       which the taps load after the balance; this is not mended. Five
+       tree trials found a
        floor of 448.5 ps at SS set by egress registers behind one gate each
        across the die height; cloning the gates by region removed it, and
        what is left is the path from the ``clk`` pin on the south edge to
        the centre (about 152 ps at SS) and six levels of the register tree.
-       A root trunk did not shorten it. The macro taps, chosen at FF from
-       the tree's nets, land early against a target of 40 ps. Design review
-       finding K1 stays open
-     - eco_192t (``make clock_report_route``), back_192s (``make
-       clock_report_tree``); trials cts_b0 to cts_b4, clone_y with
+       A root trunk did not shorten it. Design review finding K1 stays open
+     - back_192v (``make clock_report_tree``), eco_192t (``make
+       clock_report_route``); trials cts_b0 to cts_b4, clone_y with
        back_192q, cts_z
    * - Port-register skew
-     - 38.4 ps from the mean at SS on the ECO's timing, within sign-off's
-       41.65 ps and over the 30 ps of specification section 9.4. The three
-       leaf branches of the ingress user-data registers arrive 37.0 to 38.4
-       ps early with their one buffer at the slowest flavor; the ECO stage
-       moves branches by flavor swaps only. Sign-off's clocks check has not
-       measured this layout (32.8 ps on that of eco_192r)
+     - not yet measured on the present layout. On eco_192t, 38.4 ps from
+       the mean at SS on the ECO's timing, within sign-off's 41.65 ps and
+       over the 30 ps of specification section 9.4: the three leaf branches
+       of the ingress user-data registers arrived 37.0 to 38.4 ps early with
+       their one buffer at the slowest flavor. The ECO stage of the present
+       flow also moves the tree cells above a branch, by flavor swaps only.
+       Sign-off's clocks check read 32.8 ps on the layout of eco_192r
      - eco_192t; signoff_t
    * - Hold margin
      - met in every mode and corner, by 3.48 ps at FF, from

@@ -200,6 +200,49 @@ proc delay_ahead {inst count} {
   }
 }
 
+# A leaf driver whose net also feeds tree cells (the tree builder hangs
+# sub-branches on some nets that clock registers) is padded after its
+# output, on its register loads alone: delay ahead of it would also delay
+# the sub-branches, which the balance brings to the target by their own
+# offsets. With delay ahead of such drivers (run back_192u) the latest
+# registers, ungated registers of the lane 2 scanner, sat 36 ps after the
+# target at the slow corner, behind two delay buffers ahead of the leaf
+# driver above them. Returns the last buffer, which drives the registers.
+proc feeds_tree {inst} {
+  set net [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[regexp {^(BUF|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc delay_registers {inst count} {
+  global block delay_buffer balance_count leaves
+  set source [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}]] getNet]
+  set registers [lmap pin [dict get $leaves $inst] {sta::sta_to_db_pin $pin}]
+  lassign [$inst getLocation] x y
+  set buffer ""
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $delay_buffer clkbuf_balance_$balance_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_balance_$balance_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set source $net
+    incr balance_count
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  return $buffer
+}
+
 # Mean offset of each branch from a target, weighted by its registers
 proc branch_offsets {level arrivals corner target} {
   global leaves
@@ -297,12 +340,24 @@ foreach {level pass} {gate 1 gate 2 leaf 1 leaf 2} {
 
   set changed {}
   set inserted 0
+  set padded_after 0
   dict for {branch weight} $weights {
     set offset [expr {[dict get $offsets $branch] / $weight}]
     if {$offset >= -$balance_window} continue
     set count [expr {max(1, int(round(-$offset / $step_delay)))}]
-    delay_ahead $branch $count
     set driver [dict get $sample $branch]
+    if {$level eq "leaf" && [feeds_tree $branch]} {
+      set last [delay_registers $branch $count]
+      dict set leaves $last [dict get $leaves $branch]
+      dict unset leaves $branch
+      dict set leaf_wire $last [dict get $leaf_wire $branch]
+      dict unset leaf_wire $branch
+      dict set arrivals $last [dict get $arrivals $branch]
+      set driver $last
+      incr padded_after
+    } else {
+      delay_ahead $branch $count
+    }
     lappend changed $driver [dict get $arrivals $driver fast] $count
     incr inserted $count
   }
@@ -317,22 +372,168 @@ foreach {level pass} {gate 1 gate 2 leaf 1 leaf 2} {
   if {[llength $gains]} {
     set step_delay [expr {max(4.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
   }
-  puts [format "cts: %s pass %d, %d buffers ahead of %d branches, %.1f ps a buffer at fast" \
-    $level $pass $inserted [expr {[llength $changed] / 3}] $step_delay]
+  puts [format "cts: %s pass %d, %d buffers ahead of %d branches (%d of them after a driver that also feeds tree cells), %.1f ps a buffer at fast" \
+    $level $pass $inserted [expr {[llength $changed] / 3}] $padded_after $step_delay]
+}
+
+# ---------------------------------------------------------------------------
+# Late branches by flavor
+# ---------------------------------------------------------------------------
+
+# The delay balance only adds delay, so the branches still later than the
+# target set the insertion delay and the skew. The tree builder hangs some
+# clock gates behind its own delay buffers (delaybuf_*), and the late moves
+# above go back for slew where the parent net is long: in run back_192s the
+# registers of the egress bank gate's region 6 copy sat up to 55 ps after
+# the target at the slow corner, behind four such buffers, and those of the
+# egress history copies of regions 4 to 6 up to 48 ps. The cells above a
+# branch later than late_keep (buffers and clock gates) move to a faster
+# flavor, R to L or L to SL. The flavors share outline and pins, so the
+# placement does not change. A cell moves only if no branch under it falls
+# more than late_floor below the target after the estimated gain; the cells
+# nearest the registers go first. Each pass moves a cell one step and is
+# timed again.
+set flavor_faster {R L L SL}
+set flavor_gain   {slow {R 0.21 L 0.16} fast {R 0.15 L 0.12}}
+set late_keep     {slow 10.0 fast 6.0}
+set late_floor    {slow 10.0 fast 6.0}
+
+proc cell_flavor {inst} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+    return $vt
+  }
+  return ""
+}
+
+proc input_pin_name {inst} {
+  return [expr {[is_gate $inst] ? "CLK" : "A"}]
+}
+
+# The tree cells from a leaf driver up to the clock port
+proc path_up {inst} {
+  set path {}
+  while {$inst ne ""} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|ICG)} $master]} break
+    lappend path $inst
+    set net [[$inst findITerm [input_pin_name $inst]] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} break
+    set inst [net_driver $net]
+  }
+  return $path
+}
+
+proc cell_delay {inst corner} {
+  set out [mid_arrival [driver_pin $inst] $corner]
+  set in  [mid_arrival [get_pins "[$inst getName]/[input_pin_name $inst]"] $corner]
+  if {$out eq "" || $in eq ""} {
+    return 0.0
+  }
+  return [expr {max(0.0, $out - $in)}]
+}
+
+set leaf_paths [dict create]
+set node_leaves [dict create]
+dict for {driver pins} $leaves {
+  set path [path_up $driver]
+  dict set leaf_paths $driver $path
+  foreach node $path {
+    dict lappend node_leaves $node $driver
+  }
+}
+
+foreach pass {1 2} {
+  set arrivals [leaf_arrivals]
+  set targets [dict create slow [quartile $arrivals slow] fast [quartile $arrivals fast]]
+  set offsets [dict create]
+  set late {}
+  dict for {driver pins} $leaves {
+    set excess -1e9
+    foreach corner {slow fast} {
+      set offset [expr {[dict get $arrivals $driver $corner] - [dict get $targets $corner]}]
+      dict set offsets $driver $corner $offset
+      set excess [expr {max($excess, $offset - [dict get $late_keep $corner])}]
+    }
+    if {$excess > 0} {
+      lappend late [list $driver $excess]
+    }
+  }
+  set moved_now [dict create]
+  set swaps 0
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    set driver [lindex $entry 0]
+    foreach node [dict get $leaf_paths $driver] {
+      set need 0
+      foreach corner {slow fast} {
+        if {[dict get $offsets $driver $corner] > [dict get $late_keep $corner]} {
+          set need 1
+        }
+      }
+      if {!$need} break
+      if {[dict exists $moved_now $node]} continue
+      set vt [cell_flavor $node]
+      if {![dict exists $flavor_faster $vt]} continue
+      set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_(SL|L|R)$} [[$node getMaster] getName] \
+                                             "_ASAP7_75t_[dict get $flavor_faster $vt]"]]
+      if {$master eq "NULL"} continue
+      set gains [dict create]
+      foreach corner {slow fast} {
+        dict set gains $corner [expr {[dict get $flavor_gain $corner $vt] * [cell_delay $node $corner]}]
+      }
+      set fits 1
+      foreach leaf [dict get $node_leaves $node] {
+        foreach corner {slow fast} {
+          if {[dict get $offsets $leaf $corner] - [dict get $gains $corner] < -[dict get $late_floor $corner]} {
+            set fits 0
+          }
+        }
+      }
+      if {!$fits} continue
+      $node swapMaster $master
+      dict set moved_now $node 1
+      incr swaps
+      foreach leaf [dict get $node_leaves $node] {
+        foreach corner {slow fast} {
+          dict set offsets $leaf $corner [expr {[dict get $offsets $leaf $corner] - [dict get $gains $corner]}]
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+  sta::find_timing
+  set arrivals [leaf_arrivals]
+  set latest {}
+  foreach corner {slow fast} {
+    set worst -1e9
+    dict for {driver pins} $leaves {
+      set worst [expr {max($worst, [dict get $arrivals $driver $corner] - [dict get $targets $corner])}]
+    }
+    lappend latest $worst
+  }
+  puts [format "cts: late flavor pass %d, %d late branches, %d cells one step faster, latest branch %.1f ps slow %.1f ps fast after the target" \
+    $pass [llength $late] $swaps {*}$latest]
 }
 
 # ---------------------------------------------------------------------------
 # Early macro clock
 # ---------------------------------------------------------------------------
 
-# Mean arrival at the core registers, fast corner, from the SDC's helper
+# Mean arrival at the core registers, from the SDC's helper
 set register_mean [mean_clock_arrival clk fast]
+set register_mean_slow [mean_clock_arrival clk slow]
 
-# The macros' clock is 40 ps early at the fast corner (about 80 ps at the
-# slow corner), which leaves their inputs' 55 ps of hold to one hold buffer.
+# The macros' clock is 40 ps early at the fast corner and 72 ps at the slow
+# corner, the middles of the budget's windows (30 to 50 ps and 50 to 100 ps),
+# which leaves their inputs' 55 ps of hold to one hold buffer. Taps chosen
+# at the fast corner alone put a macro on a net of the delay balance only
+# 37.1 ps early at the slow corner (run back_192s), since the balance
+# buffers slow down more between the corners than the tree buffers.
 set macro_early 40.0
+set macro_early_slow 72.0
 set target [expr {$register_mean - $macro_early}]
-puts [format "cts: clk register mean %.1f ps at fast, macro target %.1f ps" $register_mean $target]
+set target_slow [expr {$register_mean_slow - $macro_early_slow}]
+puts [format "cts: clk register mean %.1f ps at fast, %.1f ps at slow, macro target %.1f ps, %.1f ps" \
+  $register_mean $register_mean_slow $target $target_slow]
 
 # Only buffers between the clk pin and the clock gates qualify, since the
 # macros have no clock gate of their own
@@ -359,21 +560,25 @@ foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![ungated $inst]} continue
   set net [[$inst findITerm Y] getNet]
   set time [mid_arrival [get_pins "[$inst getName]/Y"] fast]
-  if {$time eq ""} continue
+  set time_slow [mid_arrival [get_pins "[$inst getName]/Y"] slow]
+  if {$time eq "" || $time_slow eq ""} continue
   set points {}
   foreach iterm [$net getITerms] {
     lappend points {*}[[$iterm getInst] getLocation]
   }
-  lappend taps [list $net $time $points]
+  lappend taps [list $net [list $time $time_slow] $points]
 }
 
-# The tree net, among those whose driver leaves the given time, with the
-# best mix of arrival and distance to the macro's clock pins
-proc nearest_tap {x y time_wanted} {
+# The tree net, among those whose driver leaves the given times (fast and
+# slow), with the best mix of arrival at both corners and distance to the
+# macro's clock pins
+proc nearest_tap {x y times_wanted} {
   global taps dbu
+  lassign $times_wanted time_wanted time_wanted_slow
   set best ""
   foreach tap $taps {
-    lassign $tap net time points
+    lassign $tap net times points
+    lassign $times time time_slow
     set distance ""
     foreach {tap_x tap_y} $points {
       set span [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
@@ -381,9 +586,9 @@ proc nearest_tap {x y time_wanted} {
         set distance $span
       }
     }
-    set cost [expr {abs($time - $time_wanted) + 0.3 * $distance}]
+    set cost [expr {abs($time - $time_wanted) + 0.6 * abs($time_slow - $time_wanted_slow) + 0.3 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $time $distance]
+      set best [list $cost $net $times $distance]
     }
   }
   return [lrange $best 1 end]
@@ -416,7 +621,7 @@ foreach inst $macros {
   foreach pin {wclk rclk} {
     [$inst findITerm $pin] connect $net
   }
-  lassign [nearest_tap $x $y [expr {$target - 15.0}]] tap time distance
+  lassign [nearest_tap $x $y [list [expr {$target - 15.0}] [expr {$target_slow - 25.0}]]] tap time distance
   [$buffer findITerm A] connect $tap
   dict set macro_taps [$inst getName] [list $buffer $x $y $tap $time]
   incr index
@@ -426,15 +631,19 @@ global_connect
 foreach pass {1 2} {
   estimate_parasitics -placement
   set register_mean [mean_clock_arrival clk fast]
+  set register_mean_slow [mean_clock_arrival clk slow]
   set target [expr {$register_mean - $macro_early}]
+  set target_slow [expr {$register_mean_slow - $macro_early_slow}]
   dict for {name entry} $macro_taps {
-    lassign $entry buffer x y tap time
+    lassign $entry buffer x y tap times
     set arrival [mid_arrival [get_pins "$name/wclk"] fast]
-    set delay [expr {$arrival - $time}]
-    puts [format "cts: pass %d, %s on %s, %.1f ps early" \
-      $pass $name [$tap getName] [expr {$register_mean - $arrival}]]
+    set arrival_slow [mid_arrival [get_pins "$name/wclk"] slow]
+    set delay [expr {$arrival - [lindex $times 0]}]
+    set delay_slow [expr {$arrival_slow - [lindex $times 1]}]
+    puts [format "cts: pass %d, %s on %s, %.1f ps early at fast, %.1f ps at slow" \
+      $pass $name [$tap getName] [expr {$register_mean - $arrival}] [expr {$register_mean_slow - $arrival_slow}]]
     if {$pass == 2} continue
-    lassign [nearest_tap $x $y [expr {$target - $delay}]] tap time distance
+    lassign [nearest_tap $x $y [list [expr {$target - $delay}] [expr {$target_slow - $delay_slow}]]] tap time distance
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $tap

@@ -15,6 +15,9 @@
 # register than sign-off's, and the ECO missed two scan_in paths that
 # sign-off failed.
 #
+#   ECO_STEP=clock_fast, ECO_STEP=clock
+#                    fast, then slow corner: clock balance by flavor
+#                    (flow/eco_clock.tcl); writes the candidate swaps
 #   ECO_STEP=setup   slow corner: endpoints under the setup margin and pins
 #                    over the slew limit; writes the candidate swaps
 #   ECO_STEP=hold    fast corner: keeps the candidates that leave hold its
@@ -57,6 +60,8 @@ if {$eco_level ni {none vt}} {
 }
 
 switch -- $eco_step {
+  clock      { set flow_corners {slow} }
+  clock_fast { set flow_corners {fast} }
   setup   { set flow_corners {slow} }
   hold    { set flow_corners {fast} }
   swap    { set flow_corners {slow} }
@@ -155,6 +160,15 @@ if {$eco_step eq "report"} {
     load_timing $build/$eco_out
     timing_reports after $corner
   }
+  exit 0
+}
+
+# ---------------------------------------------------------------------------
+# Clock balance: candidates at the slow corner (flow/eco_clock.tcl)
+# ---------------------------------------------------------------------------
+
+if {$eco_step in {clock clock_fast}} {
+  source flow/eco_clock.tcl
   exit 0
 }
 
@@ -403,7 +417,7 @@ if {$eco_step eq "hold"} {
         incr dropped
         continue
       }
-      puts $out "$name $master"
+      puts $out [list $name $master]
       dict set seen $name 1
       incr kept
     } elseif {$kind eq "branch"} {
@@ -411,16 +425,29 @@ if {$eco_step eq "hold"} {
       set loss 0.0
       set share [dict get [expr {$direction eq "faster" ? $eco_gain_share : $eco_loss_share}] fast]
       foreach {name master} $masters {
-        set loss [expr {$loss + $share * [eco_cell_delay [get_cells $name] min]}]
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} {
+          puts "eco: branch candidate names [llength $cell] cells for $name"
+          exit 1
+        }
+        set loss [expr {$loss + $share * [eco_cell_delay $cell min]}]
       }
-      set pins [lmap pin $hold_pins {get_pins $pin}]
+      set pins {}
+      foreach name $hold_pins {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          puts "eco: branch candidate names [llength $pin] pins for $name"
+          exit 1
+        }
+        lappend pins $pin
+      }
       if {[eco_pins_slack $pins slack_min] - $loss < $eco_hold_keep} {
         incr dropped
         continue
       }
       foreach {name master} $masters {
         if {[dict exists $seen $name]} continue
-        puts $out "$name $master"
+        puts $out [list $name $master]
         dict set seen $name 1
         incr kept
       }
@@ -441,7 +468,7 @@ if {$eco_step eq "hold"} {
     if {$master eq ""} continue
     set loss [expr {[dict get $eco_gain_share fast] * [eco_cell_delay $inst min]}]
     if {[eco_inst_slack $inst slack_min] - $loss < $eco_hold_keep} continue
-    puts $out "$name $master"
+    puts $out [list $name $master]
     dict set seen $name 1
     incr slew_count
   }

@@ -116,11 +116,16 @@ proc eco_pin_arrival {pin kind} {
 }
 
 # Delay of a cell in the session, in ps: latest output arrival less the
-# latest input arrival (0 where either is untimed)
+# latest input arrival (0 where either is untimed). A clock gate's delay is
+# that of its clock arc, since its enable arrives later than its clock.
 proc eco_cell_delay {inst kind} {
   set in ""
   set out ""
-  foreach pin [get_pins -of_objects $inst] {
+  set pins [get_pins -of_objects $inst]
+  if {[string match ICG* [get_property $inst ref_name]]} {
+    set pins [list [get_pins "[get_full_name $inst]/CLK"] [get_pins "[get_full_name $inst]/GCLK"]]
+  }
+  foreach pin $pins {
     set value [eco_pin_arrival $pin $kind]
     if {$value eq ""} continue
     if {[get_property $pin direction] eq "output"} {

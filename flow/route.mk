@@ -81,14 +81,19 @@ else
 # One corner a session, as sign-off times the block: candidates at the
 # slow corner, the hold guard at the fast corner, the swaps, then the
 # timing before and after at each corner (two sessions side by side).
-# Three rounds, each from the last one's result (eco_1.odb, eco_2.odb),
-# since a swap's gain is an estimate: a branch move of one round can leave
-# an endpoint a fraction of a ps short, which only a later round reaches.
+# Clock rounds balance the clock tree on the routed parasitics
+# (flow/eco_clock.tcl) and timing rounds repair setup and slew. The rounds
+# run in the order eco_clock_1, eco_1, eco_clock_2, eco_2, eco, each from
+# the last one's result: a cell moves one flavor step a round, a clock
+# move is held back where the registers' setup would fall under its keep,
+# which the timing round after it can restore, and a swap's gain is an
+# estimate, so a branch move of one round can leave an endpoint a fraction
+# of a ps short, which only a later round reaches.
 ECO_RUN = $(OPENROAD) -log $(LOG)/$(1)_$(2).log flow/eco.tcl > /dev/null
 
 define eco_round
 	ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=report ECO_CORNER=slow ECO_DB=route $(call ECO_RUN,$(1),before_slow) & pid=$$!; \
-	  ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=setup $(call ECO_RUN,$(1),setup); status=$$?; \
+	  ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=$(3) $(call ECO_RUN,$(1),$(3)); status=$$?; \
 	  wait $$pid && exit $$status
 	ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=report ECO_CORNER=fast ECO_DB=route $(call ECO_RUN,$(1),before_fast) & pid=$$!; \
 	  ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=hold $(call ECO_RUN,$(1),hold); status=$$?; \
@@ -97,20 +102,34 @@ define eco_round
 	ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=report ECO_CORNER=slow $(call ECO_RUN,$(1),after_slow) & pid=$$!; \
 	  ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=report ECO_CORNER=fast $(call ECO_RUN,$(1),after_fast); status=$$?; \
 	  wait $$pid && exit $$status
-	grep -h -E "^eco:" $(LOG)/$(1)_setup.log $(LOG)/$(1)_hold.log $(LOG)/$(1)_swap.log \
+	grep -h -E "^eco:" $(LOG)/$(1)_$(3).log $(LOG)/$(1)_hold.log $(LOG)/$(1)_swap.log \
 	  $(LOG)/$(1)_before_slow.log $(LOG)/$(1)_before_fast.log $(LOG)/$(1)_after_slow.log $(LOG)/$(1)_after_fast.log \
 	  | grep -v "^eco: port branch"
 endef
 
-$(FLOW_BUILD)/eco_1.odb: $(call src,flow/eco.tcl flow/eco_vt.tcl flow/common.tcl $(FUNC_SDC)) \
-                         $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
-	$(call eco_round,eco_1,route.odb)
+# A clock round first writes the fast corner's arrivals and delays of its
+# base (clock_fast), which its slow session reads.
+define eco_clock_round
+	ECO_BASE=$(2) ECO_OUT=$(1).odb ECO_STEP=clock_fast $(call ECO_RUN,$(1),clock_fast)
+	grep -h -E "^eco:" $(LOG)/$(1)_clock_fast.log
+	$(call eco_round,$(1),$(2),clock)
+endef
 
-$(FLOW_BUILD)/eco_2.odb: $(FLOW_BUILD)/eco_1.odb
-	$(call eco_round,eco_2,eco_1.odb)
+$(FLOW_BUILD)/eco_clock_1.odb: $(call src,flow/eco.tcl flow/eco_clock.tcl flow/eco_vt.tcl flow/common.tcl $(FUNC_SDC)) \
+                               $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
+	$(call eco_clock_round,eco_clock_1,route.odb)
+
+$(FLOW_BUILD)/eco_1.odb: $(FLOW_BUILD)/eco_clock_1.odb
+	$(call eco_round,eco_1,eco_clock_1.odb,setup)
+
+$(FLOW_BUILD)/eco_clock_2.odb: $(FLOW_BUILD)/eco_1.odb
+	$(call eco_clock_round,eco_clock_2,eco_1.odb)
+
+$(FLOW_BUILD)/eco_2.odb: $(FLOW_BUILD)/eco_clock_2.odb
+	$(call eco_round,eco_2,eco_clock_2.odb,setup)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_2.odb
-	$(call eco_round,eco,eco_2.odb)
+	$(call eco_round,eco,eco_2.odb,setup)
 endif
 
 # Final database, DEF and netlist

@@ -109,6 +109,7 @@ module tap_mbist_tb;
   int     error_count;
   longint cycle;
   longint edge_cycle;
+  longint fall_cycle;
   bit [63:0] random_state;
 
   // Macro operation counts, written by tap_mbist_monitor
@@ -186,6 +187,7 @@ module tap_mbist_tb;
   // tms and tdi change on the falling edge, tdo is sampled on the rising edge
   task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
     @(negedge tck);
+    fall_cycle = cycle;
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
@@ -245,8 +247,9 @@ module tap_mbist_tb;
   endtask
 
   // Run-Test/Idle to Shift-DR and back. capture_cycle is the core cycle at
-  // the edge that leaves Capture-DR, update_cycle the one that leaves
-  // Update-DR.
+  // the rising edge that leaves Capture-DR, where the register captures;
+  // update_cycle the one at the falling edge in Update-DR, where the TAP
+  // loads the update stage.
   longint capture_cycle;
   longint update_cycle;
 
@@ -263,7 +266,7 @@ module tap_mbist_tb;
     end
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
-    update_cycle = edge_cycle;
+    update_cycle = fall_cycle;
   endtask
 
   // =========================================================================

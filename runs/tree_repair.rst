@@ -1,0 +1,180 @@
+.. ---------------------------------------------------------------------------
+.. tree_repair.rst    Clock tree of the repaired design
+.. ---------------------------------------------------------------------------
+
+=================================
+Clock tree of the repaired design
+=================================
+
+The layout of the repaired design (run eco_192t, runs/repair_layout.rst)
+missed the ``clk`` budget of specification section 11.2.1 and the port
+window of section 9.4 by more than the layout before the repairs (run
+eco_192r), and ``signoff/pending`` had been brought to its figures:
+
+=====================================  ================  ================
+Item                                   eco_192r          eco_192t
+=====================================  ================  ================
+routed ``clk`` skew, SS / FF           86.7 / 44.2 ps    101.2 / 55.1 ps
+routed insertion, SS / FF              513.8 / 306.8 ps  536.3 / 321.7 ps
+macros early, least, SS (routed)       39.4 ps           32.5 ps
+skew / insertion after the tree, SS    65.0 / 525.2 ps   79.4 / 547.8 ps
+port registers from the mean, SS       32.8 ps           38.4 ps
+=====================================  ================  ================
+
+This record traces the causes, gives the mends in the tree stage and the
+ECO stage, and the runs made with them. The rows of ``signoff/pending`` for
+the routed report and the port registers are back at the figures of
+eco_192r, without the row for the skew at FF; the tree report's rows hold
+the figures of run back_192v, each no worse than its row of eco_192r.
+
+1. Causes
+=========
+
+The build folder of eco_192r was not kept, so its tree was not compared
+with the new one cell by cell. The repaired netlist has 361 more cells
+(152,149 against 151,788), and its global placement is a new one, so the
+tree builder's clustering, its own delay buffers and the branches left late
+after the balance fall on other gates. The flow had no step that made a
+late branch earlier except the move up the tree, which goes back where the
+parent net is long. The causes below were read on the databases of
+back_192s, back_192u and back_192v (clock paths from ``report_checks
+-format full_clock_expanded`` on the placement estimate, and the tree
+report's groups).
+
+a. Late branches behind the tree builder's delay buffers. In back_192s the
+   latest registers, those of the egress bank gate's region 6 copy (up to
+   547.8 ps at SS, 55 ps after the branch target of 493.0 ps), are clocked
+   through four delay buffers that the tree builder put between the root
+   and their gate (``delaybuf_73``, ``delaybuf_72``, ``delaybuf_46``,
+   ``delaybuf_45``, 35 to 46 ps each); the egress history copies of
+   regions 4 to 6 end up to 48 ps after the target. The late moves of the
+   tree stage went back for slew (58 gate moves and 282 leaf moves in the
+   last passes), and the delay balance only adds delay.
+
+b. Padding ahead of a leaf driver that also feeds tree cells. The tree
+   builder hangs sub-branches on some nets that also clock registers. The
+   balance padded such a driver by its registers' offset with buffers
+   ahead of it, which delays its sub-branches too, although they reach
+   the target by their own offsets. In back_192u the latest registers,
+   ungated registers of the lane 2 scanner (529.2 ps, 36 ps after the
+   target), sat behind two delay buffers (47 ps) ahead of the driver
+   above their leaf, ``clkbuf_6_2__f_clk_regs``.
+
+c. Macro taps chosen at the fast corner alone. The tree stage hangs each
+   macro on the tree net nearest to an arrival 40 ps before the register
+   mean at FF. In back_192s macro 2 hung on a net of the delay balance,
+   29.9 ps early at FF and 37.1 ps at SS: the balance buffers (``BUFx4``)
+   slow down more between the corners than the tree buffers.
+
+d. Macro taps load the net they hang on. The taps are chosen after the
+   balance, and a macro's buffer sits at the macro, so its tap net takes the
+   wire to it. In back_192v the latest registers, those of the egress queue
+   4 header gate (525.1 ps, 32 ps after the target, 10 ps or less after the
+   target when the balance ended), hang two delay-balance buffers below
+   ``clknet_leaf_23_clk``, the net of macros 8 and 9. This one is not
+   mended (section 4).
+
+e. Routed arrivals that differ by branch from the placement estimate. In
+   eco_192t the earliest registers, the lane 3 pair-table gate's region 1
+   copy, arrived 33.3 ps earlier routed than estimated, and the three
+   ingress user-data branches 45.1 ps before the mean. The ECO stage moved
+   a port branch by the flavor of its own buffers only, and no other
+   branch at all.
+
+2. Mends
+========
+
+In ``flow/cts.tcl``:
+
+- a leaf driver that also feeds tree cells is padded after its output, on
+  its register loads alone (cause b);
+- after the balance, the cells above a branch more than 10 ps (SS) or 6 ps
+  (FF) after the target move one flavor step faster (R to L, L to SL) in
+  two passes, nearest the registers first, each only if no branch under the
+  cell falls more than 10 ps (SS) or 6 ps (FF) below the target by the
+  estimate (cause a); the flavors share outline and pins, so placement does
+  not change;
+- a macro's tap is chosen for its arrival at both corners, 40 ps early at
+  FF and 72 ps at SS, the middles of the budget's windows (cause c).
+
+In the ECO stage (``flow/eco_clock.tcl``, ``flow/eco.tcl``,
+``flow/route.mk``), two clock rounds on the extracted parasitics of the
+routed database, the first before the timing rounds and the second after
+the first of them: every
+``clk`` register should lie within 30 ps after and 40 ps before the mean
+arrival at SS (16 and 28 ps at FF), and a port register within 28 ps (17
+ps at FF). A register outside moves toward the mean by a flavor step of
+the tree cells above it, nearest first, each only if no register under the
+cell leaves its window on the other side at either corner and the side
+that loses setup keeps 10 ps; the hold step of the round guards hold at
+FF. A fast-corner session writes the arrivals and cell delays that the
+slow session reads, one corner a session. A macro less than 44 ps early at
+SS gets its own buffer one step faster (causes c and e).
+
+3. Runs
+=======
+
+Runs back_192u and back_192v are the tree and the repair after it, from the
+stitched database of the repaired design's build (back_192s), each in a
+folder of its own at the pinned thread counts (8 threads). Run back_192u has
+the late flavor step and the macro taps of both corners; run back_192v
+adds the padding after a driver that feeds tree cells, and is the tree of
+the present layout. Figures are the tree stage's log (the latest
+branch is its estimate from leaf means, after the late flavor step), the
+tree report (``make clock_report_tree``, placement estimate on
+``repair.odb``) and the repair's summary.
+
+=====================================  ==============  ==============  ==============
+Item                                   back_192s       back_192u       back_192v
+=====================================  ==============  ==============  ==============
+tree stage, s                          2,389           2,119           2,644
+drivers padded after their output      -               -               2
+late flavor: cells one step faster     -               271 + 18        266 + 22
+latest branch after target, SS         not computed    24.0 ps         10.2 ps
+latest branch after target, FF         not computed    20.6 ps         15.9 ps
+clk insertion, SS / FF                 547.8 / 332.3   529.2 / 327.8   525.1 / 325.7
+clk skew, SS / FF                      79.4 / 43.4     63.5 / 38.9     59.3 / 36.8
+clk macros early, SS                   37.1 to 89.7    57.6 to 79.0    57.5 to 78.9
+clk macros early, FF                   29.4 to 46.9    29.1 to 46.5    29.0 to 46.5
+repair: setup WNS / TNS, SS            -38.4 / -227.8  -38.3 / -178.1  -38.3 / -131.1
+repair: hold WNS, SS / FF              +26.6 / +14.4   +26.8 / +11.0   +26.8 / +11.0
+repair: clock-pin slew, TT             36.8 ps         36.8 ps         36.8 ps
+=====================================  ==============  ==============  ==============
+
+Against the tree rows of eco_192r (insertion 525.2 / 331.8 ps, macros
+38.7 to 124.6 / 25.0 to 67.0 ps early), back_192v is no worse on each item,
+and the macros now meet the budget at SS and its upper bound at FF; the
+insertion at SS is 0.1 ps under the row. The latest branch of the stage's
+estimate (10.2 ps after the target) and the report's latest registers (32 ps
+after it) differ by cause d. The global route of back_192u ran in its own
+folder (groute 1,824 s, trees and signals 364 s, repair 1,318 s, no
+overflow) and was not routed further.
+
+With the rows of eco_192r (``git show 8de3c0f:signoff/pending``), both
+clock reports fail on eco_192t (reports kept from that build): the routed
+report on insertion 536.3 / 321.7 ps, skew 101.2 ps at SS and the
+unlisted 55.1 ps at FF, and macros 32.5 ps early at SS; the tree report on
+insertion 547.8 / 332.3 ps and macros 37.1 ps early at SS. On back_192v
+with the same rows the tree report lists each miss no worse than its row
+and fails only on the rows for items that now pass, as its rule requires;
+with the rows of back_192v it passes.
+
+Run eco_clock_t is an earlier form of the ECO clock step, at the slow
+corner alone with windows of 38 ps either way (28 ps for port registers),
+one round on the routed database of eco_192t (route_192t), scratch folder,
+4 threads. With the clock report on its result and ``route.spef``: skew
+81.0 / 47.6 ps at SS / FF, insertion 524.0 / 317.6 ps, macros 42.0 to 95.7
+/ 30.2 to 50.2 ps early; setup -12.3 ps at SS and hold +5.5 ps at FF on the
+flow's timing before the timing rounds; 117 swaps kept, one dropped for
+hold.
+
+The present layout continues from back_192v: ``make build/flow/route.spef``
+(global route, detailed route and extraction) from 17:37 UTC on 2026-12-27.
+
+4. Open
+=======
+
+- Cause d: the macro taps load the net they hang on after the balance. Not
+  mended; the ECO clock rounds treat the registers that it makes late.
+- The clk insertion stays over the budget's 450 / 280 ps: about 150 ps of
+  it is the path from the south-edge pin to the first root buffer.

@@ -1,7 +1,7 @@
 # Vireo-EHN
 
 Vireo-EHN is the IPv6 extension-header normalizer of one 400GbE port. It takes
-a 512-bit AI4-Stream at 1.2 GHz, walks each packet's chain of Hop-by-Hop,
+a 512-bit AXI4-Stream at 1.2 GHz, walks each packet's chain of Hop-by-Hop,
 Destination Options, Routing and Fragment headers, removes padding-only and
 repeated headers, sorts the rest into the order of RFC 8200 section 4.1 and
 rewrites the next-header fields and the payload length, with a constant
@@ -15,8 +15,8 @@ scripts, with scan chains, memory BIST and the TAP.
 
 ![Routed block](doc/layout.png)
 
-The routed block of run eco_192t (the repaired design of this commit: RTL
-of 35cc3ed, flow of 5864306), drawn from its GDS by `make route_picture`:
+The routed block of run eco_192t (the repaired RTL of 35cc3ed with the
+flow of 5864306, the first layout of the repaired design), drawn from its GDS by `make route_picture`:
 signal routing on M4 to M7 shaded by wire density, the power grid in grey,
 the ten delay-line macros and the die outlined in black.
 
@@ -24,9 +24,11 @@ the ten delay-line macros and the die outlined in black.
 
 **The block is not signed off as the project defines it, which asks for
 SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
-`signoff/pending`. The design of this commit has been laid out to GDS and
-hand-off views, but `make signoff` has not run on that layout.** The RTL
-and constraints repair six faults found after layout (section 7 of
+`signoff/pending`. The layout of this commit is not finished: its tree
+and the repair after it are built (run back_192v), its global and
+detailed route were running when this commit was made, and its ECO, final
+database, hand-off views and `make signoff` have not run.** The RTL and
+constraints repair six faults found after layout (section 7 of
 doc/design_review.rst): a normalized jumbogram kept a Jumbo Payload Length
 that counted removed headers (such packets now pass with reason JUMBO), the
 TAP loaded its update stage on the rising edge of `tck`, MBIST_STATUS could
@@ -35,34 +37,47 @@ were timed at 50 ps instead of 55 ps, `scan_en` was timed in no mode, and a
 row of `signoff/pending` could excuse more than its figure. Each fault has a
 test that fails on the design before the repair and passes after it.
 
-What has run on the repaired design (record: runs/repair_layout.rst):
+The first layout of the repaired design (run eco_192t, flow of 5864306)
+reached GDS and hand-off views, but its `clk` tree and port registers were
+worse than those of the layout before the repairs (run eco_192r). The flow
+of this commit mends the causes found (runs/tree_repair.rst): the tree
+stage pads a leaf driver that also feeds tree cells after its output, moves
+the cells above late branches to a faster flavor, and chooses the macros'
+taps at both corners; the ECO stage adds two clock rounds that balance the
+tree by flavor on the routed parasitics. After the tree (back_192v) the
+`clk` insertion is 525.1 / 325.7 ps at SS / FF, the skew 59.3 / 36.8 ps and
+the macros 57.5 to 78.9 / 29.0 to 46.5 ps early, each no worse than after
+the tree of eco_192r (525.2 / 331.8 ps, 65.0 / 45.0 ps, 38.7 to 124.6 /
+25.0 to 67.0 ps). The rows of `signoff/pending` for the routed clock report
+and the port registers hold the figures of eco_192r, so `make
+clock_report_route` fails on the routed database of eco_192t, and has not
+run on the present layout.
+
+What has run on the repaired design (records: runs/repair_layout.rst,
+runs/tree_repair.rst):
 
 - sign-off's lock, design, bench, coverage and mutant checks pass on the
   RTL (run function_s); the crossing check passes in every mode on the
   legal placement;
-- the layout runs synth_192s, back_192s, groute_192s, route_192t (detailed
-  route, nine passes to no violation) and eco_192t (ECO in three rounds,
-  final database, GDS and hand-off views; the flow's timing reads setup
-  +4.8 ps at SS and hold +3.4 ps at FF);
-- sign-off's timing and electrical checks pass on the final database in
-  every mode and corner (run slack_t, `signoff run --only
-  slack,electrical`: 96 of 96 and 25 of 25 items): setup +6.06 ps at SS,
-  hold +3.48 ps at FF with the macro's checks at 55 ps, `scan_en` in shift
-  setup +1.23 ns and hold +10.7 ps; data-pin slew at most 311.6 ps at SS;
-- on the final netlist, the four-state reset check, the netlist bench, the
-  TAP and MBIST runs (21 of 21, and the run that expects the wrong macro
-  fails as it must) and the zero-delay scan shift simulation (12 of 12
-  chains) pass;
-- the clock report on the routed database misses the clock budget of
-  specification section 11.2.1 as before, by more: routed `clk` skew 101.2
-  ps at SS and 55.1 ps at FF, insertion 536.3 / 321.7 ps, macros 32.5 to
-  95.8 / 27.3 to 50.3 ps early; each miss is listed in `signoff/pending`.
+- with the flow of 5864306, the layout runs synth_192s, back_192s,
+  groute_192s, route_192t and eco_192t (final database, GDS and hand-off
+  views), and on its final database sign-off's timing and electrical
+  checks (run slack_t, `signoff run --only slack,electrical`: 96 of 96 and
+  25 of 25 items, setup +6.06 ps at SS, hold +3.48 ps at FF with the
+  macro's checks at 55 ps, `scan_en` in shift setup +1.23 ns and hold +10.7
+  ps); on its final netlist the four-state reset check, the netlist bench,
+  the TAP and MBIST runs and the zero-delay scan shift simulation pass;
+  its routed clock report misses the budget by more than eco_192r: skew
+  101.2 / 55.1 ps, insertion 536.3 / 321.7 ps, macros 32.5 to 95.8 / 27.3
+  to 50.3 ps early, and the port registers lie 38.4 ps from the mean;
+- with the flow of this commit, the tree and repair of back_192v, from the
+  stitched database of back_192s; an earlier form of the ECO clock step,
+  one round on the routed database of eco_192t (run eco_clock_t), read
+  skew 81.0 / 47.6 ps, insertion 524.0 / 317.6 ps and macros 42.0 to 95.7
+  / 30.2 to 50.2 ps early.
 
-Not run on this layout: `make signoff`, and so sign-off's clock, IR-drop,
-routing (DRC, LVS), power and record checks, the scan shift simulation with
-register output delays, and the release run. The port-register skew is
-38.4 ps at SS on the ECO's timing, within sign-off's 41.65 ps and over the
-specification's 30 ps (listed).
+Not run on the present layout: everything after the repair of the tree,
+`make signoff` and the release run.
 
 The known limits of the block, each with its figure and run, are in
 section 8.2 of doc/integration.rst, and the order of the layouts in
@@ -83,8 +98,10 @@ result byte for byte (runs/empty_build.rst); no release was cut from it.
 ## Targets
 
 Each figure names its run and commit; runs are listed in runs/runs.csv.
-Figures of function_s, synth_192s, back_192s, eco_192t and slack_t are of
-the repaired design of this commit (slack_t is `signoff run --only
+Figures of function_s, synth_192s, back_192s, back_192v, eco_192t and
+slack_t are of the repaired RTL of this commit; back_192v is built with the
+flow of this commit, and back_192s, eco_192t and slack_t with the flow of
+5864306, whose tree and ECO differ (slack_t is `signoff run --only
 slack,electrical` on the final database of eco_192t, not a sign-off). The
 others are from sign-off run signoff_t (`make signoff`, clean clone of
 2746a37 with the built folder of eco_192r), on the layout of eco_192r, the
@@ -102,8 +119,8 @@ design before the repairs, timed with the macro checks at 50 ps and
 | Hold, every mode | met at FF | +3.48 ps, with the macro's hold check at 55 ps (macro pins +14.1 ps); `scan_en` in shift +10.7 ps at SS, +28.8 ps at FF | slack_t |
 | Data-pin slew | at most 320 ps at SS | 311.6 ps | slack_t |
 | Clock-pin slew | at most 60 ps at TT | 57.1 ps | signoff_t |
-| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 38.4 ps at SS on the ECO's timing (listed miss); 32.8 ps in signoff_t | eco_192t |
-| Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | routed skew 101.2 / 55.1 ps, insertion 536.3 / 321.7 ps, macros 32.5 to 95.8 / 27.3 to 50.3 ps (listed misses) | `make clock_report_route`, eco_192t |
+| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 32.8 ps in signoff_t (the figure listed); 38.4 ps at SS on the ECO's timing of eco_192t (flow of 5864306); not yet measured on the present layout | signoff_t; eco_192t |
+| Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | after the tree: skew 59.3 / 36.8 ps, insertion 525.1 / 325.7 ps, macros 57.5 to 78.9 / 29.0 to 46.5 ps (misses listed); routed: not yet measured on the present layout (eco_192t, flow of 5864306: skew 101.2 / 55.1 ps, insertion 536.3 / 321.7 ps) | `make clock_report_tree`, back_192v; `make clock_report_route`, eco_192t |
 | Power at TT, workload | no limit (the IR drop limit applies at this power) | 169.8 mW | signoff_t |
 | Static IR drop | at most 2.4 % | 1.55 % VDD, 1.68 % VSS | signoff_t |
 | Routing, DRC, LVS | clean | 0 of 177,436 nets open, DRC and LVS pass (DRC on 114 of 567 windows) | signoff_t |
