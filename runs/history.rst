@@ -33,6 +33,9 @@ commit and main figures.
    ``scan_en``, laid out to GDS and hand-off views (run eco_192t), with
    sign-off's timing and electrical checks on its final database (run
    slack_t) and ``make signoff`` not yet run (repair_layout.rst).
+9. The same design with the tree stage and ECO mended for the regression of
+   its clock tree (tree_repair.rst): the tree of run back_192v, with its
+   route started.
 
 Other records: first synthesis (synth_first.rst), placement trials
 (place_first.rst to place_third.rst), global-route trials (groute_first.rst,

@@ -97,3 +97,7 @@ route_192s,2026-12-27,4093ab9,192,detailed route from groute_192s at 12 threads 
 route_192t,2026-12-27,4093ab9,192,detailed route from groute_192s at 12 threads (nine passes 124831 to 0 in 8193 s; no signal net without wires; extraction 176862 nets),,,,,,0,52502,,repair_layout.rst
 eco_192t,2026-12-27,5864306,192,ECO in three rounds on route_192t (23 flavor swaps; port registers 45.1 to 38.4 ps at SS) then final database GDS and hand-off views (chain check 29487 of 29487),178121,4.8,0,3.4,,,52502,,repair_layout.rst
 slack_t,2026-12-27,5864306,192,signoff run --only slack electrical on the final database of eco_192t (func shift capture bist at SS TT FF),,6.06,0,3.48,,,52502,,repair_layout.rst
+back_192u,2026-12-27,44bfac2 without the padding after a driver that feeds tree cells,192,"tree with the late flavor step (271 and 18 cells one step faster) and macro taps for both corners, then the repair, in a folder of its own (tree 2119 s, repair 749 s; clk insertion 529.2 / 327.8 ps SS / FF; skew 63.5 / 38.9 ps; macros 57.6 to 79.0 / 29.1 to 46.5 ps early)",,-38.3,-0.18,11.0,,,52502,,tree_repair.rst
+groute_192u,2026-12-27,44bfac2 without the padding after a driver that feeds tree cells,192,"global route, clock nets routed again and the global-route repair on back_192u (1824 + 364 + 1318 s); not routed further",,24.4,0,15.0,0,,52502,,tree_repair.rst
+back_192v,2026-12-27,44bfac2,192,"tree with the padding after 2 drivers that feed tree cells, the late flavor step (266 and 22 cells) and macro taps for both corners, then the repair (tree 2644 s, repair 828 s; clk insertion 525.1 / 325.7 ps SS / FF; skew 59.3 / 36.8 ps; macros 57.5 to 78.9 / 29.0 to 46.5 ps early); the tree of the present layout",,-38.3,-0.13,11.0,,,52502,,tree_repair.rst
+eco_clock_t,2026-12-27,earlier form of the clock step of 44bfac2 (slow corner alone; windows 38 ps),192,"one ECO clock round on route_192t in a scratch folder (117 swaps kept; routed clk skew 81.0 / 47.6 ps; insertion 524.0 / 317.6 ps; macros 42.0 to 95.7 / 30.2 to 50.2 ps early)",,-12.3,-0.02,5.5,,,52502,,tree_repair.rst
