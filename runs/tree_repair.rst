@@ -168,8 +168,45 @@ one round on the routed database of eco_192t (route_192t), scratch folder,
 flow's timing before the timing rounds; 117 swaps kept, one dropped for
 hold.
 
-The present layout continues from back_192v: ``make build/flow/route.spef``
-(global route, detailed route and extraction) from 17:37 UTC on 2026-12-27.
+Run eco_clock_u is the ECO stage of commit 44bfac2 (``make eco``: the
+rounds eco_clock_1, eco_1, eco_clock_2, eco_2 and eco) on the same routed
+database of eco_192t, in a folder of its own at 2 threads, with the clock
+report (``flow/clock_report.tcl``) on its result and ``route.spef``. Against
+the routed figures of eco_192r and eco_192t:
+
+=====================================  ==============  ==============  ==============
+Item                                   eco_192r        eco_192t        eco_clock_u
+=====================================  ==============  ==============  ==============
+clk skew, SS / FF                      86.7 / 44.2     101.2 / 55.1    74.6 / 45.3
+clk insertion, SS / FF                 513.8 / 306.8   536.3 / 321.7   516.5 / 315.3
+clk macros early, SS                   39.4 to 129.7   32.5 to 95.8    41.2 to 94.9
+clk macros early, FF                   24.7 to 71.5    27.3 to 50.3    29.9 to 50.0
+port registers from the mean, SS       32.8            38.4            26.7
+setup / hold, flow's timing            +5.7 / +3.3     +4.8 / +3.4     +4.8 / +6.9
+=====================================  ==============  ==============  ==============
+
+The first clock round swapped 161 cells and the second 35; the timing rounds
+swapped 11, 1 and 0. The port-register figure is the ECO's own (its timing at
+SS, mean 480.1 ps); sign-off's clocks check did not run on this database.
+In the second clock round 471 moves toward the mean were held back for
+setup: the registers still late at FF (up to 25.5 ps after the mean, the
+egress window's history, bank-select and bank registers) capture paths with
+less than the keep of setup, and with a keep of 3 ps instead of 10 ps (a
+trial of that round alone, stopped after its hold step) the same moves were
+held back. The second clock round's own reports after its swaps did not
+run, since the link to the routed parasitics had moved with the build
+folder; the round was taken up again with the link mended, and the next
+round's reports before its swaps time the same database. The skew now meets the budget at both corners on this layout,
+and the insertion at SS and FF stays over eco_192r's figures by 2.7 and 8.5
+ps: its latest registers are those late paths.
+
+The present layout continues from back_192v with ``make
+build/flow/route.spef`` from 17:37 UTC on 2026-12-27. Its global route
+(run groute_192v: 1,794 s, clock nets routed again in 149 and 313 s, the
+repair 1,373 s) has no overflow; the repair inserted 1,524 buffers in 778
+nets, 232 hold buffers and one on ``scan_en``, and 12 port buffers, and
+split 70 scan-enable nets, with setup +8.41 ps and hold +15.00 ps on the
+estimate. Its detailed route started at about 18:40 UTC.
 
 4. Open
 =======

@@ -24,10 +24,11 @@ the ten delay-line macros and the die outlined in black.
 
 **The block is not signed off as the project defines it, which asks for
 SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
-`signoff/pending`. The layout of this commit is not finished: its tree
-and the repair after it are built (run back_192v), its global and
-detailed route were running when this commit was made, and its ECO, final
-database, hand-off views and `make signoff` have not run.** The RTL and
+`signoff/pending`. The layout of this commit is not finished: its tree,
+the repair after it and its global route are built (runs back_192v and
+groute_192v), its detailed route was running when this commit was made,
+and its ECO, final database, hand-off views and `make signoff` have not
+run.** The RTL and
 constraints repair six faults found after layout (section 7 of
 doc/design_review.rst): a normalized jumbogram kept a Jumbo Payload Length
 that counted removed headers (such packets now pass with reason JUMBO), the
@@ -71,10 +72,12 @@ runs/tree_repair.rst):
   101.2 / 55.1 ps, insertion 536.3 / 321.7 ps, macros 32.5 to 95.8 / 27.3
   to 50.3 ps early, and the port registers lie 38.4 ps from the mean;
 - with the flow of this commit, the tree and repair of back_192v, from the
-  stitched database of back_192s; an earlier form of the ECO clock step,
-  one round on the routed database of eco_192t (run eco_clock_t), read
-  skew 81.0 / 47.6 ps, insertion 524.0 / 317.6 ps and macros 42.0 to 95.7
-  / 30.2 to 50.2 ps early.
+  stitched database of back_192s, and its global route (groute_192v, no
+  overflow); and the ECO stage alone on the routed database of eco_192t
+  (run eco_clock_u), which reads routed skew 74.6 / 45.3 ps, insertion
+  516.5 / 315.3 ps, macros 41.2 to 94.9 / 29.9 to 50.0 ps early and port
+  registers 26.7 ps from the mean on its own timing, with setup +4.8 ps and
+  hold +6.9 ps.
 
 Not run on the present layout: everything after the repair of the tree,
 `make signoff` and the release run.
