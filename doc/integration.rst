@@ -661,8 +661,8 @@ new packet must also start at least two cycles after the previous start.
 -----------------
 
 The layout of the present design and flow (the repaired RTL of commit
-35cc3ed) is built to the repair after the tree (run back_192v); its route,
-ECO, final database and ``make signoff`` have not run. The first layout of
+35cc3ed) is built to its global route (runs back_192v and groute_192v);
+its detailed route, ECO, final database and ``make signoff`` have not run. The first layout of
 the repaired RTL (run eco_192t, with the flow of commit 5864306, whose tree
 and ECO stages differ) was built to GDS and hand-off views: sign-off's
 timing and electrical checks (run slack_t) and the project's four-state

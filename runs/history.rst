@@ -34,8 +34,8 @@ commit and main figures.
    sign-off's timing and electrical checks on its final database (run
    slack_t) and ``make signoff`` not yet run (repair_layout.rst).
 9. The same design with the tree stage and ECO mended for the regression of
-   its clock tree (tree_repair.rst): the tree of run back_192v, with its
-   route started.
+   its clock tree (tree_repair.rst): the tree of run back_192v and its
+   global route, its detailed route started and stopped unfinished.
 
 Other records: first synthesis (synth_first.rst), placement trials
 (place_first.rst to place_third.rst), global-route trials (groute_first.rst,

@@ -103,3 +103,4 @@ back_192v,2026-12-27,44bfac2,192,"tree with the padding after 2 drivers that fee
 eco_clock_t,2026-12-27,earlier form of the clock step of 44bfac2 (slow corner alone; windows 38 ps),192,"one ECO clock round on route_192t in a scratch folder (117 swaps kept; routed clk skew 81.0 / 47.6 ps; insertion 524.0 / 317.6 ps; macros 42.0 to 95.7 / 30.2 to 50.2 ps early)",,-12.3,-0.02,5.5,,,52502,,tree_repair.rst
 eco_clock_u,2026-12-27,44bfac2,192,"make eco (clock rounds and timing rounds) on route_192t in a folder of its own at 2 threads (swaps 161 11 35 1 0; routed clk skew 74.6 / 45.3 ps SS / FF; insertion 516.5 / 315.3 ps; macros 41.2 to 94.9 / 29.9 to 50.0 ps early; port registers 26.7 ps on the ECO timing)",,4.8,0,6.9,,,52502,,tree_repair.rst
 groute_192v,2026-12-27,44bfac2,192,"global route (no overflow), clock nets routed again and the global-route repair on back_192v (1524 buffers in 778 nets; 232 hold buffers and 1 on scan_en; 12 port buffers; 70 scan-enable nets split)",,8.41,0,15.0,0,,52502,,tree_repair.rst
+route_192v,2026-12-27,44bfac2,192,"detailed route from groute_192v at 12 threads (first three passes 125572 33775 30264; stopped unfinished with the session)",,,,,,,52502,,tree_repair.rst

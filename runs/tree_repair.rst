@@ -206,7 +206,10 @@ build/flow/route.spef`` from 17:37 UTC on 2026-12-27. Its global route
 repair 1,373 s) has no overflow; the repair inserted 1,524 buffers in 778
 nets, 232 hold buffers and one on ``scan_en``, and 12 port buffers, and
 split 70 scan-enable nets, with setup +8.41 ps and hold +15.00 ps on the
-estimate. Its detailed route started at about 18:40 UTC.
+estimate. Its detailed route (run route_192v, 12 threads) started at
+about 18:37 UTC; at 21:04 UTC its log showed the first three passes
+(125,572, 33,775 and 30,264 violations, against 124,831, 33,938 and
+29,985 in route_192t), and it was stopped unfinished with the session.
 
 4. Open
 =======

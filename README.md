@@ -26,9 +26,9 @@ the ten delay-line macros and the die outlined in black.
 SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
 `signoff/pending`. The layout of this commit is not finished: its tree,
 the repair after it and its global route are built (runs back_192v and
-groute_192v), its detailed route was running when this commit was made,
-and its ECO, final database, hand-off views and `make signoff` have not
-run.** The RTL and
+groute_192v), its detailed route was stopped unfinished with the session
+(run route_192v), and its ECO, final database, hand-off views and `make
+signoff` have not run.** The RTL and
 constraints repair six faults found after layout (section 7 of
 doc/design_review.rst): a normalized jumbogram kept a Jumbo Payload Length
 that counted removed headers (such packets now pass with reason JUMBO), the
@@ -79,7 +79,7 @@ runs/tree_repair.rst):
   registers 26.7 ps from the mean on its own timing, with setup +4.8 ps and
   hold +6.9 ps.
 
-Not run on the present layout: everything after the repair of the tree,
+Not run on the present layout: everything after its global route,
 `make signoff` and the release run.
 
 The known limits of the block, each with its figure and run, are in
