@@ -21,13 +21,13 @@
 # registers first, go one step faster or slower, each only if no register
 # under it leaves its window on the other side at either corner after the
 # estimated move, and the side of those registers that loses setup keeps
-# eco_branch_keep at the slow corner. The candidate lines are those of the
+# eco_clock_keep at the slow corner. The candidate lines are those of the
 # branch moves of the setup step, one a cell, so the hold step of
 # flow/eco.tcl guards hold at the fast corner.
 #
 # The macros' clock pins have their own buffer each (flow/cts.tcl); a macro
 # less than eco_clock_macro early at the slow corner gets that buffer one
-# step faster, if its inputs keep eco_branch_keep of setup.
+# step faster, if its inputs keep eco_clock_keep of setup.
 
 # Windows in ps from the mean, by corner. The slow corner's 30 and 40 ps
 # keep the skew inside the 83 ps of specification section 11.2.1; the fast
@@ -38,6 +38,18 @@ set eco_clock_windows {
   fast {late 16.0 early 28.0 port 17.0}
 }
 set eco_clock_macro 44.0
+
+# Setup that a clock move leaves, in ps at the slow corner. A timing round
+# follows each clock round and repairs every endpoint under the setup
+# margin of flow/eco.tcl (3 ps), and the estimate of a move is larger than
+# the move measured after it (8.7 ps against 6.7 to 7.1 ps on the port
+# branches of run eco_192t), so 6 ps covers the error of the estimate. With
+# the 10 ps of eco_branch_keep, the cell above the latest registers at FF
+# of run eco_192v (egress window sums, 19.3 ps after the mean; the two
+# cells below it are SLVT already) stayed held back for one output
+# register with 14.3 ps of setup, and the FF insertion delay stayed 1.5 ps
+# over the figure of the layout before the repairs.
+set eco_clock_keep 6.0
 
 # Share of a cell's delay moved by one step, by direction, corner and the
 # cell's present flavor (flow/eco_vt.tcl gives the ratios: R to L 0.79 and
@@ -307,7 +319,7 @@ foreach entry [lsort -real -decreasing -index 2 $outside] {
       }
       if {$fits ne ""} break
       set slack [dict get [expr {$direction eq "faster" ? $in_slack : $out_slack}] $reg]
-      if {$slack - [dict get $move slow] < $eco_branch_keep} {
+      if {$slack - [dict get $move slow] < $eco_clock_keep} {
         set fits setup
         break
       }
@@ -364,7 +376,7 @@ foreach pin $macro_pins {
   set slack [eco_pins_slack $inputs slack_max]
   puts [format "eco: clock macro %s %.1f ps early, buffer %s %.1f ps faster, input setup %.1f ps" \
           [get_full_name $macro] $early [$buffer getName] $move $slack]
-  if {$slack - $move < $eco_branch_keep} continue
+  if {$slack - $move < $eco_clock_keep} continue
   puts $out [list branch macro faster [format %.1f $move] [list [$buffer getName] $master] \
                [lmap pin $outputs {get_full_name $pin}]]
   incr macro_moves

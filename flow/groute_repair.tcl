@@ -258,7 +258,24 @@ if {$repair_level eq "timing"} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 15 -allow_setup_violations
   report_checks -path_delay min -from [get_ports scan_en] -format end -group_path_count 5 > $reports/groute_scan_enable_hold.txt
+
+  # Nets over the slew repair's target remain after timing repair; whether
+  # the first repair left them or timing repair made them is not traced.
+  # In run route_192v two ten-load nets, one driven by a BUFx6f SLVT of
+  # synthesis with its loads over 70 x 90 um, read 281 and 234 ps here and
+  # 357 and 334 ps routed, over the 320 ps limit at SS. A second slew
+  # repair, with the same margins and both cases lifted as for the first,
+  # buffers them here: on the global route of groute_192v, a trial of this
+  # repair with the cases set found 6 nets and inserted 8 buffers, and
+  # those far pins then read 143 and 87 ps.
+  unset_case_analysis $test_mode_pin
+  repair_design -slew_margin 30 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
+  if {[get_property $test_mode_pin lib_pin_name] eq "QN"} {
+    set_case_analysis 1 $test_mode_pin
+  } else {
+    set_case_analysis 0 $test_mode_pin
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -verbose -congestion_report_file $reports/groute_congestion_timing.rpt
