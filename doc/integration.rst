@@ -627,20 +627,22 @@ and the TAP and MBIST runs each fail if their span exceeds 4,000 cycles.
    * - 1,792
      - first operation at macro 0
      - last operation at macro 0, inclusive
-     - ``make tap_mbist``, signoff_t
+     - TAP and MBIST runs (``sim/tap_mbist.py``), eco_192v
    * - 1,834
      - first ring read of ``status`` with BIST running 1, started with
        traffic running
      - first ring read with BIST running 0
      - bench run mbist, signoff_t
-   * - 1,777
-     - the ``tck`` rising edge that leaves Update-DR with the start level 1
-     - the last MBIST_STATUS capture that reads done 0
-     - ``make tap_mbist``, signoff_t
-   * - 2,161
+   * - 1,801
+     - the falling edge of ``tck`` in Update-DR that loads the start level 1
+     - the last MBIST_STATUS capture that reads done 0, at the rising edge
+       of ``tck`` that leaves Capture-DR
+     - TAP and MBIST runs (``sim/tap_mbist.py``), eco_192v
+   * - 2,185
      - the same edge
-     - the first MBIST_STATUS capture that reads done 1
-     - ``make tap_mbist``, signoff_t
+     - the first MBIST_STATUS capture that reads done 1, at the rising edge
+       of ``tck`` that leaves Capture-DR
+     - TAP and MBIST runs (``sim/tap_mbist.py``), eco_192v
 
 8  Known limits
 ===============
@@ -661,8 +663,12 @@ new packet must also start at least two cycles after the previous start.
 -----------------
 
 The layout of the present design and flow (the repaired RTL of commit
-35cc3ed) is built to its global route (runs back_192v and groute_192v);
-its detailed route, ECO, final database and ``make signoff`` have not run. The first layout of
+35cc3ed) is built to its global route (runs back_192v and groute_192w);
+its detailed route, ECO, final database and ``make signoff`` have not run.
+The layout of the same tree with the flow of commit 44bfac2, whose
+global-route repair and ECO clock rounds differ, was built to GDS and
+hand-off views (runs route_192v and eco_192v); only the flow's own clock
+report and timing ran on it. The first layout of
 the repaired RTL (run eco_192t, with the flow of commit 5864306, whose tree
 and ECO stages differ) was built to GDS and hand-off views: sign-off's
 timing and electrical checks (run slack_t) and the project's four-state
@@ -689,11 +695,13 @@ table of the repository, and each run's record in its ``runs/`` folder.
        macros 57.5 to 78.9 ps early at SS and 29.0 to 46.5 ps at FF,
        against specification section 11.2.1 (skew 83 / 50 ps, insertion
        450 / 280 ps, macros 50 to 100 ps at SS and 30 to 50 ps at FF). Not
-       yet measured routed on this layout; the routed database of eco_192t
-       read skew 101.2 / 55.1 ps, insertion 536.3 / 321.7 ps and macros
-       32.5 to 95.8 / 27.3 to 50.3 ps early, and the causes of that
-       regression and their mends are in the run record of the repaired
-       tree. The latest registers after the tree, those of the egress
+       yet measured routed on this layout. Routed, the same tree with the
+       flow of 44bfac2 (eco_192v) read skew 68.6 / 38.2 ps, insertion
+       507.8 / 308.3 ps and macros 54.4 to 82.6 / 27.2 to 47.9 ps early,
+       and the routed database of eco_192t read skew 101.2 / 55.1 ps,
+       insertion 536.3 / 321.7 ps and macros 32.5 to 95.8 / 27.3 to 50.3
+       ps early; the causes of that regression and their mends are in the
+       run record of the repaired tree. The latest registers after the tree, those of the egress
        queue 4 header gate, hang below the tree net of two macro taps,
        which the taps load after the balance; this is not mended. Five
        tree trials found a
@@ -732,6 +740,15 @@ table of the repository, and each run's record in its ``runs/`` folder.
        clock nets to 65 ps at SS at the tree stage only, on estimated wires,
        and does not check clock slew after routing
      - signoff_t; leaf net read from the final database of eco_192r
+   * - Data-pin slew
+     - routed, five load pins of two ten-load nets on M2 and M3 read 333 to
+       357 ps at SS against the 320 ps limit on the layout of the flow of
+       44bfac2 (the ECO's timing; 281 and 234 ps on the global-route
+       estimate). The present flow repairs slew again after timing repair
+       at global route, where those pins then read 143 and 87 ps. The
+       routed slews of those pins were 27 and 43 percent over the
+       global-route estimate; the present layout is not yet routed
+     - eco_192v; groute_192w
    * - Worst setup path
      - met by 6.06 ps at SS in mode func, from
        ``u_egress_window.history_select[49]`` to

@@ -34,8 +34,13 @@ commit and main figures.
    sign-off's timing and electrical checks on its final database (run
    slack_t) and ``make signoff`` not yet run (repair_layout.rst).
 9. The same design with the tree stage and ECO mended for the regression of
-   its clock tree (tree_repair.rst): the tree of run back_192v and its
-   global route, its detailed route started and stopped unfinished.
+   its clock tree (tree_repair.rst): the tree of run back_192v, laid out to
+   GDS and hand-off views with the flow of 44bfac2 (runs route_192v and
+   eco_192v; five pins over the slew limit and the FF insertion 1.5 ps over
+   the figure listed before).
+10. The same tree with a second slew repair at global route and a setup
+    keep of 6 ps for the ECO's clock moves (tree_repair.rst): the global
+    route of run groute_192w, not yet routed.
 
 Other records: first synthesis (synth_first.rst), placement trials
 (place_first.rst to place_third.rst), global-route trials (groute_first.rst,

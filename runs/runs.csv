@@ -103,4 +103,7 @@ back_192v,2026-12-27,44bfac2,192,"tree with the padding after 2 drivers that fee
 eco_clock_t,2026-12-27,earlier form of the clock step of 44bfac2 (slow corner alone; windows 38 ps),192,"one ECO clock round on route_192t in a scratch folder (117 swaps kept; routed clk skew 81.0 / 47.6 ps; insertion 524.0 / 317.6 ps; macros 42.0 to 95.7 / 30.2 to 50.2 ps early)",,-12.3,-0.02,5.5,,,52502,,tree_repair.rst
 eco_clock_u,2026-12-27,44bfac2,192,"make eco (clock rounds and timing rounds) on route_192t in a folder of its own at 2 threads (swaps 161 11 35 1 0; routed clk skew 74.6 / 45.3 ps SS / FF; insertion 516.5 / 315.3 ps; macros 41.2 to 94.9 / 29.9 to 50.0 ps early; port registers 26.7 ps on the ECO timing)",,4.8,0,6.9,,,52502,,tree_repair.rst
 groute_192v,2026-12-27,44bfac2,192,"global route (no overflow), clock nets routed again and the global-route repair on back_192v (1524 buffers in 778 nets; 232 hold buffers and 1 on scan_en; 12 port buffers; 70 scan-enable nets split)",,8.41,0,15.0,0,,52502,,tree_repair.rst
-route_192v,2026-12-27,44bfac2,192,"detailed route from groute_192v at 12 threads (first three passes 125572 33775 30264; stopped unfinished with the session)",,,,,,,52502,,tree_repair.rst
+route_192v,2026-12-27,44bfac2,192,"detailed route from groute_192v at 12 threads (stopped with a session after three passes and taken up again from the kept global route: ten passes 125572 to 0 in 8608 s; no signal net without wires; extraction 176650 nets)",,,,,,0,52502,,tree_repair.rst
+eco_192v,2026-12-28,44bfac2,192,"make handoff on route_192v: ECO rounds (swaps 28 37 3 1 0; routed clk skew 68.6 / 38.2 ps SS / FF; insertion 507.8 / 308.3 ps; macros 54.4 to 82.6 / 27.2 to 47.9 ps early; port registers 27.7 ps on the ECO timing; 5 pins over the 320 ps slew limit at SS) then final database GDS and hand-off views (12 chains checked)",177909,7.9,0,5.2,,,52502,,tree_repair.rst
+eco_clock_k,2026-12-28,eco_clock_keep of 975f12f,192,"one ECO clock round with a keep of 6 ps on eco_1.odb of eco_192v in a folder of its own at 4 threads (4 swaps; routed clk skew 68.6 / 35.5 ps SS / FF; insertion 507.8 / 305.6 ps; macros 54.4 to 82.5 / 27.2 to 47.9 ps early)",,2.5,0,5.2,,,52502,,tree_repair.rst
+groute_192w,2026-12-28,975f12f,192,"global-route repair again from groute_clock.odb of groute_192v with the second slew repair (1524 buffers in 778 nets, then 6 buffers in 5 nets; no pin over a limit); the global route of the present flow",,8.41,0,15.0,0,,52502,,tree_repair.rst

@@ -106,8 +106,8 @@ arrival at SS (16 and 28 ps at FF), and a port register within 28 ps (17
 ps at FF). A register outside moves toward the mean by a flavor step of
 the tree cells above it, nearest first, each only if no register under the
 cell leaves its window on the other side at either corner and the side
-that loses setup keeps 10 ps; the hold step of the round guards hold at
-FF. A fast-corner session writes the arrivals and cell delays that the
+that loses setup keeps 6 ps (10 ps in the flow of 44bfac2, see section 3);
+the hold step of the round guards hold at FF. A fast-corner session writes the arrivals and cell delays that the
 slow session reads, one corner a session. A macro less than 44 ps early at
 SS gets its own buffer one step faster (causes c and e).
 
@@ -200,16 +200,87 @@ round's reports before its swaps time the same database. The skew now meets the 
 and the insertion at SS and FF stays over eco_192r's figures by 2.7 and 8.5
 ps: its latest registers are those late paths.
 
-The present layout continues from back_192v with ``make
-build/flow/route.spef`` from 17:37 UTC on 2026-12-27. Its global route
-(run groute_192v: 1,794 s, clock nets routed again in 149 and 313 s, the
-repair 1,373 s) has no overflow; the repair inserted 1,524 buffers in 778
-nets, 232 hold buffers and one on ``scan_en``, and 12 port buffers, and
-split 70 scan-enable nets, with setup +8.41 ps and hold +15.00 ps on the
-estimate. Its detailed route (run route_192v, 12 threads) started at
-about 18:37 UTC; at 21:04 UTC its log showed the first three passes
-(125,572, 33,775 and 30,264 violations, against 124,831, 33,938 and
-29,985 in route_192t), and it was stopped unfinished with the session.
+The layout of the flow of 44bfac2 continued from back_192v with ``make
+build/flow/route.spef``. Its global route (run groute_192v: 1,794 s,
+clock nets routed again in 149 and 313 s, the repair 1,373 s) has no
+overflow; the repair inserted 1,524 buffers in 778 nets, 232 hold buffers
+and one on ``scan_en``, and 12 port buffers, and split 70 scan-enable
+nets, with setup +8.41 ps and hold +15.00 ps on the estimate. Its detailed
+route (run route_192v, 12 threads) was stopped once with a session after
+three passes, and taken up again from the kept global route on 2026-12-27
+at 22:29 UTC: it repeated the same three passes (125,572, 33,775 and
+30,264 violations) and ended after ten (1,834, 168, 31, 10, 6, 6 and 0) in
+8,608 s with no signal net without wires; the extraction wrote 176,650
+nets in 192 s. Its log was later overwritten by a detailed route that a
+``make tap_mbist`` started on the changed global route (stopped at once,
+``route.odb`` unchanged); the figures here are from the session's output.
+``make handoff`` then ran the ECO (run eco_192v: clock round 28 swaps,
+timing round 37, clock round 3, timing rounds 1 and 0), the final
+database (106 s), the GDS and the hand-off views (slow 425 s, typical 218
+s, fast 272 s, shift 236 s, capture 258 s, bist 206 s), and the chain
+check passed (12 chains). The clock report ran on ``route.odb`` before the
+ECO (scratch outputs, same script and SPEF) and as ``make
+clock_report_route`` on ``final.odb``:
+
+=====================================  ==============  ==============  ==============  ==============
+Item                                   eco_192r        route_192v      eco_192v        eco_clock_k
+=====================================  ==============  ==============  ==============  ==============
+clk skew, SS / FF                      86.7 / 44.2     72.7 / 42.6     68.6 / 38.2     68.6 / 35.5
+clk insertion, SS / FF                 513.8 / 306.8   509.9 / 310.4   507.8 / 308.3   507.8 / 305.6
+clk macros early, SS                   39.4 to 129.7   54.8 to 83.0    54.4 to 82.6    54.4 to 82.5
+clk macros early, FF                   24.7 to 71.5    27.4 to 48.0    27.2 to 47.9    27.2 to 47.9
+port registers from the mean, SS       32.8            not timed       27.7            not timed
+setup / hold, flow's timing            +5.7 / +3.3     -11.6 / +5.2    +7.9 / +5.2     +2.5 / +5.2
+pins over the 320 ps slew limit, SS    0               5               5               5
+=====================================  ==============  ==============  ==============  ==============
+
+The port-register figure is the ECO's own (its timing at SS, mean 478.8
+ps). Against the figures listed before, every clock item of eco_192v is
+better, and the skew and the macros at SS now meet the budget, but for the
+FF insertion, 308.3 ps against 306.8 ps; ``make clock_report_route``
+fails on it and on the rows of the items that now pass. Two faults remain
+in this layout.
+
+Slew. Five load pins on two nets read 333 to 357 ps at SS after routing
+against the limit of 320 ps, in every round of the ECO, which found no
+flavor swap for them: the nets ``_116968_`` (a BUFx6f SLVT of synthesis,
+ten loads over 70 x 90 um) and ``_111895_`` (a BUFx3 SLVT, ten loads up to
+93 um away) run mostly on M2 and M3. Their driver pins read 89 and 156 ps;
+the far pins read 281 and 234 ps on the estimate of groute_192v, under the
+limit but over the 224 ps that the repair's 30 percent slew margin aims at.
+The repair runs its slew repair before timing repair, and nothing repairs
+slew after it. A trial of ``repair_design`` with the same margins on
+``groute.odb`` (scratch session, cases set) found 6 nets and inserted 8
+buffers; those far pins then read 143 and 87 ps, with setup +8.41 ps and
+hold +15.00 ps unchanged on the estimate.
+
+FF insertion. After the second clock round the latest registers at FF are
+ten of the egress window (sums, bounds and run inputs) and one gather
+register, 18.3 to 19.3 ps after the mean of 289.0 ps, where 17.8 ps would
+keep the insertion at 306.8 ps. Those of the egress window hang below a
+leaf buffer and a branch buffer that are SLVT already; the next cell up
+(``clkbuf_5_30_0_clk_regs``, LVT, 179 registers) was held back because
+one of its registers, the output register ``u_rewriter.m_axis_tkeep[32]``,
+had 14.3 ps of setup, less than the move plus the keep of 10 ps. Run
+eco_clock_k is that clock round alone on ``eco_1.odb`` of eco_192v, in a
+folder of its own at 4 threads, with a keep of 6 ps: it moved 4 cells
+(hold step kept 4 swaps) and the clock report on its result reads the FF
+insertion at 305.6 ps and the FF skew at 35.5 ps, with setup +2.5 ps and
+hold +5.2 ps, which the timing rounds after it take up.
+
+Mends (this commit's flow): ``flow/groute_repair.tcl`` repairs slew a
+second time after hold repair, with the same margins and both cases
+lifted as for the first; ``flow/eco_clock.tcl`` has a keep of its own for
+clock moves, ``eco_clock_keep``, 6 ps, since a timing round follows each
+clock round and repairs every endpoint under the 3 ps setup margin, and a
+move's estimate was above the move measured (8.7 ps against 6.7 to 7.1 ps
+on the port branches of eco_192t). The global route with the mended repair
+(run groute_192w, 1,664 s, from the same ``groute_clock.odb``) has no
+overflow: the first repair inserted 1,524 buffers in 778 nets as before,
+the second found 5 slew violations and inserted 6 buffers in 5 nets, and
+setup reads +8.41 ps and hold +15.00 ps on the estimate, with no pin over
+a limit. The far pins of the two nets read 143 and 87 ps there. Its
+detailed route, ECO, final database and hand-off views have not run.
 
 4. Open
 =======

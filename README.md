@@ -24,11 +24,9 @@ the ten delay-line macros and the die outlined in black.
 
 **The block is not signed off as the project defines it, which asks for
 SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
-`signoff/pending`. The layout of this commit is not finished: its tree,
-the repair after it and its global route are built (runs back_192v and
-groute_192v), its detailed route was stopped unfinished with the session
-(run route_192v), and its ECO, final database, hand-off views and `make
-signoff` have not run.** The RTL and
+`signoff/pending`. The layout of this commit's flow is built to its global
+route (runs back_192v and groute_192w); its detailed route, ECO, final
+database, hand-off views and `make signoff` have not run.** The RTL and
 constraints repair six faults found after layout (section 7 of
 doc/design_review.rst): a normalized jumbogram kept a Jumbo Payload Length
 that counted removed headers (such packets now pass with reason JUMBO), the
@@ -38,21 +36,28 @@ were timed at 50 ps instead of 55 ps, `scan_en` was timed in no mode, and a
 row of `signoff/pending` could excuse more than its figure. Each fault has a
 test that fails on the design before the repair and passes after it.
 
-The first layout of the repaired design (run eco_192t, flow of 5864306)
-reached GDS and hand-off views, but its `clk` tree and port registers were
+Two layouts of the repaired design reached GDS and hand-off views. The
+first (run eco_192t, flow of 5864306) had a `clk` tree and port registers
 worse than those of the layout before the repairs (run eco_192r). The flow
-of this commit mends the causes found (runs/tree_repair.rst): the tree
-stage pads a leaf driver that also feeds tree cells after its output, moves
-the cells above late branches to a faster flavor, and chooses the macros'
-taps at both corners; the ECO stage adds two clock rounds that balance the
-tree by flavor on the routed parasitics. After the tree (back_192v) the
-`clk` insertion is 525.1 / 325.7 ps at SS / FF, the skew 59.3 / 36.8 ps and
-the macros 57.5 to 78.9 / 29.0 to 46.5 ps early, each no worse than after
-the tree of eco_192r (525.2 / 331.8 ps, 65.0 / 45.0 ps, 38.7 to 124.6 /
-25.0 to 67.0 ps). The rows of `signoff/pending` for the routed clock report
-and the port registers hold the figures of eco_192r, so `make
-clock_report_route` fails on the routed database of eco_192t, and has not
-run on the present layout.
+of 44bfac2 mends the causes found (runs/tree_repair.rst): the tree stage
+pads a leaf driver that also feeds tree cells after its output, moves the
+cells above late branches to a faster flavor, and chooses the macros' taps
+at both corners; the ECO stage adds two clock rounds that balance the tree
+by flavor on the routed parasitics. Its layout (tree back_192v, route
+route_192v, ECO eco_192v) reads, routed, `clk` skew 68.6 / 38.2 ps at SS /
+FF, insertion 507.8 / 308.3 ps, macros 54.4 to 82.6 / 27.2 to 47.9 ps early
+and port registers 27.7 ps from the mean on the ECO's timing: each better
+than eco_192r's figures (86.7 / 44.2, 513.8 / 306.8, 39.4 to 129.7 / 24.7 to
+71.5, 32.8 ps) but the FF insertion, and the skew and macros at SS meet the
+budget. Five load pins of two nets read 333 to 357 ps at SS against the 320
+ps slew limit there. The flow of this commit mends both: the global-route
+repair repairs slew again after timing repair (on groute_192w the two nets'
+far pins read 143 and 87 ps on the estimate), and the ECO's clock moves
+keep 6 ps of setup instead of 10 ps (the clock round alone so, run
+eco_clock_k on eco_192v, reads the FF insertion at 305.6 ps). The rows of
+`signoff/pending` for the routed clock report and the port registers hold
+the figures of eco_192r, so `make clock_report_route` fails on eco_192t and
+on eco_192v (FF insertion 308.3 ps, and rows for items that now pass).
 
 What has run on the repaired design (records: runs/repair_layout.rst,
 runs/tree_repair.rst):
@@ -68,18 +73,16 @@ runs/tree_repair.rst):
   macro's checks at 55 ps, `scan_en` in shift setup +1.23 ns and hold +10.7
   ps); on its final netlist the four-state reset check, the netlist bench,
   the TAP and MBIST runs and the zero-delay scan shift simulation pass;
-  its routed clock report misses the budget by more than eco_192r: skew
-  101.2 / 55.1 ps, insertion 536.3 / 321.7 ps, macros 32.5 to 95.8 / 27.3
-  to 50.3 ps early, and the port registers lie 38.4 ps from the mean;
-- with the flow of this commit, the tree and repair of back_192v, from the
-  stitched database of back_192s, and its global route (groute_192v, no
-  overflow); and the ECO stage alone on the routed database of eco_192t
-  (run eco_clock_u), which reads routed skew 74.6 / 45.3 ps, insertion
-  516.5 / 315.3 ps, macros 41.2 to 94.9 / 29.9 to 50.0 ps early and port
-  registers 26.7 ps from the mean on its own timing, with setup +4.8 ps and
-  hold +6.9 ps.
+- with the flow of 44bfac2, the tree and repair of back_192v from the
+  stitched database of back_192s, the global route groute_192v, the
+  detailed route route_192v and `make handoff` (eco_192v: ECO, final
+  database, GDS, hand-off views, chain check), and `make
+  clock_report_route` on it;
+- with the flow of this commit, the global-route repair of groute_192w
+  (no overflow, setup +8.41 ps and hold +15.00 ps on the estimate, no pin
+  over a limit).
 
-Not run on the present layout: everything after its global route,
+Not run on the present flow's layout: everything after its global route,
 `make signoff` and the release run.
 
 The known limits of the block, each with its figure and run, are in
@@ -101,11 +104,13 @@ result byte for byte (runs/empty_build.rst); no release was cut from it.
 ## Targets
 
 Each figure names its run and commit; runs are listed in runs/runs.csv.
-Figures of function_s, synth_192s, back_192s, back_192v, eco_192t and
-slack_t are of the repaired RTL of this commit; back_192v is built with the
-flow of this commit, and back_192s, eco_192t and slack_t with the flow of
-5864306, whose tree and ECO differ (slack_t is `signoff run --only
-slack,electrical` on the final database of eco_192t, not a sign-off). The
+Figures of function_s, synth_192s, back_192s, back_192v, eco_192v, eco_192t
+and slack_t are of the repaired RTL of this commit; back_192v is built with
+the tree stage of this commit's flow, eco_192v with the flow of 44bfac2,
+whose global-route repair and ECO clock rounds differ, and back_192s,
+eco_192t and slack_t with the flow of 5864306, whose tree and ECO differ
+(slack_t is `signoff run --only slack,electrical` on the final database of
+eco_192t, not a sign-off). The
 others are from sign-off run signoff_t (`make signoff`, clean clone of
 2746a37 with the built folder of eco_192r), on the layout of eco_192r, the
 design before the repairs, timed with the macro checks at 50 ps and
@@ -120,17 +125,17 @@ design before the repairs, timed with the macro checks at 50 ps and
 | Coverage | 90 % of lines and branches | 99.7 % lines, 97.9 % branches | function_s |
 | Setup, every mode | met at SS | +6.06 ps (worst mode func, also capture and bist); `scan_en` in shift +1.23 ns | slack_t |
 | Hold, every mode | met at FF | +3.48 ps, with the macro's hold check at 55 ps (macro pins +14.1 ps); `scan_en` in shift +10.7 ps at SS, +28.8 ps at FF | slack_t |
-| Data-pin slew | at most 320 ps at SS | 311.6 ps | slack_t |
+| Data-pin slew | at most 320 ps at SS | 311.6 ps (slack_t); 357.5 ps on the ECO's timing of eco_192v (5 pins over, flow of 44bfac2; this commit's flow repairs slew again at global route, not yet routed) | slack_t; eco_192v |
 | Clock-pin slew | at most 60 ps at TT | 57.1 ps | signoff_t |
-| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 32.8 ps in signoff_t (the figure listed); 38.4 ps at SS on the ECO's timing of eco_192t (flow of 5864306); not yet measured on the present layout | signoff_t; eco_192t |
-| Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | after the tree: skew 59.3 / 36.8 ps, insertion 525.1 / 325.7 ps, macros 57.5 to 78.9 / 29.0 to 46.5 ps (misses listed); routed: not yet measured on the present layout (eco_192t, flow of 5864306: skew 101.2 / 55.1 ps, insertion 536.3 / 321.7 ps) | `make clock_report_tree`, back_192v; `make clock_report_route`, eco_192t |
+| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 32.8 ps in signoff_t (the figure listed); 27.7 ps at SS on the ECO's timing of eco_192v (flow of 44bfac2); not measured by sign-off since | signoff_t; eco_192v |
+| Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | after the tree: skew 59.3 / 36.8 ps, insertion 525.1 / 325.7 ps, macros 57.5 to 78.9 / 29.0 to 46.5 ps (misses listed); routed (eco_192v, flow of 44bfac2): skew 68.6 / 38.2 ps, insertion 507.8 / 308.3 ps, macros 54.4 to 82.6 / 27.2 to 47.9 ps; not yet measured on the present flow's layout | `make clock_report_tree`, back_192v; `make clock_report_route`, eco_192v |
 | Power at TT, workload | no limit (the IR drop limit applies at this power) | 169.8 mW | signoff_t |
 | Static IR drop | at most 2.4 % | 1.55 % VDD, 1.68 % VSS | signoff_t |
 | Routing, DRC, LVS | clean | 0 of 177,436 nets open, DRC and LVS pass (DRC on 114 of 567 windows) | signoff_t |
 | Utilization, aspect ratio | 46 %, 1.3 | 50.8 % at legal placement (check window 45 to 51 %), 1.301 | `make check_floorplan`, back_192s |
 | SLVT share | at most 35 % | 22.2 % of placed cells at legal placement (back_192s); 21.5 % of cells after the ECO | `make slvt`, back_192s; eco_192t |
 | Cells | 140,000 planned, size limit 210,000 | 152,149 synthesized | synth_192s, 35cc3ed |
-| MBIST | within 4,000 cycles from the end of the wait for an empty pipeline to done (specification section 8.2) | 1,830 cycles from the first ring read of BIST running 1 to the first of 0, wait included (1,834 in signoff_t). Through the TAP, done read 0 at 1,777 and 1 at 2,161 cycles after the `tck` edge that leaves Update-DR of the start (signoff_t) | `make gate_bench` on the final netlist of eco_192t; `make tap_mbist` (doc/netlist_tests.txt), signoff_t |
+| MBIST | within 4,000 cycles from the end of the wait for an empty pipeline to done (specification section 8.2) | 1,830 cycles from the first ring read of BIST running 1 to the first of 0, wait included (1,834 in signoff_t). Through the TAP, done read 0 at 1,801 and 1 at 2,185 cycles from the falling edge of `tck` in Update-DR that loads the start level to the capture (the rising edge of `tck` that leaves Capture-DR) of MBIST_STATUS (eco_192v) | `make gate_bench` on the final netlist of eco_192t; TAP and MBIST runs (sim/tap_mbist.py, 21 runs pass) on the final netlist of eco_192v |
 | Scan | 12 chains within 2 % | 12 chains of 2,457 or 2,458 flops | back_192s, 35cc3ed |
 | Scan shift simulation | every chain flushes | 12 of 12 chains, zero-delay (eco_192t); with 100 ps on register outputs in signoff_t only | `make scan_shift` on the final netlist of eco_192t |
 | Four-state reset check | no unknown control output | passes on the final netlist | `make four_state`, eco_192t |
