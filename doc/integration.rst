@@ -667,8 +667,10 @@ The layout of the present design and flow (the repaired RTL of commit
 its detailed route, ECO, final database and ``make signoff`` have not run.
 The layout of the same tree with the flow of commit 44bfac2, whose
 global-route repair and ECO clock rounds differ, was built to GDS and
-hand-off views (runs route_192v and eco_192v); only the flow's own clock
-report and timing ran on it. The first layout of
+hand-off views (runs route_192v and eco_192v); the flow's clock report,
+the TAP and MBIST runs and sign-off's slack and electrical checks (run
+slack_v) ran on it, and the electrical check fails on five pins over the
+slew limit. The first layout of
 the repaired RTL (run eco_192t, with the flow of commit 5864306, whose tree
 and ECO stages differ) was built to GDS and hand-off views: sign-off's
 timing and electrical checks (run slack_t) and the project's four-state

@@ -107,3 +107,4 @@ route_192v,2026-12-27,44bfac2,192,"detailed route from groute_192v at 12 threads
 eco_192v,2026-12-28,44bfac2,192,"make handoff on route_192v: ECO rounds (swaps 28 37 3 1 0; routed clk skew 68.6 / 38.2 ps SS / FF; insertion 507.8 / 308.3 ps; macros 54.4 to 82.6 / 27.2 to 47.9 ps early; port registers 27.7 ps on the ECO timing; 5 pins over the 320 ps slew limit at SS) then final database GDS and hand-off views (12 chains checked)",177909,7.9,0,5.2,,,52502,,tree_repair.rst
 eco_clock_k,2026-12-28,eco_clock_keep of 975f12f,192,"one ECO clock round with a keep of 6 ps on eco_1.odb of eco_192v in a folder of its own at 4 threads (4 swaps; routed clk skew 68.6 / 35.5 ps SS / FF; insertion 507.8 / 305.6 ps; macros 54.4 to 82.5 / 27.2 to 47.9 ps early)",,2.5,0,5.2,,,52502,,tree_repair.rst
 groute_192w,2026-12-28,975f12f,192,"global-route repair again from groute_clock.odb of groute_192v with the second slew repair (1524 buffers in 778 nets, then 6 buffers in 5 nets; no pin over a limit); the global route of the present flow",,8.41,0,15.0,0,,52502,,tree_repair.rst
+slack_v,2026-12-28,44bfac2,192,"signoff run --only slack clocks electrical on the final database of eco_192v (slack 96 of 96; electrical 13 of 25, slew 5 pins over at SS 2 at TT 1 at FF in every mode; clocks check stopped unfinished with the session)",177909,8.9,0,5.3,,,52502,,tree_repair.rst

@@ -241,6 +241,18 @@ FF insertion, 308.3 ps against 306.8 ps; ``make clock_report_route``
 fails on it and on the rows of the items that now pass. Two faults remain
 in this layout.
 
+Run slack_v is ``signoff run --only slack,clocks,electrical`` on the final
+database of eco_192v (``--out build/signoff/partial_192v``). Its slack
+check passed 96 of 96 items (3,851 s): setup +8.9 ps at SS in modes func,
+capture and bist (``u_gather.gather_data[426]``), hold +5.3 ps at FF
+(``u_egress_window.history_words[3520]``), ``scan_en`` in shift setup
++1.23 ns at SS. Its electrical check passed 13 of 25 items (3,842 s) and
+failed the slew of every mode at every corner on the pins below: five at
+SS (worst ``_227916_/B1``, 355.6 ps), two at TT, one at FF.Its clocks check (the port registers against the mean arrival) had not
+ended when the run was stopped with the session, after 2 h 4 min in all
+and about an hour past the other two checks, so sign-off has not measured the port registers of this layout;
+the run gives no verdict.
+
 Slew. Five load pins on two nets read 333 to 357 ps at SS after routing
 against the limit of 320 ps, in every round of the ECO, which found no
 flavor swap for them: the nets ``_116968_`` (a BUFx6f SLVT of synthesis,

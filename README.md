@@ -76,8 +76,11 @@ runs/tree_repair.rst):
 - with the flow of 44bfac2, the tree and repair of back_192v from the
   stitched database of back_192s, the global route groute_192v, the
   detailed route route_192v and `make handoff` (eco_192v: ECO, final
-  database, GDS, hand-off views, chain check), and `make
-  clock_report_route` on it;
+  database, GDS, hand-off views, chain check), `make clock_report_route`
+  and the TAP and MBIST runs on it, and sign-off's slack and electrical
+  checks (run slack_v: 96 of 96 slack items, setup +8.9 ps at SS, hold
+  +5.3 ps at FF; electrical fails on the five slew pins); its clocks check was stopped
+  unfinished;
 - with the flow of this commit, the global-route repair of groute_192w
   (no overflow, setup +8.41 ps and hold +15.00 ps on the estimate, no pin
   over a limit).
