@@ -90,7 +90,7 @@ early: $(FLOW_BUILD)/legal.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/legal.odb --out build/signoff/early
 
 ci: model function legalize check_floorplan slvt early four_state scan_case check_scan tap_mbist_rtl tap_mbist_read_held \
-    clock_pending_case floorplan_pending_case
+    bench_snap_copy_inverted clock_pending_case floorplan_pending_case
 
 # ---------------------------------------------------------------------------
 # Netlist simulations
@@ -160,6 +160,25 @@ tap_mbist_read_held:
 	$(PYTHON) sim/tap_mbist.py --rtl $(TAP_MBIST_READ_WORK)/rtl --work $(TAP_MBIST_READ_WORK)/sim --runs mbist_pass > $(TAP_MBIST_READ_WORK)/tap_mbist.out; \
 	  status=$$?; cat $(TAP_MBIST_READ_WORK)/tap_mbist.out; test $$status -eq 1
 	grep -q "^FAIL same address: [1-9][0-9]* read-and-write cycles on one address in 3 BIST runs" $(TAP_MBIST_READ_WORK)/tap_mbist.out
+
+# The bench's ring reset run on a copy of the RTL whose ring node loads its
+# snapshot registers in every cycle but the copy cycle: after a ring reset
+# they then read the core's last snapshot, not 0, and the run must fail on
+# those reads. sign-off's bench runs the same test on the RTL, where it passes.
+BENCH_SNAP_WORK := build/sim/bench_snap_copy_inverted
+
+.PHONY: bench_snap_copy_inverted
+
+bench_snap_copy_inverted:
+	rm -rf $(BENCH_SNAP_WORK)/rtl
+	mkdir -p $(BENCH_SNAP_WORK)
+	cp -r rtl $(BENCH_SNAP_WORK)/rtl
+	sed -i -e "s/^    end else if (snap_copy) begin$$/    end else if (!(snap_copy)) begin/" $(BENCH_SNAP_WORK)/rtl/ehn_ring_node.sv
+	test $$(grep -c "^    end else if (!(snap_copy)) begin$$" $(BENCH_SNAP_WORK)/rtl/ehn_ring_node.sv) -eq 1
+	$(PYTHON) sim/rtl_bench.py --rtl $(BENCH_SNAP_WORK)/rtl --work $(BENCH_SNAP_WORK)/sim --runs reset_ring > $(BENCH_SNAP_WORK)/rtl_bench.out; \
+	  status=$$?; cat $(BENCH_SNAP_WORK)/rtl_bench.out; test $$status -eq 1
+	grep -q "^FAIL rtl_bench +test=reset_ring" $(BENCH_SNAP_WORK)/rtl_bench.out
+	grep -q "ring read 10: status 0 data [0-9a-f]*[1-9a-f][0-9a-f]*, expected status 0 data 00000000" $(BENCH_SNAP_WORK)/rtl_bench.out
 
 # ---------------------------------------------------------------------------
 # Mutant proofs

@@ -1674,7 +1674,9 @@ module vireo_ehn_tb;
   endtask
 
   task automatic run_reset_ring();
+    int cleared_after_count;
 
+    cleared_after_count  = 0;
     traffic_kinds        = KINDS_FIXED;
     traffic_on           = 1'b1;
     for (int offset = 0; offset < 14; offset++) begin
@@ -1698,6 +1700,13 @@ module vireo_ehn_tb;
       expect_policy = POLICY_RESET;
       ring_first_access(POLICY_RESET);
 
+      // The ring reset clears the snapshot registers, and they read 0 until
+      // the next snapshot while the core still holds its last copy
+      for (int i = 0; i < 5; i++)
+        ring_read_expect(ADDR_COUNTERS + 8'(i), STATUS_OK, 32'd0, 32'hFFFF_FFFF);
+      if (snapshot_values[0] != 32'd0)
+        cleared_after_count++;
+
       // The core reloads the reset policy and keeps its traffic
       ring_cycles(100);
       traffic_kinds = KINDS_ALL;
@@ -1708,6 +1717,8 @@ module vireo_ehn_tb;
       check_counters($sformatf("ring reset at handshake offset %0d", offset));
       traffic_on    = 1'b1;
     end
+    if (cleared_after_count == 0)
+      fail("no ring reset came after a snapshot with a packet count, so the clear of the snapshot registers is not tested");
     traffic_stop();
     ring_read_expect(ADDR_STATUS, STATUS_OK, 32'd1, 32'd3);
   endtask

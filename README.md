@@ -164,10 +164,12 @@ four-state reset check on the synthesis netlist, the shift simulation of a
 small two-chain case (which must pass, and fail with two cells out of
 order), the scan-chain check on the stitched database, the TAP and MBIST
 runs on the RTL and on a copy whose BIST read enable is held at 1 (which
-must fail), and the decisions of the clock reports and of the floorplan
-check on committed report lines (which must fail without the rows that
-list the misses, and with rows whose figures are better than the measured
-ones).
+must fail), the bench's ring reset run on a copy whose ring node loads its
+snapshot registers in every cycle but the copy cycle (which must fail on the
+reads of 0 after each ring reset; `sim/rtl_bench.py`), and the decisions of
+the clock reports and of the floorplan check on committed report lines
+(which must fail without the rows that list the misses, and with rows whose
+figures are better than the measured ones).
 
 `make signoff` continues from the placement to GDS and the hand-off views,
 runs the full `signoff run signoff/vireo_ehn.toml` (with `SIGNOFF_RELEASE=1`,
@@ -213,7 +215,7 @@ flop. Nothing built is committed. The views are listed below.
 | `model/` | the Python reference model and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `tb/` | the self-checking testbench |
-| `sim/` | netlist simulations: four-state reset check, netlist bench, TAP and MBIST runs, scan shift |
+| `sim/` | netlist simulations: four-state reset check, netlist bench, TAP and MBIST runs, scan shift; the bench on a copy of the RTL |
 | `formal/` | equivalence proofs and rules for the mutants that survive the bench (`make mutant_proofs`) |
 | `constraints/` | one SDC for each mode (func, shift, capture, bist) |
 | `flow/` | synthesis to GDS: one script a stage, make rules, and the flow's checks |
