@@ -47,6 +47,12 @@ $(FLOW_BUILD)/cts.odb: $(call src,flow/cts.tcl flow/common.tcl flow/rc_estimate.
 	grep -E "^(PASS|FAIL|check_scan)" $(LOG)/check_scan_cts.log > $(FLOW_BUILD)/reports/check_scan_cts.txt
 	cat $(FLOW_BUILD)/reports/check_scan_cts.txt
 
+# The tree stage also writes the scan chains in their new order, which the
+# shift simulation and the hand-off check read; this rule names the stage
+# that makes them, so that a parallel make (-j) waits for it.
+$(FLOW_BUILD)/reports/scan_chains.json: $(FLOW_BUILD)/cts.odb
+	test -f $@
+
 # Setup and hold repair at both corners
 $(FLOW_BUILD)/repair.odb: $(call src,flow/repair.tcl flow/common.tcl flow/rc_estimate.tcl $(FUNC_SDC)) \
                           $(FLOW_BUILD)/cts.odb $(FAST_LIB_COPIES) $(TYPICAL_LIB_COPIES)
