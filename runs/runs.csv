@@ -108,3 +108,6 @@ eco_192v,2026-12-28,44bfac2,192,"make handoff on route_192v: ECO rounds (swaps 2
 eco_clock_k,2026-12-28,eco_clock_keep of 975f12f,192,"one ECO clock round with a keep of 6 ps on eco_1.odb of eco_192v in a folder of its own at 4 threads (4 swaps; routed clk skew 68.6 / 35.5 ps SS / FF; insertion 507.8 / 305.6 ps; macros 54.4 to 82.5 / 27.2 to 47.9 ps early)",,2.5,0,5.2,,,52502,,tree_repair.rst
 groute_192w,2026-12-28,975f12f,192,"global-route repair again from groute_clock.odb of groute_192v with the second slew repair (1524 buffers in 778 nets, then 6 buffers in 5 nets; no pin over a limit); the global route of the present flow",,8.41,0,15.0,0,,52502,,tree_repair.rst
 slack_v,2026-12-28,44bfac2,192,"signoff run --only slack clocks electrical on the final database of eco_192v (slack 96 of 96; electrical 13 of 25, slew 5 pins over at SS 2 at TT 1 at FF in every mode; clocks check stopped unfinished with the session)",177909,8.9,0,5.3,,,52502,,tree_repair.rst
+function_w,2026-12-28,2b6e023,192,signoff run --only lock design bench coverage mutants on the RTL with the bench whose ring reset run reads the counter registers after each ring reset (17 of 17 bench items; coverage 99.7 / 97.9 %; mutants 27 of 30 and 19 of 20 control; the same figures as function_s),,,,,,,,,tree_repair.rst
+route_192w,2026-12-29,53055c8,192,"make -j6 handoff from an empty build folder: tree and repair with the figures of back_192v again (1216 s and 484 s), global route with the figures of groute_192w again (no overflow; setup +8.41 ps hold +15.00 ps on the estimate), then detailed route at 12 threads (ten passes 125278 to 0 in 4636 s; no signal net without wires; extraction 136 s)",,,,,,0,52502,,tree_repair.rst
+eco_192w,2026-12-29,53055c8,192,ECO rounds on route_192w (swaps 30 28 4 2 1; slew_pins_over 0 in every round; routed clk skew 69.2 / 35.8 ps SS / FF; insertion 507.0 / 305.2 ps; macros 54.5 to 81.3 / 27.3 to 49.8 ps early; port registers 26.7 ps on the ECO timing) then final database GDS and hand-off views (12 chains checked); make clock_report_route passes with the three misses listed; the layout of the present flow,177905,6.1,0,5.0,,,52502,,tree_repair.rst

@@ -291,8 +291,41 @@ on the port branches of eco_192t). The global route with the mended repair
 overflow: the first repair inserted 1,524 buffers in 778 nets as before,
 the second found 5 slew violations and inserted 6 buffers in 5 nets, and
 setup reads +8.41 ps and hold +15.00 ps on the estimate, with no pin over
-a limit. The far pins of the two nets read 143 and 87 ps there. Its
-detailed route, ECO, final database and hand-off views have not run.
+a limit. The far pins of the two nets read 143 and 87 ps there.
+
+The layout of the present flow was then built from an empty build folder
+with ``make -j6 handoff`` at the pinned thread counts. The tree and repair
+gave the figures of back_192v again (266 and 22 cells in the late flavor
+step, branch target 493.0 / 299.4 ps), and the global route those of
+groute_192w (no overflow, setup +8.41 ps, hold +15.00 ps, no pin over a
+limit). Its detailed route (run route_192w) took ten passes, 125,278,
+34,471, 31,358, 1,965, 205, 33, 19, 13, 15 and 0 violations, in 4,636 s
+at 12 threads, with no signal net without wires. The ECO (run eco_192w)
+swapped 30, 28, 4, 2 and 1 cells in its five rounds; no round found a pin
+over a slew limit, and its timing reads setup +6.1 ps at SS and hold
++5.0 ps at FF after the last round. ``make clock_report_route`` on its
+final database:
+
+=====================================  ==============  ==============
+Item                                   eco_192r        eco_192w
+=====================================  ==============  ==============
+clk skew, SS / FF                      86.7 / 44.2     69.2 / 35.8
+clk insertion, SS / FF                 513.8 / 306.8   507.0 / 305.2
+clk macros early, SS                   39.4 to 129.7   54.5 to 81.3
+clk macros early, FF                   24.7 to 71.5    27.3 to 49.8
+port registers from the mean, SS       32.8            26.7
+setup / hold, flow's timing            +5.7 / +3.3     +6.1 / +5.0
+pins over the 320 ps slew limit, SS    0               0
+=====================================  ==============  ==============
+
+The port-register and slew figures of eco_192w are the ECO's own (its
+timing at SS, mean 477.2 ps). Every clock item is better than the figure
+listed before; the skew at both corners, the macros at SS and the latest
+macro at FF meet the budget, and their rows are removed from
+``signoff/pending``, whose three remaining route rows (insertion at SS and
+FF, earliest macro at FF) now give the figures of eco_192w. The clock
+report passes with them. Sign-off's checks, the project's netlist checks
+and ``make signoff`` have not run on this layout.
 
 4. Open
 =======

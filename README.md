@@ -24,9 +24,9 @@ the ten delay-line macros and the die outlined in black.
 
 **The block is not signed off as the project defines it, which asks for
 SIGNOFF PASS, every check of `make signoff` passing and nothing listed in
-`signoff/pending`. The layout of this commit's flow is built to its global
-route (runs back_192v and groute_192w); its detailed route, ECO, final
-database, hand-off views and `make signoff` have not run.** The RTL and
+`signoff/pending`. The layout of this commit's flow is built to GDS and
+hand-off views (runs back_192v, groute_192w, route_192w, eco_192w); `make
+signoff` has not run on it.** The RTL and
 constraints repair six faults found after layout (section 7 of
 doc/design_review.rst): a normalized jumbogram kept a Jumbo Payload Length
 that counted removed headers (such packets now pass with reason JUMBO), the
@@ -54,10 +54,19 @@ ps slew limit there. The flow of this commit mends both: the global-route
 repair repairs slew again after timing repair (on groute_192w the two nets'
 far pins read 143 and 87 ps on the estimate), and the ECO's clock moves
 keep 6 ps of setup instead of 10 ps (the clock round alone so, run
-eco_clock_k on eco_192v, reads the FF insertion at 305.6 ps). The rows of
-`signoff/pending` for the routed clock report and the port registers hold
-the figures of eco_192r, so `make clock_report_route` fails on eco_192t and
-on eco_192v (FF insertion 308.3 ps, and rows for items that now pass).
+eco_clock_k on eco_192v, reads the FF insertion at 305.6 ps).
+
+The layout of this commit's flow (tree back_192v, global route groute_192w,
+detailed route route_192w, ECO eco_192w, all built again from an empty
+folder) reads, routed, `clk` skew 69.2 / 35.8 ps at SS / FF, insertion
+507.0 / 305.2 ps, macros 54.5 to 81.3 / 27.3 to 49.8 ps early, port
+registers 26.7 ps from the mean on the ECO's timing, setup +6.1 ps at SS and
+hold +5.0 ps at FF on the ECO's timing, and no pin over a slew limit there.
+Each clock figure is better than eco_192r's; the skew and macros at SS and
+the FF skew and latest macro meet the budget, and `signoff/pending` lists
+the three that miss (insertion at SS and FF, earliest macro at FF) with
+these figures, so `make clock_report_route` passes on it. Sign-off's checks
+have not run on this layout.
 
 What has run on the repaired design (records: runs/repair_layout.rst,
 runs/tree_repair.rst):
@@ -81,12 +90,16 @@ runs/tree_repair.rst):
   checks (run slack_v: 96 of 96 slack items, setup +8.9 ps at SS, hold
   +5.3 ps at FF; electrical fails on the five slew pins); its clocks check was stopped
   unfinished;
-- with the flow of this commit, the global-route repair of groute_192w
-  (no overflow, setup +8.41 ps and hold +15.00 ps on the estimate, no pin
-  over a limit).
+- with the flow of this commit, from an empty build folder, `make -j6
+  handoff`: the tree and repair (the figures of back_192v again), the
+  global route (the figures of groute_192w again: no overflow, setup
+  +8.41 ps and hold +15.00 ps on the estimate, no pin over a limit), the
+  detailed route route_192w (ten passes, 125,278 to 0 violations, 4,636 s
+  at 12 threads), the ECO, final database, GDS and hand-off views of
+  eco_192w (chain check passes), and `make clock_report_route` on it.
 
-Not run on the present flow's layout: everything after its global route,
-`make signoff` and the release run.
+Not run on the present flow's layout: `make signoff` (sign-off and the
+project's netlist checks), and the release run.
 
 The known limits of the block, each with its figure and run, are in
 section 8.2 of doc/integration.rst, and the order of the layouts in
@@ -107,9 +120,10 @@ result byte for byte (runs/empty_build.rst); no release was cut from it.
 ## Targets
 
 Each figure names its run and commit; runs are listed in runs/runs.csv.
-Figures of function_s, synth_192s, back_192s, back_192v, eco_192v, eco_192t
-and slack_t are of the repaired RTL of this commit; back_192v is built with
-the tree stage of this commit's flow, eco_192v with the flow of 44bfac2,
+Figures of function_s, synth_192s, back_192s, back_192v, eco_192w,
+eco_192v, eco_192t and slack_t are of the repaired RTL of this commit;
+back_192v and eco_192w are built with this commit's flow, eco_192v with the
+flow of 44bfac2,
 whose global-route repair and ECO clock rounds differ, and back_192s,
 eco_192t and slack_t with the flow of 5864306, whose tree and ECO differ
 (slack_t is `signoff run --only slack,electrical` on the final database of
@@ -128,10 +142,10 @@ design before the repairs, timed with the macro checks at 50 ps and
 | Coverage | 90 % of lines and branches | 99.7 % lines, 97.9 % branches | function_s |
 | Setup, every mode | met at SS | +6.06 ps (worst mode func, also capture and bist); `scan_en` in shift +1.23 ns | slack_t |
 | Hold, every mode | met at FF | +3.48 ps, with the macro's hold check at 55 ps (macro pins +14.1 ps); `scan_en` in shift +10.7 ps at SS, +28.8 ps at FF | slack_t |
-| Data-pin slew | at most 320 ps at SS | 311.6 ps (slack_t); 357.5 ps on the ECO's timing of eco_192v (5 pins over, flow of 44bfac2; this commit's flow repairs slew again at global route, not yet routed) | slack_t; eco_192v |
+| Data-pin slew | at most 320 ps at SS | 311.6 ps (slack_t); 357.5 ps on the ECO's timing of eco_192v (5 pins over, flow of 44bfac2); no pin over on the ECO's timing of eco_192w (this commit's flow); not measured by sign-off since slack_v | slack_t; eco_192v; eco_192w |
 | Clock-pin slew | at most 60 ps at TT | 57.1 ps | signoff_t |
-| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 32.8 ps in signoff_t (the figure listed); 27.7 ps at SS on the ECO's timing of eco_192v (flow of 44bfac2); not measured by sign-off since | signoff_t; eco_192v |
-| Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | after the tree: skew 59.3 / 36.8 ps, insertion 525.1 / 325.7 ps, macros 57.5 to 78.9 / 29.0 to 46.5 ps (misses listed); routed (eco_192v, flow of 44bfac2): skew 68.6 / 38.2 ps, insertion 507.8 / 308.3 ps, macros 54.4 to 82.6 / 27.2 to 47.9 ps; not yet measured on the present flow's layout | `make clock_report_tree`, back_192v; `make clock_report_route`, eco_192v |
+| Port registers | within 30 ps of the mean arrival (section 9.4); sign-off's limit 41.65 ps | 32.8 ps in signoff_t (the figure listed); 26.7 ps at SS on the ECO's timing of eco_192w (this commit's flow); not measured by sign-off since | signoff_t; eco_192w |
+| Clock skew and insertion, `clk` (section 11.2.1) | skew 83 / 50 ps, insertion 450 / 280 ps at SS / FF; macros 50 to 100 / 30 to 50 ps early | after the tree: skew 59.3 / 36.8 ps, insertion 525.1 / 325.7 ps, macros 57.5 to 78.9 / 29.0 to 46.5 ps (misses listed); routed (eco_192w): skew 69.2 / 35.8 ps, insertion 507.0 / 305.2 ps, macros 54.5 to 81.3 / 27.3 to 49.8 ps (insertion and FF earliest macro miss, listed) | `make clock_report_tree`, back_192v; `make clock_report_route`, eco_192w |
 | Power at TT, workload | no limit (the IR drop limit applies at this power) | 169.8 mW | signoff_t |
 | Static IR drop | at most 2.4 % | 1.55 % VDD, 1.68 % VSS | signoff_t |
 | Routing, DRC, LVS | clean | 0 of 177,436 nets open, DRC and LVS pass (DRC on 114 of 567 windows) | signoff_t |
