@@ -663,8 +663,9 @@ new packet must also start at least two cycles after the previous start.
 -----------------
 
 The layout of the present design and flow (the repaired RTL of commit
-35cc3ed) is built to its global route (runs back_192v and groute_192w);
-its detailed route, ECO, final database and ``make signoff`` have not run.
+35cc3ed) is built to GDS and hand-off views (runs back_192v, groute_192w,
+route_192w and eco_192w); the flow's routed clock report ran on it, and
+sign-off's checks and ``make signoff`` have not run on it.
 The layout of the same tree with the flow of commit 44bfac2, whose
 global-route repair and ECO clock rounds differ, was built to GDS and
 hand-off views (runs route_192v and eco_192v); the flow's clock report,
@@ -696,8 +697,10 @@ table of the repository, and each run's record in its ``runs/`` folder.
        delay up to 525.1 ps at SS and 325.7 ps at FF, skew 59.3 / 36.8 ps,
        macros 57.5 to 78.9 ps early at SS and 29.0 to 46.5 ps at FF,
        against specification section 11.2.1 (skew 83 / 50 ps, insertion
-       450 / 280 ps, macros 50 to 100 ps at SS and 30 to 50 ps at FF). Not
-       yet measured routed on this layout. Routed, the same tree with the
+       450 / 280 ps, macros 50 to 100 ps at SS and 30 to 50 ps at FF). Routed
+       (eco_192w): skew 69.2 / 35.8 ps, insertion 507.0 / 305.2 ps, macros
+       54.5 to 81.3 / 27.3 to 49.8 ps early; the insertion and the earliest
+       macro at FF miss. Routed, the same tree with the
        flow of 44bfac2 (eco_192v) read skew 68.6 / 38.2 ps, insertion
        507.8 / 308.3 ps and macros 54.4 to 82.6 / 27.2 to 47.9 ps early,
        and the routed database of eco_192t read skew 101.2 / 55.1 ps,
