@@ -39,8 +39,10 @@ commit and main figures.
    eco_192v; five pins over the slew limit and the FF insertion 1.5 ps over
    the figure listed before).
 10. The same tree with a second slew repair at global route and a setup
-    keep of 6 ps for the ECO's clock moves (tree_repair.rst): the global
-    route of run groute_192w, not yet routed.
+    keep of 6 ps for the ECO's clock moves (tree_repair.rst), built from an
+    empty folder to GDS and hand-off views (runs groute_192w, route_192w and
+    eco_192w), and its ``make signoff`` (signoff_repaired.rst; run signoff_w):
+    the present layout.
 
 Other records: first synthesis (synth_first.rst), placement trials
 (place_first.rst to place_third.rst), global-route trials (groute_first.rst,

@@ -324,8 +324,8 @@ listed before; the skew at both corners, the macros at SS and the latest
 macro at FF meet the budget, and their rows are removed from
 ``signoff/pending``, whose three remaining route rows (insertion at SS and
 FF, earliest macro at FF) now give the figures of eco_192w. The clock
-report passes with them. Sign-off's checks, the project's netlist checks
-and ``make signoff`` have not run on this layout.
+report passes with them. ``make signoff`` on this layout is recorded in
+runs/signoff_repaired.rst.
 
 4. Open
 =======
