@@ -16,8 +16,9 @@ the TAP on ``tck``. What is seen at the ports and registers is specified in the
 Vireo-EHN interface, and the function in the Vireo-EHN specification. These
 notes give what the chip must provide around the block.
 
-The block is not signed off as the project defines it (section 8.2). Every
-figure below names the run that made it, and the runs are listed in the
+The block is not signed off (section 8.2): sign-off's verdict on the
+present layout is SIGNOFF FAIL on its record check alone, and three targets
+of the ``clk`` budget are missed and listed. Every figure below names the run that made it, and the runs are listed in the
 run table of the repository.
 
 The hand-off views are written by ``make handoff`` from the final database and
@@ -170,9 +171,9 @@ model.
 
 Because the budgets are counted from the block's own register clock arrival,
 the chip must balance its clock at the neighbouring registers against that
-arrival. The mean arrival from each clock pin was measured in run signoff_t,
-the sign-off of the layout with clock gates cloned by region (eco_192r), as
-listed below.
+arrival. The mean arrival from each clock pin was measured by sign-off's
+clocks check in run signoff_w on the final database of eco_192w, as listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -183,17 +184,17 @@ listed below.
      - TT
      - FF
    * - ``clk``
-     - 471 ps
-     - 350 ps
-     - 282 ps
+     - 477 ps
+     - 355 ps
+     - 287 ps
    * - ``ring_clk``
-     - 309 ps
-     - 245 ps
-     - 210 ps
+     - 304 ps
+     - 243 ps
+     - 209 ps
    * - ``tck``
+     - 201 ps
      - 154 ps
-     - 119 ps
-     - 100 ps
+     - 128 ps
 
 3  Clocks
 =========
@@ -416,7 +417,7 @@ power, which is 2.4 percent at the workload power (sign-off limit
 supplies at the feed points of section 5.1. The drops of the package, the
 bumps and any chip wiring above M9 are in series with it, so they add to the
 block's drop and must come out of the same budget. The block's share,
-measured in run signoff_t at 169.8 mW, is listed below. The column at 1.25
+measured in run signoff_w at 168.4 mW, is listed below. The column at 1.25
 times the power scales the drop with current.
 
 .. list-table::
@@ -424,35 +425,35 @@ times the power scales the drop with current.
    :widths: 10 24 18 18 30
 
    * - Rail
-     - Drop at 169.8 mW
+     - Drop at 168.4 mW
      - At 1.25 times
      - Share of 3 percent
      - Left for the levels above
    * - VDD
-     - 10.8 mV, 1.55 percent
-     - 1.93 percent
+     - 10.8 mV, 1.54 percent
+     - 1.92 percent
      - 64 percent
-     - 1.07 percent
+     - 1.08 percent
    * - VSS
-     - 11.8 mV, 1.68 percent
-     - 2.11 percent
-     - 70 percent
-     - 0.89 percent
+     - 11.9 mV, 1.70 percent
+     - 2.13 percent
+     - 71 percent
+     - 0.87 percent
 
 The worst VDD drop is at the ``tkeep`` macro (macro 8) and the worst VSS drop
 at macro 6. The percentages are those of the sign-off check, which gives
-11.8 mV as 1.68 percent of a 0.70 V supply. The drop follows from the power of
+11.9 mV as 1.70 percent of a 0.70 V supply. The drop follows from the power of
 section 6, whose macro part is an estimate, so the drop figures are estimates
 too. How the chip shares its own budget between its levels is not stated in
 this repository. If the 3 percent is the whole budget per rail, the levels
-above the block have 0.89 percent on VSS and 1.07 percent on VDD at 1.25 times
+above the block have 0.87 percent on VSS and 1.08 percent on VDD at 1.25 times
 the workload power.
 
 6  Power
 ========
 
-Run signoff_t, the sign-off of the layout with clock gates cloned by region
-(eco_192r), computed 169.8 mW at the TT corner in mode func, with the
+Run signoff_w, the sign-off of the present layout (eco_192w), computed
+168.4 mW at the TT corner in mode func, with the
 activity of the testbench workload run (back-to-back packets, each with
 eight extension headers that need reordering). Its parts are listed below.
 
@@ -463,15 +464,15 @@ eight extension headers that need reordering). Its parts are listed below.
    * - Part
      - Power
    * - Clock network
-     - 24.7 mW
+     - 23.6 mW
    * - Registers
-     - 24.7 mW
+     - 24.5 mW
    * - Combinational logic
-     - 23.9 mW
+     - 23.8 mW
    * - Delay-line macros (estimate)
      - 96.5 mW
    * - Total (estimate)
-     - 169.8 mW
+     - 168.4 mW
 
 Leakage, 1.9 mW in all, is contained in the parts. The macro part is 66.5 mW
 from the macro's own model, which is typical-only, at the workload activity,
@@ -514,7 +515,7 @@ Twelve chains are stitched in placement order. Chain i starts at
 gated by ``test_mode``, so ``scan_out`` is 0 outside test mode. The TAP
 flip-flops are not on the chains, so ``test_mode`` holds through shift and
 capture. The chains of the final database are listed below, from
-``flow/check_scan.tcl`` and the chain description of run back_192h.
+``flow/check_scan.tcl`` (``make check_scan`` in run signoff_w).
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +544,9 @@ capture. The chains of the final database are listed below, from
 
 The flow writes the chain description once the chains have their final
 order, with every chain's cells, length and polarity. The shift simulation
-flushed every chain on the final netlist of run eco_192r (``make
-scan_shift`` in run signoff_t). For shift and capture the chip and the
+flushed every chain on the final netlist of run eco_192w, without delays
+and with 100 ps on every register output (``make scan_shift`` and ``make
+scan_shift_qdelay`` in run signoff_w). For shift and capture the chip and the
 tester must do the following.
 
 * Set ``test_mode`` to 1 through the TAP before the first shift (SCAN_CTRL,
@@ -627,22 +629,26 @@ and the TAP and MBIST runs each fail if their span exceeds 4,000 cycles.
    * - 1,792
      - first operation at macro 0
      - last operation at macro 0, inclusive
-     - TAP and MBIST runs (``sim/tap_mbist.py``), eco_192v
-   * - 1,834
+     - TAP and MBIST runs (``sim/tap_mbist.py``) on the final netlist of
+       eco_192w, signoff_w
+   * - 1,830
      - first ring read of ``status`` with BIST running 1, started with
        traffic running
      - first ring read with BIST running 0
-     - bench run mbist, signoff_t
+     - bench run mbist on the RTL and on the final netlist of eco_192w,
+       signoff_w
    * - 1,801
      - the falling edge of ``tck`` in Update-DR that loads the start level 1
      - the last MBIST_STATUS capture that reads done 0, at the rising edge
        of ``tck`` that leaves Capture-DR
-     - TAP and MBIST runs (``sim/tap_mbist.py``), eco_192v
+     - TAP and MBIST runs (``sim/tap_mbist.py``) on the final netlist of
+       eco_192w, signoff_w
    * - 2,185
      - the same edge
      - the first MBIST_STATUS capture that reads done 1, at the rising edge
        of ``tck`` that leaves Capture-DR
-     - TAP and MBIST runs (``sim/tap_mbist.py``), eco_192v
+     - TAP and MBIST runs (``sim/tap_mbist.py``) on the final netlist of
+       eco_192w, signoff_w
 
 8  Known limits
 ===============
@@ -662,28 +668,20 @@ new packet must also start at least two cycles after the previous start.
 8.2  Known limits
 -----------------
 
-The layout of the present design and flow (the repaired RTL of commit
-35cc3ed) is built to GDS and hand-off views (runs back_192v, groute_192w,
-route_192w and eco_192w); the flow's routed clock report ran on it, and
-sign-off's checks and ``make signoff`` have not run on it.
-The layout of the same tree with the flow of commit 44bfac2, whose
-global-route repair and ECO clock rounds differ, was built to GDS and
-hand-off views (runs route_192v and eco_192v); the flow's clock report,
-the TAP and MBIST runs and sign-off's slack and electrical checks (run
-slack_v) ran on it, and the electrical check fails on five pins over the
-slew limit. The first layout of
-the repaired RTL (run eco_192t, with the flow of commit 5864306, whose tree
-and ECO stages differ) was built to GDS and hand-off views: sign-off's
-timing and electrical checks (run slack_t) and the project's four-state
-check, netlist bench and zero-delay scan shift simulation ran on it. Sign-off's
-clock, IR-drop, routing and power checks were last run on the layout of
-run eco_192r, the design before the repairs, in ``make signoff`` from a
-clean checkout of commit 2746a37 (run signoff_t, SIGNOFF PASS, with the
-macro's checks at 50 ps and ``scan_en`` held constant). The block is not
-signed off as the project defines it. The known limits of the block and of
-its flow are listed below with the figure and the run that measured each;
-a figure of signoff_t is of the earlier layout. The runs are in the run
-table of the repository, and each run's record in its ``runs/`` folder.
+The present layout is the RTL of commit 35cc3ed with the flow and
+constraints of commit 53055c8, which equal this commit's (runs back_192v,
+groute_192w, route_192w and eco_192w, built from an empty build folder).
+The block is not signed off. ``make signoff`` on this layout (run
+signoff_w) ran to its end with SIGNOFF FAIL: every check of sign-off passed
+but the record check, whose figures in ``runs/signoff.csv`` are those of the
+layout before the repairs (timed endpoints 274,966 against 244,950,
+exceptions 15 against 17, excepted endpoints 5,350 against 5,358, moved by
+the repaired constraints, which time ``scan_en`` in shift mode and no longer
+carry the two exceptions of the BIST status crossing). Every project check
+of ``make signoff`` passed. ``signoff/pending`` lists three targets of the
+``clk`` budget that the layout misses, given in the first row below. The known limits of the block and of its flow are listed with the
+figure and the run that measured each. The runs are in the run table of the
+repository, and each run's record in its ``runs/`` folder.
 
 .. list-table::
    :header-rows: 1
@@ -693,81 +691,68 @@ table of the repository, and each run's record in its ``runs/`` folder.
      - Figure
      - Run
    * - Clock budget
-     - ``clk`` registers after the tree of the present layout: insertion
-       delay up to 525.1 ps at SS and 325.7 ps at FF, skew 59.3 / 36.8 ps,
-       macros 57.5 to 78.9 ps early at SS and 29.0 to 46.5 ps at FF,
-       against specification section 11.2.1 (skew 83 / 50 ps, insertion
-       450 / 280 ps, macros 50 to 100 ps at SS and 30 to 50 ps at FF). Routed
-       (eco_192w): skew 69.2 / 35.8 ps, insertion 507.0 / 305.2 ps, macros
-       54.5 to 81.3 / 27.3 to 49.8 ps early; the insertion and the earliest
-       macro at FF miss. Routed, the same tree with the
-       flow of 44bfac2 (eco_192v) read skew 68.6 / 38.2 ps, insertion
-       507.8 / 308.3 ps and macros 54.4 to 82.6 / 27.2 to 47.9 ps early,
-       and the routed database of eco_192t read skew 101.2 / 55.1 ps,
-       insertion 536.3 / 321.7 ps and macros 32.5 to 95.8 / 27.3 to 50.3
-       ps early; the causes of that regression and their mends are in the
-       run record of the repaired tree. The latest registers after the tree, those of the egress
-       queue 4 header gate, hang below the tree net of two macro taps,
-       which the taps load after the balance; this is not mended. Five
-       tree trials found a
-       floor of 448.5 ps at SS set by egress registers behind one gate each
-       across the die height; cloning the gates by region removed it, and
-       what is left is the path from the ``clk`` pin on the south edge to
-       the centre (about 152 ps at SS) and six levels of the register tree.
-       A root trunk did not shorten it. Design review finding K1 stays open
-     - back_192v (``make clock_report_tree``), eco_192t (``make
-       clock_report_route``); trials cts_b0 to cts_b4, clone_y with
-       back_192q, cts_z
-   * - Port-register skew
-     - not yet measured on the present layout. On eco_192t, 38.4 ps from
-       the mean at SS on the ECO's timing, within sign-off's 41.65 ps and
-       over the 30 ps of specification section 9.4: the three leaf branches
-       of the ingress user-data registers arrived 37.0 to 38.4 ps early with
-       their one buffer at the slowest flavor. The ECO stage of the present
-       flow also moves the tree cells above a branch, by flavor swaps only.
-       Sign-off's clocks check read 32.8 ps on the layout of eco_192r
-     - eco_192t; signoff_t
+     - ``clk`` registers, routed: insertion delay up to 507.0 ps at SS and
+       305.2 ps at FF against 450 / 280 ps (specification section 11.2.1),
+       skew 69.2 / 35.8 ps against 83 / 50 ps, macros 54.5 to 81.3 ps early
+       at SS and 27.3 to 49.8 ps at FF against 50 to 100 and 30 to 50 ps.
+       After the tree: insertion 525.1 / 325.7 ps, skew 59.3 / 36.8 ps,
+       macros 57.5 to 78.9 / 29.0 to 46.5 ps. The insertion at both corners
+       and the earliest macro at FF miss, and are listed in
+       ``signoff/pending``. The insertion is the path from the ``clk`` pin
+       on the south edge to the centre (about 150 ps at SS) and six levels
+       of the register tree; a root trunk did not shorten it. The latest
+       registers after the tree, those of the egress queue 4 header gate,
+       hang below the tree net of two macro taps, which the taps load after
+       the balance; this is not mended. The tree stage hangs each macro on
+       the tree net nearest to an arrival 40 ps early at FF and 72 ps at SS,
+       and the routed arrivals move the taps; the ECO moves no macro
+       earlier. Design review finding K1 stays open
+     - signoff_w (``make clock_report_tree`` on back_192v, ``make
+       clock_report_route`` on eco_192w); runs/tree_repair.rst,
+       runs/clock_budget.rst
+   * - Port-register offset
+     - ``clk`` port registers lie within 26.8 ps of the mean arrival at SS
+       and 13.3 ps at FF in modes func, capture and bist, against the
+       30 ps of specification section 9.4. Sign-off's clocks check holds
+       them to 41.65 ps; no check of the project holds the 30 ps. The ECO
+       stage moves port-register clock branches by flavor swaps only
+     - signoff_w
    * - Hold margin
-     - met in every mode and corner, by 3.48 ps at FF, from
-       ``u_egress_window.g_history[6].source_data[446]`` to
-       ``history_words[3518]``, with the macro's hold check derated to 55
-       ps (the closest macro pin, write data of macro 8, by 14.1 ps). A
-       chip's flat timing usually reads hold inside a block 4 to 6 ps worse
-       than the block's own sign-off, so the chip may see hold misses inside
-       the block that the block's views do not show. No flat timing with a
-       top was run
-     - slack_t
+     - met in every mode and corner, by 5.00 ps at FF, from
+       ``g_lane[1].u_parse_lane.u_scanner.last_start[17]`` to the scan
+       input of ``jump_exit[117]``, with the macro's hold check derated to
+       55 ps; the macro pins' own margin was not read in this run. A chip's
+       flat timing usually reads hold inside a block 4 to 6 ps worse than
+       the block's own sign-off, so the chip may see hold misses inside the
+       block that the block's views do not show. No flat timing with a top
+       was run
+     - signoff_w
    * - Clock-pin slew
-     - 57.1 ps at TT at an egress history register under a cloned gate,
-       within sign-off's 60 ps by 2.9 ps (42.4 ps on the layout of release
-       1.0). The register sits on a leaf net of the copy's tree whose
-       ``BUFx12`` drives 9 registers spread over 59 by 32 um. The flow holds
-       clock nets to 65 ps at SS at the tree stage only, on estimated wires,
-       and does not check clock slew after routing
-     - signoff_t; leaf net read from the final database of eco_192r
+     - 45.7 ps at TT at ``u_egress_window.active_plen[6]``, within
+       sign-off's 60 ps. The flow holds clock nets to 65 ps at SS at the
+       tree stage only, on estimated wires, and does not check clock slew
+       after routing
+     - signoff_w
    * - Data-pin slew
-     - routed, five load pins of two ten-load nets on M2 and M3 read 333 to
-       357 ps at SS against the 320 ps limit on the layout of the flow of
-       44bfac2 (the ECO's timing; 281 and 234 ps on the global-route
-       estimate). The present flow repairs slew again after timing repair
-       at global route, where those pins then read 143 and 87 ps. The
-       routed slews of those pins were 27 and 43 percent over the
-       global-route estimate; the present layout is not yet routed
-     - eco_192v; groute_192w
+     - 305.6 ps at SS at the worst pin, within the 320 ps limit by 14.4 ps.
+       The flow repairs slew at global route twice, the second time after
+       timing repair, and its ECO checks slew on its own timing; routed
+       slews of long nets on M2 and M3 read up to 43 percent over the
+       global-route estimate
+     - signoff_w; tree_repair.rst
    * - Worst setup path
-     - met by 6.06 ps at SS in mode func, from
-       ``u_egress_window.history_select[49]`` to
-       ``u_gather.gather_data[497]``; the path was not read further
-     - slack_t
+     - met by 7.27 ps at SS in modes func, capture and bist, from
+       ``u_egress_window.bank_select[16]`` to ``u_gather.gather_data[61]``.
+       The detailed route read -17.7 ps on this path before the ECO, whose
+       flavor swaps mended it; the path was not read further
+     - signoff_w; route_192w, eco_192w
    * - Scan shift simulation
-     - every chain flushes on the present layout in the zero-delay Icarus
-       simulation and with 100 ps on every register output. On the final
-       netlist of release 1.0 four of the 12 chains shifted wrong with
-       zero-delay models (chains 8 to 11), while the hand-off's chain check,
-       sign-off's shift hold and the run with 100 ps passed: the zero-delay
+     - every chain flushes on the final netlist in the zero-delay Icarus
+       simulation and with 100 ps on every register output. The zero-delay
        run depends on races between clock tree branches in the simulator,
-       so a later layout can fail it again
-     - signoff_t, signoff_p
+       so another layout can fail it while the chain check and sign-off's
+       shift hold pass (four of 12 chains did on the layout of release 1.0)
+     - signoff_w; signoff_p
    * - Scan-enable margin
      - the global-route repair splits scan-enable nets from a margin of
        130 ps measured on the extraction of route_192j, where the wire
@@ -781,9 +766,8 @@ table of the repository, and each run's record in its ``runs/`` folder.
      - signoff_n
    * - Utilization
      - the legal placement is 50.8 percent full, 0.2 points under the top
-       of the floorplan check's window of 45 to 51 percent (51.3 percent
-       on the layout of release 1.0)
-     - back_192q, signoff_t
+       of the floorplan check's window of 45 to 51 percent
+     - signoff_w (``make check_floorplan``)
    * - Lane stripes
      - a lane padded for placement needs more than its stripe at the
        placement density, so lanes overlap their neighbours' stripes
@@ -804,21 +788,22 @@ table of the repository, and each run's record in its ``runs/`` folder.
        at 12 threads
      - eco_192n, eco_192r
    * - Repeatability
-     - two builds of the flow from empty folders gave byte-identical
-       databases from synthesis to the global-route repair. The detailed
-       route and the later stages ran in one of them only; its final
-       netlist equals that of eco_192r, whose locations and wires were not
-       kept for comparison
-     - empty_a, empty_b (runs/empty_build.rst)
+     - two builds of an earlier flow from empty folders gave
+       byte-identical databases from synthesis to the global-route repair
+       (runs/empty_build.rst). The present flow, built from an empty
+       folder, gave the tree and global-route figures of runs back_192v and
+       groute_192w again; its databases were not compared byte by byte with
+       theirs, and its detailed route and later stages ran once
+     - empty_a, empty_b; route_192w
    * - Global-route repair
      - its incremental routes see only the nets that it changed, so its
        overflow check counts those nets alone. No figure measured
      - none
    * - Size
-     - 151,788 synthesized cells, 8 percent over the 140,000 that
-       specification section 11.1 plans and within the size limit of
-       210,000
-     - synth_192h
+     - 151,873 synthesized cells, 8 percent over the 140,000 that
+       specification section 11.1 plans, and 140,215 without buffers and
+       ties, within the size limit of 210,000
+     - signoff_w
    * - Mutants
      - four survive the bench: ``look_position[4]`` stuck at 0 in the egress
        is proved equivalent; the ingress cut-path length compare and the
@@ -829,12 +814,12 @@ table of the repository, and each run's record in its ``runs/`` folder.
        proof), as is the BIST read enable stuck at 1, which the TAP and
        MBIST bench also catches on the RTL (``make tap_mbist_read_held``).
        Sign-off's own bench does not see it and counts all four as
-       survivors, within its limit
-     - function_h, signoff_k, signoff_t
+       survivors, within its limit (27 of 30 and 19 of 20 control caught)
+     - signoff_w; function_h, signoff_k
    * - RTL comparison
      - passes, but only with ``scan_en`` at 0 and without the scan outputs,
-       and 119 of 90,960 compare points rest on 20,000 random cycles
-     - signoff_t
+       and 117 of 91,086 compare points rest on 20,000 random cycles
+     - signoff_w
    * - Map queue
      - free of overflow for a burst of 300 early starts, not proved for every
        mix of traffic
@@ -842,7 +827,7 @@ table of the repository, and each run's record in its ``runs/`` folder.
    * - DRC coverage
      - 114 of the die's 567 windows, which sign-off draws at random, are
        checked, the others not
-     - signoff_t
+     - signoff_w
    * - Idle cycles
      - two idle cycles inside a packet end it (section 8.1)
      - design rule
