@@ -70,12 +70,80 @@ and the build folder and its log were lost with it; no figure of signoff_x
 is used, and the ``runs/signoff.csv`` that it wrote is not committed.
 
 The layout was then built again from an empty build folder on the new
-machine, in a clean checkout of 0c0648b, by ``make -j6 handoff`` and
-``make signoff SIGNOFF_FLAGS=--record`` (run signoff_y). The tree stage gave
-the figures of back_192v again (branch target 493.0 / 299.4 ps, 266 and 22
-cells in the late flavor step, latest branch 10.2 / 15.9 ps after the
-target) and the repair its setup and hold (+26.8 / +11.0 ps). The run had
-not ended when this record was written.
+machine, in a clean checkout of 0c0648b, by ``make -j6 handoff`` and then
+``make signoff SIGNOFF_FLAGS=--record`` (run signoff_y), from 15:03 UTC.
+``make -j6 handoff`` ended at 18:54 and gave the figures of the first
+build at each stage:
+
+- the tree stage those of back_192v (branch target 493.0 / 299.4 ps, 266
+  and 22 cells in the late flavor step, latest branch 10.2 / 15.9 ps after
+  the target; 1,543 s) and the repair its hold (+26.8 / +11.0 ps at SS /
+  FF; 534 s);
+- the global-route repair those of groute_192w (no overflow, 5 slew
+  violations mended by 6 buffers in the second slew repair; 988 s);
+- the detailed route those of route_192w: ten passes, 125,278, 34,471,
+  31,358, 1,965, 205, 33, 19, 13, 15 and 0 violations, in 4,787 s at 12
+  threads;
+- the ECO those of eco_192w: 30, 28, 4, 2 and 1 swaps in its five rounds,
+  setup +6.1 ps at SS and hold +5.0 ps at FF on its timing, no pin over a
+  slew limit; the chain check passed.
+
+The final netlist is byte for byte that of eco_192w (MD5
+80d2e965fadb50e1f5d07e1c04c07740, as in ``doc/netlist_tests.txt``). The
+GDS and the database of the first build were not kept, so they were not
+compared.
+
+``make signoff SIGNOFF_FLAGS=--record`` began at 18:54 on that build and
+was stopped unfinished at about 20:50 UTC, when the session that ran it had to
+end. By then sign-off had printed these checks, each passing (times from
+the start of the sign-off run):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  bench        17 of 17 items passed, 110 s
+    PASS  coverage     3 of 3 items passed, 159 s
+    PASS  equiv        6 of 6 items passed, 492 s
+    PASS  gatesim      24 of 24 items passed, 946 s
+    PASS  mutants      2 of 2 items passed, 1103 s
+    PASS  drc          3 of 3 items passed, 1173 s
+    PASS  grid         7 of 7 items passed, 1365 s
+    PASS  lvs          7 of 7 items passed, 1471 s
+    PASS  rtl          7 of 7 items passed, 1486 s
+    PASS  placement    4 of 4 items passed, 1671 s
+    PASS  macros       7 of 7 items passed, 2001 s
+    PASS  power        5 of 5 items passed, 2472 s
+    PASS  crossings    15 of 15 items passed, 2559 s
+    PASS  parasitics   3 of 3 items passed, 2658 s
+    PASS  electrical   25 of 25 items passed, 2659 s
+    PASS  slack        96 of 96 items passed, 2669 s
+    PASS  corners      17 of 17 items passed, 2669 s
+    PASS  ir           2 of 2 items passed, 2766 s
+
+Its clocks and routing checks and its record were still running, so it gave
+no verdict, wrote no ``report.json`` and did not write ``runs/signoff.csv``.
+The project checks of the same ``make signoff`` had given:
+
+::
+
+    PASS four_state: no unknown control output after reset, 2 packets out
+    PASS gate_bench: 8 runs on build/flow/final.v
+    PASS tap_mbist: 21 runs on build/flow/final.v
+    FAIL tap_mbist: 3 of 3 runs failed on build/flow/final.v   (the run that must fail)
+    PASS scan_shift: 12 chains, 29487 flops, 7454 shift cycles, 1995 s
+    PASS scan_shift: 12 chains, 29487 flops, 7454 shift cycles, 2630 s   (100 ps on register outputs)
+    check_floorplan: every item passes   (utilization 50.8 percent)
+    clock_report_tree: every miss (3) is listed in signoff/pending
+
+The routed clock report was running; its lines so far read the figures of
+eco_192w (insertion 507.0 ps, skew 69.2 ps, macros 54.5 to 81.3 ps early
+at SS).
+
+The figures of signoff_y's passing checks were not read, since sign-off
+writes them to ``report.json`` at its end.
 
 3. Figures
 ==========
@@ -125,5 +193,6 @@ from the final GDS of eco_192w (23 s).
 ==========
 
 - The release run (``SIGNOFF_RELEASE=1``) on this layout.
-- A second build of the detailed route and the later stages from an empty
-  folder had not ended when this record was written (run signoff_y).
+- ``make signoff SIGNOFF_FLAGS=--record`` to its end on this layout (run
+  signoff_y was stopped unfinished, section 2), so ``runs/signoff.csv`` is
+  still the record of the layout before the repairs.
