@@ -678,8 +678,11 @@ layout before the repairs (timed endpoints 274,966 against 244,950,
 exceptions 15 against 17, excepted endpoints 5,350 against 5,358, moved by
 the repaired constraints, which time ``scan_en`` in shift mode and no longer
 carry the two exceptions of the BIST status crossing). Every project check
-of ``make signoff`` passed. ``signoff/pending`` lists three targets of the
-``clk`` budget that the layout misses, given in the first row below. The known limits of the block and of its flow are listed with the
+of ``make signoff`` passed. The layout built again from an empty folder
+has the same final netlist byte for byte; ``make signoff
+SIGNOFF_FLAGS=--record`` on it (run signoff_y), which would write the
+record, was stopped before its end. ``signoff/pending`` lists three targets
+of the ``clk`` budget that the layout misses, given in the first row below. The known limits of the block and of its flow are listed with the
 figure and the run that measured each. The runs are in the run table of the
 repository, and each run's record in its ``runs/`` folder.
 
@@ -788,13 +791,15 @@ repository, and each run's record in its ``runs/`` folder.
        at 12 threads
      - eco_192n, eco_192r
    * - Repeatability
-     - two builds of an earlier flow from empty folders gave
+     - the present flow was built twice from empty folders, at the pinned
+       thread counts, on two machines. The second build gave the figures of
+       the first at the tree, global-route repair, detailed route (the same
+       violations in each of its ten passes) and ECO, and a final netlist
+       byte for byte the same; the GDS and databases of the first build
+       were not kept for comparison. Two builds of an earlier flow gave
        byte-identical databases from synthesis to the global-route repair
-       (runs/empty_build.rst). The present flow, built from an empty
-       folder, gave the tree and global-route figures of runs back_192v and
-       groute_192w again; its databases were not compared byte by byte with
-       theirs, and its detailed route and later stages ran once
-     - empty_a, empty_b; route_192w
+       (runs/empty_build.rst)
+     - route_192w, eco_192w; signoff_y; empty_a, empty_b
    * - Global-route repair
      - its incremental routes see only the nets that it changed, so its
        overflow check counts those nets alone. No figure measured

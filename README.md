@@ -48,9 +48,12 @@ hand-off views eco_192w). `make signoff` ran on it from a checkout of
   three misses listed.
 
 `runs/signoff.csv` at this commit is still the record of the layout before
-the repairs. `make signoff SIGNOFF_FLAGS=--record` on the layout built again
-from an empty build folder (run signoff_y) had not ended at this commit.
-The figures below are those of signoff_w.
+the repairs. The layout was built again from an empty build folder on another
+machine, with each stage's figures of the first build and the same final
+netlist byte for byte. `make signoff SIGNOFF_FLAGS=--record` on it (run
+signoff_y) was stopped unfinished: its clocks and routing checks and its
+record were still running, and every check that had ended passed
+(runs/signoff_repaired.rst). The figures below are those of signoff_w.
 
 Open:
 
