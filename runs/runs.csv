@@ -112,4 +112,4 @@ function_w,2026-12-28,2b6e023,192,signoff run --only lock design bench coverage 
 route_192w,2026-12-29,53055c8,192,"make -j6 handoff from an empty build folder: tree and repair with the figures of back_192v again (1216 s and 484 s), global route with the figures of groute_192w again (no overflow; setup +8.41 ps hold +15.00 ps on the estimate), then detailed route at 12 threads (ten passes 125278 to 0 in 4636 s; no signal net without wires; extraction 136 s)",,,,,,0,52502,,tree_repair.rst
 eco_192w,2026-12-29,53055c8,192,ECO rounds on route_192w (swaps 30 28 4 2 1; slew_pins_over 0 in every round; routed clk skew 69.2 / 35.8 ps SS / FF; insertion 507.0 / 305.2 ps; macros 54.5 to 81.3 / 27.3 to 49.8 ps early; port registers 26.7 ps on the ECO timing) then final database GDS and hand-off views (12 chains checked); make clock_report_route passes with the three misses listed; the layout of the present flow,177905,6.1,0,5.0,,,52502,,tree_repair.rst
 signoff_w,2026-12-29,7868e3c,192,make signoff on eco_192w (checkout of 7868e3c with the kept build folder; 8822 s): every sign-off check passes but record (timed endpoints 274966 against 244950; exceptions 15 against 17; excepted endpoints 5350 against 5358; moved by the repaired constraints); every project check passes (four-state; netlist bench 8 runs; TAP and MBIST 21 runs; scan shift zero-delay and 100 ps; floorplan; SLVT; scan; clock reports with three misses listed); port registers 26.8 ps SS 13.3 ps FF,177905,7.27,0,5.00,,0,52502,1.70,signoff_repaired.rst
-signoff_y,2026-12-29,0c0648b,192,make -j6 handoff from an empty build folder on a new machine (15:03 to 18:54; tree cts 1543 s repair 534 s groute_repair 988 s no overflow; droute ten passes 125278 to 0 in 4787 s at 12 threads; ECO swaps 30 28 4 2 1 setup +6.1 hold +5.0 ps; final netlist byte for byte that of eco_192w) then make signoff --record from 18:54 stopped unfinished at about 20:50: 22 sign-off checks passed (slack 96 of 96; electrical 25 of 25; ir; drc; lvs; crossings) with clocks routing and record still running; project checks passed (four-state; netlist bench; TAP and MBIST; scan shift zero-delay and 100 ps; floorplan; tree clock report with three misses listed),177905,6.1,0,5.0,,,52502,,signoff_repaired.rst
+signoff_y,2026-12-29,0c0648b,192,make -j6 handoff from an empty build folder on a new machine (15:03 to 18:54; tree cts 1543 s repair 534 s groute_repair 988 s no overflow; droute ten passes 125278 to 0 in 4787 s at 12 threads; ECO swaps 30 28 4 2 1 setup +6.1 hold +5.0 ps; final netlist byte for byte that of eco_192w) then make signoff --record from 18:54 stopped unfinished at about 20:50: 24 sign-off checks passed (slack 96 of 96; electrical 25 of 25; ir; clocks 44 of 44; sdc; drc; lvs; crossings) with routing and record still running; project checks passed (four-state; netlist bench; TAP and MBIST; scan shift zero-delay and 100 ps; floorplan; tree clock report with three misses listed),177905,6.1,0,5.0,,,52502,,signoff_repaired.rst

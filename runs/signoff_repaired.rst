@@ -122,8 +122,10 @@ the start of the sign-off run):
     PASS  slack        96 of 96 items passed, 2669 s
     PASS  corners      17 of 17 items passed, 2669 s
     PASS  ir           2 of 2 items passed, 2766 s
+    PASS  clocks       44 of 44 items passed, 6683 s
+    PASS  sdc          40 of 40 items passed, 6685 s
 
-Its clocks and routing checks and its record were still running, so it gave
+Its routing check and its record were still running, so it gave
 no verdict, wrote no ``report.json`` and did not write ``runs/signoff.csv``.
 The project checks of the same ``make signoff`` had given:
 

@@ -51,8 +51,8 @@ hand-off views eco_192w). `make signoff` ran on it from a checkout of
 the repairs. The layout was built again from an empty build folder on another
 machine, with each stage's figures of the first build and the same final
 netlist byte for byte. `make signoff SIGNOFF_FLAGS=--record` on it (run
-signoff_y) was stopped unfinished: its clocks and routing checks and its
-record were still running, and every check that had ended passed
+signoff_y) was stopped unfinished: its routing check and its record were
+still running, and every check that had ended passed
 (runs/signoff_repaired.rst). The figures below are those of signoff_w.
 
 Open:
